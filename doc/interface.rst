@@ -1,0 +1,214 @@
+Interface
+=========
+
+The slice has one clock and reset pair for each side of the die-to-die link, five receive lanes and two transmit lanes that face the PHY, a timebase and status group on the top edge, and the scan group. All numbers in this document are binding for the RTL, the reference model and the testbench.
+
+Ports
+-----
+
+============================ ====== ===== ==========================================================
+Port                         Dir    Width Function
+============================ ====== ===== ==========================================================
+``core_clk``                 in     1     core clock, 1,105.92 MHz
+``core_rst_n``               in     1     core reset, active low, asserted asynchronously
+``rx_fclk``                  in     1     forwarded receive clock, 491.52 MHz, asynchronous to core_clk
+``rx_rst_n``                 in     1     receive reset from the PHY, active low
+``rx_data``                  in     4     DDR data lanes, one antenna-carrier stream (AxC) each
+``rx_ctrl``                  in     1     DDR control lane
+``tx_data``                  out    2     DDR transmit lanes
+``tx_fclk``                  out    1     forwarded transmit clock, core_clk divided by 2
+``time_strobe``              in     1     subframe strobe of the instrument timebase, one core_clk cycle
+``time_count``               in     32    cycle count of the instrument timebase
+``status_link_up``           out    1     receive link aligned and the crossing out of flush
+``status_ready``             out    1     reset sweep finished
+``status_running``           out    1     analysis running (CONTROL.RUN)
+``status_table_valid``       out    3     twiddle table valid flags (bit 0 W256, bit 1 W1024, bit 2 W2048)
+``status_lte_locked``        out    4     LTE prefix tracker locked, one bit an AxC
+``status_nr_locked``         out    4     NR prefix tracker locked, one bit an AxC
+``status_packet_error``      out    1     sticky packet error
+``status_ecc_error``         out    1     sticky uncorrectable symbol buffer error
+``scan_clk``                 in     1     scan clock, 100 MHz
+``scan_en``                  in     1     scan shift enable
+``test_mode``                in     1     selects scan_clk for every domain and holds resets released
+``scan_in``                  in     8     scan chain inputs
+``scan_out``                 out    8     scan chain outputs
+============================ ====== ===== ==========================================================
+
+Every status output is registered on core_clk. ``time_strobe`` and ``time_count`` are sampled on core_clk. In functional mode ``test_mode`` and ``scan_en`` are 0.
+
+Receive lanes
+-------------
+
+Each lane carries one 32-bit word a sample period (30.72 Msps, 16 rx_fclk cycles), most significant bit first, one bit on every rx_fclk edge. A word can begin on either edge. All five lanes share the word boundary.
+
+A data lane word is ``{I[15:0], Q[15:0]}`` in two's complement. Lane ``rx_data[a]`` carries AxC ``a``.
+
+After ``rx_rst_n`` or ``core_rst_n`` is released the receiver searches the control lane for the sync word ``0x1ACFFC1D`` at every bit position. The first match fixes the word boundary for all lanes, and the boundary then holds until the next reset. The word after the matching sync word is the first word delivered.
+
+Control words
+~~~~~~~~~~~~~
+
+A control word equal to the sync word is idle. Any other control word has these fields:
+
+======= ============ ==================================================================
+Bits    Field        Meaning
+======= ============ ==================================================================
+31      ``M``        the data words of this sample period hold sample 0 of a subframe
+30:27   ``SUBFRAME`` subframe number in the radio frame, 0 to 9, read when M is 1
+26      ``P``        bits 15:0 hold a packet halfword
+25      ``S``        this halfword starts a packet (read when P is 1)
+24:16   reserved     0
+15:0    ``DATA``     packet halfword
+======= ============ ==================================================================
+
+Packets
+~~~~~~~
+
+A packet is a sequence of halfwords. Halfword 0 is the header (bits 15:12 type, bits 11:8 target, bits 7:0 zero), halfword 1 is the payload length L in halfwords, halfwords 2 to L+1 are the payload and halfword L+2 is a CRC-16 (polynomial 0x1021, initial value 0xFFFF, no reflection, no final inversion) over halfwords 0 to L+1, most significant bit first. A packet takes effect only when its CRC matches, except for the table load, which writes as it arrives.
+
+A halfword with S set starts a new packet and aborts one in progress. A link loss aborts a packet in progress. Every abort, CRC mismatch, unknown type or target, wrong length and refused request sets ``status_packet_error``.
+
+==== ================ ===== ========================================================================
+Type Name             L     Payload
+==== ================ ===== ========================================================================
+1    register write   2     register address, then value
+2    table load       512   256 entries of cosine then sine halfword; the target selects the table
+3    command          1     1: send a frame now; 2: clear the sticky error flags
+==== ================ ===== ========================================================================
+
+Twiddle tables
+~~~~~~~~~~~~~~
+
+Each table entry is ``{cos[15:0], sin[15:0]}`` with ``cos = round(32767 cos(2 pi m / N))`` and ``sin = round(32767 sin(2 pi m / N))``.
+
+====== ======= ========================== =========================
+Target Table   Word w holds               Range
+====== ======= ========================== =========================
+0      W256    m = w, N = 256             full circle
+1      W1024   m = w, N = 1024            first quadrant
+2      W2048   m = w + 1, N = 2048        first octant, 45 degrees included
+====== ======= ========================== =========================
+
+A table load is refused as a whole while CONTROL.RUN is 1 or a window is still in the transform. Otherwise the header clears the table's valid flag, entries are written as they arrive, and the flag is set when the CRC matches. A load that is aborted or fails its CRC leaves the flag cleared. ``core_rst_n`` clears all three flags and leaves the contents.
+
+Registers
+~~~~~~~~~
+
+Registers are 16 bits wide. Writes to registers other than CONTROL are refused while RUN is 1. A write that sets RUN while any table flag is 0 is refused and RUN stays 0.
+
+======= ==================== ======== =========================================================
+Address Name                 Reset    Fields
+======= ==================== ======== =========================================================
+0x00    CONTROL              0x00F0   bit 0 RUN; bits 7:4 AXC_ENABLE, one bit an AxC
+0x01    LTE_CELL_ID          0x0000   bits 8:0, physical cell identity 0 to 503
+0x02    NR_CELL_ID           0x0000   bits 9:0, DMRS scrambling identity 0 to 1007
+0x03    ENERGY_THRESHOLD     0x0100   RB energy threshold an antenna, in units of 256
+0x04    CORR_THRESHOLD       0x0100   RB reference correlation threshold an antenna
+0x05    TRACK_THRESHOLD      0x0100   prefix correlation threshold, in units of 65,536
+0x06    READOUT_PERIOD       0x0001   subframes a frame; 0 sends frames on command only
+======= ==================== ======== =========================================================
+
+Changes of AXC_ENABLE take effect at once: a disabled AxC's trackers unlock and issue no further window. Clearing RUN stops the trackers and discards queued windows, and a window already being read is finished. A table load is refused while RUN is 1 or a window is still in the transform.
+
+Timeline
+--------
+
+Every sample period that follows alignment and flush writes one sample into each AxC's symbol buffer. A control word with M set starts a subframe at that sample and gives its number. The slice-wide timeline counts samples 0 to 30,719 from that point and steps the subframe number modulo 10 at each wrap. It is valid from the first marker after the link comes up until the next link loss. A marker at any other position restarts the count.
+
+LTE symbol l (0 to 13) occupies slot ``l / 7``. In each slot of 15,360 samples the first symbol has 2,208 samples (cyclic prefix 160) and the other six have 2,192 (cyclic prefix 144). NR symbol m (0 to 27) occupies slot ``m / 14``. In each slot the first symbol has 1,112 samples (cyclic prefix 88) and the other thirteen have 1,096 (cyclic prefix 72). A symbol's nominal window is its last N samples (N = 2,048 for LTE, 1,024 for NR), and its nominal end is its last sample.
+
+Prefix trackers
+---------------
+
+Each AxC has an LTE and an NR tracker, enabled while RUN, the AxC's AXC_ENABLE bit and the timeline are all valid. A tracker keeps the moving correlation
+
+``S(n) = S(n-1) + x(n) x*(n-N) - x(n-L) x*(n-L-N)``
+
+with L = 144 (LTE) or 72 (NR), as a 42-bit wrap-around sum of the full-precision products. After the tracker is enabled, S starts from 0 and the subtracted term is taken only once L products have been added. The peak metric is ``|Re S(n)| + |Im S(n)|``.
+
+For every symbol whose prefix is short, and whose search range starts at least N + L samples after the tracker was enabled, the tracker searches samples ``e - 64`` to ``e + 64`` around the nominal end e. The earliest sample with the largest metric is the peak, and the measurement is valid when the metric there is at least TRACK_THRESHOLD times 65,536. The measured offset is the peak's position minus e.
+
+An unlocked tracker locks after three consecutive valid measurements whose offsets differ by at most 1 from the previous one, and takes the last offset. A locked tracker replaces its offset with each valid measurement that lies within 4 of it, and unlocks after four consecutive measurements that are invalid or further away. Symbols with a long prefix are never measured.
+
+A locked tracker requests a window for every symbol k of its technology, long prefixes included, when the sample at ``e_k + offset`` is written. The window is the N samples that end there. The request is tagged with k and the subframe number of k, so a window steered up to 64 samples past a symbol boundary keeps its own symbol's number.
+
+Transform and classification
+----------------------------
+
+Windows are transformed in request order. Requests made in the same cycle are taken in the order AxC 0 LTE, AxC 0 NR, AxC 1 LTE and so on. The transform output bin b is the frequency ``b - N/2`` in subcarrier spacings, with 16-bit I and Q equal to the DFT divided by N, rounded at each radix-2 stage.
+
+LTE subcarrier k (0 to 1,199, resource block ``k / 12``) is bin ``424 + k`` below k = 600 and ``425 + k`` from k = 600, so DC (bin 1,024) is skipped. NR subcarrier k (0 to 611, resource block ``k / 12``) is bin ``206 + k``.
+
+For each window and resource block the classifier forms the energy E, the sum of I squared plus Q squared over the block's 12 bins. In reference symbols it also forms the correlation C over the reference elements in the block, ``C = sum of Y s*`` with ``s = (1 - 2c(2i)) + j (1 - 2c(2i+1))``, and the metric ``|Re C| + |Im C|``. c is the length-31 Gold sequence of TS 36.211 section 7.2 with N_C = 1,600.
+
+============== ===================== ============================================== ===================================================================
+Technology     Reference symbols     Reference elements                             c_init (n_s = 2 x subframe + slot, l = symbol in slot)
+============== ===================== ============================================== ===================================================================
+LTE (port 0)   0, 4, 7, 11           k = 6m + (v + N_ID mod 6) mod 6, m = 0 to 199, ``2^10 (7 (n_s + 1) + l + 1)(2 N_ID + 1) + 2 N_ID + 1``, N_ID = LTE_CELL_ID
+                                     i = m + 10, v = 0 in symbols 0, 7, v = 3 in 4, 11
+NR (DMRS)      2, 16                 even k, i = k / 2                              ``(2^17 (14 n_s + l + 1)(2 N_ID + 1) + 2 N_ID) mod 2^31``, N_ID = NR_CELL_ID
+============== ===================== ============================================== ===================================================================
+
+A symbol's sums are taken across the AxCs whose windows for it arrived. With n such AxCs, the energy flag of a block is set when the sum of E is at least ``n x 256 x ENERGY_THRESHOLD``, and the reference flag when the sum of the correlation metric is at least ``n x CORR_THRESHOLD``.
+
+Each technology has one open symbol. A window for a different symbol of the same technology closes it, and so does a deadline 16,384 cycles after its first window reached the classifier. Windows of the other technology never close it. A link loss discards the open symbols and every window requested before the loss, so a symbol is counted for all AxCs or for none.
+
+A slot's decision is made when its last symbol closes, or when a symbol of a later slot opens. A resource block is present for a technology in a slot when its reference flag was set in any reference symbol of that slot. The occupancy count of symbol l and block r is then incremented when the energy flag of (l, r) is set and r is present in l's slot. An LTE count therefore needs the cell reference signal in the same block and slot, and an NR count the demodulation reference signal.
+
+Counters are 16 bits and saturate. The LTE map holds word ``13 l + r / 8`` (l 0 to 13) and the NR map word ``7 m + q / 8`` (m 0 to 27). Counter ``r mod 8`` sits in bits ``16 (r mod 8) + 15`` to ``16 (r mod 8)``. Counters beyond the last block are always 0.
+
+Transmit lanes
+--------------
+
+``tx_fclk`` toggles on every core_clk rising edge, and both lanes change on every core_clk rising edge, so each lane bit is one tx_fclk unit interval and every tx_fclk edge is aligned with a data transition. Words of 32 bits are sent in 16 cycles. In cycle i of a word, ``tx_data[1]`` carries bit ``31 - 2i`` and ``tx_data[0]`` carries bit ``30 - 2i``. Between frames both lanes are 0.
+
+Frames
+~~~~~~
+
+===================== ================================================================================
+Word                  Contents
+===================== ================================================================================
+0                     sync word 0x1ACFFC1D
+1                     bits 31:16 frame number from 0 after reset; bits 15:0 subframes since the last frame
+2                     time_count on the pins in the cycle in which sample 0 of the frame's subframe is presented to the symbol buffers
+3                     bits 31:16 count of time_strobe pulses up to that cycle; bits 15:0 status (below)
+4                     byte a: symbols counted with AxC a since the last frame, saturating at 255
+5 to 732              LTE map words 0 to 181, bits 127:96 first
+733 to 1,516          NR map words 0 to 195, bits 127:96 first
+1,517                 CRC-32 (polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection, no final inversion) over words 1 to 1,516
+===================== ================================================================================
+
+Status bits in word 3: bit 14 link up, bit 13 running, bits 12:10 table valid, bits 9:6 NR locked, bits 5:2 LTE locked, bit 1 packet error, bit 0 ECC error, bit 15 zero.
+
+Each map word is read and cleared as it is sent. With READOUT_PERIOD = P above 0, a frame starts when the timeline reaches sample 2,048 of a subframe and P subframes have started since the last frame. A send command starts a frame at once unless one is in progress. No frame is sent before the reset sweep ends.
+
+Requests that meet on one resource
+----------------------------------
+
+============================================ ======================================================================================
+Case                                         Outcome
+============================================ ======================================================================================
+FFT read, sample write and tracker reads     The FFT read is served first, then the write, then tracker reads (LTE before NR). A write waits at most 4 cycles.
+on one symbol buffer bank
+Window requests in the same cycle            Served in the fixed order AxC 0 LTE, AxC 0 NR, AxC 1 LTE and so on.
+Table load against the transform             A load is refused while RUN is 1, and RUN is refused while a table is invalid.
+Increment against read-and-clear of one word An increment that reaches the word before its read is sent in this frame, one that reaches it after is sent in the next. None is lost or counted twice.
+Register writes during analysis              Refused except CONTROL. AXC_ENABLE acts at once. Clearing RUN discards queued windows and finishes the one being read.
+============================================ ======================================================================================
+
+Resets
+------
+
+====================== ============================= ==========================================================================================================================
+Reset                  Minimum length                Effect
+====================== ============================= ==========================================================================================================================
+``core_rst_n``         16 core_clk cycles            Resets every register of both domains, clears the table flags and the registers to their reset values. After release the occupancy maps and the metrics memory are swept to 0 in 256 cycles, and status_ready rises then.
+``rx_rst_n``           8 rx_fclk cycles              Resets the receive domain. The crossing flushes, the link goes down, trackers unlock, the open symbols and queued windows are discarded and a packet in progress is aborted. Registers, tables and counts are kept.
+====================== ============================= ==========================================================================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Latency
+-------
+
+A sample is presented to the symbol buffers at most 8 core_clk cycles after its last lane bit, and written at most 4 cycles after that, so it is in its buffer at most 12 cycles after its last lane bit. The frame's timestamp (word 2) is taken in the cycle of presentation, and the instrument subtracts the fixed part of this latency.
