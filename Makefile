@@ -14,7 +14,7 @@ SIGNOFF  := signoff/$(DESIGN).toml
 all: lint bench
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module $(DESIGN) $(RTL) $(MODELS)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module $(DESIGN) rtl/lint.vlt $(RTL) $(MODELS)
 
 unit:
 	bash scripts/run_unit.sh

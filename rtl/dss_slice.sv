@@ -128,7 +128,6 @@ module dss_slice
   logic [2:0]  table_we;
   logic [7:0]  table_addr;
   logic [31:0] table_wdata;
-  logic [2:0]  table_valid;
   logic [TRACKERS-1:0] tracker_locked;
   logic [AXC_COUNT-1:0] ecc_error;
   logic        classifier_ready;
@@ -161,7 +160,6 @@ module dss_slice
     .table_we            (table_we),
     .table_addr          (table_addr),
     .table_wdata         (table_wdata),
-    .table_valid         (table_valid),
     .tracker_locked      (tracker_locked),
     .ecc_error           (ecc_error),
     .engine_ready        (classifier_ready & accum_ready),
@@ -361,6 +359,7 @@ module dss_slice
   tx_framer u_tx_framer (
     .clk             (core_clk_int),
     .rst             (core_rst),
+    .ready           (classifier_ready & accum_ready),
     .readout_period  (readout_period),
     .readout_request (readout_request),
     .slot_done       (slot_done),

@@ -1,0 +1,609 @@
+Specification
+=============
+
+Design
+------
+
+The TARWEED-DSS slice analyses the time-domain IQ of one 4T4R radio under test. Four antenna-carrier streams (AxC) arrive from the die-to-die PHY on four DDR data lanes and a control lane, forwarded on ``rx_fclk``. For each AxC the slice finds the LTE (15 kHz) and NR (30 kHz) symbol timing from the cyclic prefixes, transforms each LTE and NR symbol in one shared FFT, and decides for each resource block (RB) of each symbol whether it carries LTE, NR, both or neither. The decisions are counted per RB and symbol and sent in frames on two DDR transmit lanes with a forwarded ``tx_fclk``. The slice is one flat level, top module ``dss_slice``, in ASAP7 at a core_clk of 1,105.92 MHz.
+
+The ports, the lane and frame formats, the registers, the prefix tracking and classification rules, the resets seen at the ports and the ordering of requests that meet on one resource are defined in the document Interface and are not repeated here.
+
+Data flow
+~~~~~~~~~
+
+The lane receiver captures the five lanes on both edges of ``rx_fclk``, aligns to the sync word on the control lane and assembles one 32-bit word a lane every sample period. The lane crossing encodes the four data words with SECDED and moves them with the control word into the core_clk domain through an asynchronous FIFO. The control decoder turns the control words into a slice-wide timeline of samples, subframes and symbols, and executes configuration packets. Each sample is written into the symbol buffer of its AxC, a circular buffer of 4,096 samples in two SRAM banks.
+
+Two prefix trackers per AxC read the buffer to correlate each cyclic prefix with the end of its symbol. A locked tracker requests a transform window for each symbol, tagged with the technology and the symbol number from the timeline. The FFT scheduler serves the requests in order and reads each window from the buffer in bit-reversed order into the FFT engine, which produces the bins in natural order. The classifier sums energy and reference-signal correlation per RB across the antennas, decides occupancy per slot and sends increments to the accumulator, which keeps one occupancy map per technology. The TX framer reads and clears the maps into a frame once per readout period.
+
+Rates and parameters
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Quantity
+     - Value
+     - Remark
+   * - sample rate
+     - 30.72 Msps
+     - per AxC, 16-bit I and Q
+   * - core_clk cycles a sample
+     - 36
+     - ``CYCLES_PER_SAMPLE``
+   * - rx_fclk cycles a lane word
+     - 16
+     - one bit on each edge
+   * - samples a subframe
+     - 30,720
+     - ``SAMPLES_PER_SUBFRAME``
+   * - symbols a subframe
+     - 14 LTE, 28 NR
+     - ``LTE_SYMBOLS``, ``NR_SYMBOLS``
+   * - transform sizes
+     - 2,048 (LTE), 1,024 (NR)
+     - ``LTE_FFT_SIZE``, ``NR_FFT_SIZE``
+   * - RBs
+     - 100 (LTE), 51 (NR)
+     - ``LTE_RB_COUNT``, ``NR_RB_COUNT``
+   * - AxC count
+     - 4
+     - parameter ``AXC_COUNT`` of ``dss_slice``, 2 to 4 accepted
+
+The package ``dss_pkg`` holds these constants and the window tag ``window_tag_t``, which carries ``tech``, ``axc``, ``epoch`` (the link epoch at request time), ``subframe`` and ``symbol`` from the tracker request to the classifier.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 22 16 45
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - lane receiver
+     - ``lane_rx``
+     - rx_fclk
+     - DDR capture, sync word alignment, one word a lane a sample period
+   * - lane crossing
+     - ``lane_cdc``
+     - rx_fclk, core_clk
+     - SECDED encode, asynchronous FIFO, flush state
+   * - control decoder
+     - ``ctrl_decode``
+     - core_clk
+     - timeline, packets with CRC-16, registers, table loads, status outputs
+   * - symbol buffer
+     - ``sym_buffer`` (one an AxC)
+     - core_clk
+     - two SRAM banks, bank arbitration, SECDED decode
+   * - prefix tracker
+     - ``cp_tracker`` (two an AxC)
+     - core_clk
+     - prefix correlation, peak search, lock, window requests
+   * - FFT scheduler
+     - ``fft_sched``
+     - core_clk
+     - request queue, bit-reversed window read
+   * - FFT engine
+     - ``fft_engine``
+     - core_clk
+     - radix-2\ :sup:`2` single-path delay feedback FFT of 2,048 or 1,024 points
+   * - classifier
+     - ``rb_classifier``
+     - core_clk
+     - RB energy and reference correlation, sums across antennas, slot decisions
+   * - accumulator
+     - ``occ_accum``
+     - core_clk
+     - occupancy maps, saturating increments, read-and-clear
+   * - TX framer
+     - ``tx_framer``
+     - core_clk
+     - frame assembly, CRC-32, two-lane serializer, tx_fclk divider
+
+All core_clk units use the synchronous active-high reset ``core_rst`` from the core reset synchronizer. Functional flip-flops have a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous one. Datapath registers whose contents are qualified by a valid bit go without reset. SRAMs are accessed through the wrappers in ``rtl/mem``, and synchronizers are the two-flop ``sync_2ff``. The planned size at ``AXC_COUNT`` = 4 is given below as an estimate, to be replaced by the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Units
+     - Cells (estimate)
+   * - lane receiver and crossing
+     - 4,000
+   * - control decoder
+     - 2,000
+   * - symbol buffers
+     - 5,000
+   * - prefix trackers
+     - 12,000
+   * - FFT scheduler and engine
+     - 16,000
+   * - classifier
+     - 5,000
+   * - accumulator and TX framer
+     - 3,000
+   * - glue
+     - 2,000
+   * - total
+     - 49,000
+
+Lane receiver
+~~~~~~~~~~~~~
+
+Each lane is captured by a rising-edge and a falling-edge flip-flop in ``ddr_capture``, with no reset and no logic between the pin and D. The two bits are shifted into a history register on the next rising edge, oldest first. The receiver compares the control lane history with ``SYNC_WORD`` for words ending on a rising and on a falling edge, which covers all 32 bit positions. The first match sets ``aligned`` and fixes the word boundary of all five lanes until the next reset. From then on ``word_valid`` pulses once every 16 cycles with the words of the four data lanes and the control lane.
+
+The words are taken from the history registers without a further register stage. This keeps the FIFO write within one rx_fclk cycle of the edge that captures the last bit of a word, which the latency budget needs.
+
+Lane crossing
+~~~~~~~~~~~~~
+
+The rx side encodes each data word with a Hsiao (39,32) code (data in bits 31:0, check bits in 38:32) and writes the four encoded words and the control word (188 bits) into a FIFO of four entries. The pointers are Gray coded and cross through two-flop synchronizers. The read side compares the synchronized write pointer with its read pointer without a register (the empty check) and reads one entry in the same cycle. ``rd_valid`` pulses for one cycle and ``rd_data`` and ``rd_ctrl`` hold until the next word. No full flag is needed: a word is read within 4 core_clk cycles of its pointer update and the next write follows 16 rx_fclk cycles later, so at most one entry is occupied.
+
+The FIFO is one reset domain with a flush state on the read side. In the flush state the read pointer follows the synchronized write pointer and nothing is delivered. The rules are:
+
+1. The read side enters the flush state when ``core_rst`` is asserted or when the reset-done flag of the rx side, seen through a synchronizer, is 0. The flag is 1 while the rx side is out of reset and aligned.
+2. The flush state is returned to the rx side through a synchronizer. While it shows flush, the write side discards words, and only then may the write pointer be cleared. This synchronizer is not reset by the rx reset, because it must carry the flush state during that reset.
+3. The read side leaves the flush state when the synchronized reset-done flag is 1 and the synchronized write pointer has not changed for 3 core cycles.
+
+A pointer change of several Gray bits at once, such as a cleared write pointer or the first edge after ``rx_rst_n`` is released with ``rx_fclk`` stopped, therefore reaches the read side only while it flushes, and cannot be read as entries. ``link_up`` is 1 while the read side is out of the flush state, and ``link_lost`` pulses for one cycle when it falls.
+
+Control decoder and timeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timeline outputs are registered one cycle after ``rd_valid``. ``sample_strobe`` marks a new sample and is issued only while ``link_up`` is 1. ``sample_addr`` is a free-running sample counter modulo 4,096 and is the buffer address of that sample. ``sample_index`` (0 to 30,719) and ``subframe_number`` follow the markers as the Interface section "Timeline" defines, and ``timeline_valid`` is 1 from the first marker after the link comes up until the next link loss. ``link_epoch`` is a 2-bit count of ``link_lost`` pulses, used to discard windows that were requested before a link loss.
+
+Because samples arrive through a synchronizer, the interval between two strobes is 36 cycles on average and can be 35 or 37. Units that work in the sample slot must finish their work in 35 cycles.
+
+The packet parser checks the CRC-16 and executes register writes, table loads and commands with the refusal rules of the Interface. A table load writes one 32-bit entry for each two payload halfwords through ``table_we``, ``table_addr`` and ``table_wdata``. A load header is refused while RUN is 1 or ``fft_busy`` is 1. The header clears the table's valid flag and a matching CRC at the end sets it. The status outputs are registered here. ``status_lte_locked[a]`` and ``status_nr_locked[a]`` are the lock flags of trackers ``2a`` and ``2a+1``, and are 0 for an AxC beyond ``AXC_COUNT``.
+
+Symbol buffer
+~~~~~~~~~~~~~
+
+Each AxC has two ``sram_2048x39`` banks. Sample address bit 9 selects the bank, and the word address is ``{addr[11:10], addr[8:0]}``. Each bank serves one access a cycle with a fixed priority:
+
+1. the FFT read, which always wins its bank,
+2. the sample write, which is queued on ``sample_strobe`` and issued when its bank is free,
+3. the tracker reads, LTE port before NR port.
+
+The write must be issued within 4 cycles of ``sample_strobe``, and an RTL assertion checks this. When the write is issued, the corrected sample is broadcast to both trackers for one cycle (``new_valid``, ``new_sample``). Each tracker port accepts at most three reads a sample, queued at least three deep, and returns them in request order within 30 cycles. The FFT port has a fixed latency of 3 cycles (``FFT_READ_LATENCY``: address register, macro read, decode register). SECDED decode corrects single errors and detects double errors on each read path, and ``ecc_error`` pulses on a double error.
+
+Prefix trackers
+~~~~~~~~~~~~~~~
+
+Each AxC has one LTE tracker (``TECH`` = 0) and one NR tracker (``TECH`` = 1), which implement the Interface section "Prefix trackers" literally. A tracker is enabled while RUN, the AXC_ENABLE bit of its AxC and ``timeline_valid`` are all 1. When the enable falls, the tracker unlocks and clears its sum and counters.
+
+On each ``new_valid`` the tracker reads x(n-N), x(n-L) and x(n-L-N) from its buffer port and needs no delay memory. One pipelined 16 x 16 signed multiplier is time-shared over the sample slot for the eight real products of x(n) x*(n-N) and x(n-L) x*(n-L-N). L is fixed at the short prefix (144 for LTE, 72 for NR), which all prefixes contain, and symbols with a long prefix are not measured. The sum is 42 bits with wrap-around, and the subtraction starts only after L products have been added since the enable, so stale or random buffer contents leave no lasting offset. The symbol boundaries, the nominal ends and the long-prefix symbols come from ``sample_index``.
+
+A window request (``win_req``) carries the buffer address of the first sample of the window (the address of the sample at e + offset, less N - 1), the symbol number k and the subframe number of k. A window steered past a symbol boundary therefore keeps the number of the symbol it was requested for.
+
+FFT scheduler
+~~~~~~~~~~~~~
+
+Requests enter a FIFO of 16 entries in request order, and requests in the same cycle enter in index order ``2a + tech``. For each window the scheduler reads N samples from the buffer of AxC ``axc``, one a cycle, at address ``(start + bitrev(j)) mod 4096`` for j = 0 to N - 1, where bitrev reverses the log2(N) bits of j. It drives the one-hot ``rd_en`` and the shared ``rd_addr``. Samples with j >= N/2, which have an odd time index, are negated in I and Q. The output to the engine follows the fixed read latency, with ``out_first`` on j = 0, ``out_size`` (1 for 2,048 points) and ``out_tag``, whose epoch is ``link_epoch`` at request time. Queued windows follow each other with no gap. When ``run`` is 0 the queue is emptied and no new window starts, but a window already being read is finished.
+
+FFT engine
+~~~~~~~~~~
+
+The engine is a radix-2\ :sup:`2` single-path delay feedback pipeline with decimation in time. It takes the input in bit-reversed order and produces the output in natural order, one sample a cycle. The classifier can then sum 12 consecutive bins into an RB without a reorder memory. The negation of odd-index samples shifts the spectrum by N/2. Bin b is then the frequency b - N/2, and each RB is 12 consecutive bins. The stage delays are 1, 2, 4 up to 1,024 in that order. Delays up to 32 are flip-flops, and the larger delays use the macros listed under Memories.
+
+In 1,024-point mode the last radix-2 stage passes its data through its delay-1,024 memory as a plain delay, with its butterfly and W2048 multiplier idle. Both sizes then have the same latency, and windows of either size follow each other in any order without a collision at the output.
+
+Each butterfly output is halved with rounding, ``(a + b + 1) >>> 1``, and I and Q stay 16 bits. The output is therefore the DFT divided by N. Twiddle products are rounded as ``(p + 2^14) >>> 15``. W16 and W64 are constants in logic. W256 (full circle), W1024 (first quadrant) and W2048 (first octant) come from the three twiddle tables, and the engine applies W = cos - j sin. The W2048 table holds m = 1 to 256, and m = 0 is unity in logic. Multipliers have 2 or 3 register stages and table read data is registered before use. ``busy`` is 1 while any valid sample is inside the engine. The engine clocks every cycle, and invalid cycles carry zero data.
+
+Classifier
+~~~~~~~~~~
+
+The classifier implements the Interface section "Transform and classification". Two squarers form the bin energies, and the reference correlation uses the Gold sequence generated in the unit. The x1 register after 1,600 steps is a constant, and x2 is advanced by 1,600 steps before the first reference bin of a symbol arrives. Sums across antennas are kept in the per-RB metrics memory. Each technology has one open symbol with its tag, an antenna mask and a deadline. Per-symbol energy flags and per-slot reference flags are kept in the free words of the metrics memory until the slot decision, which then sends increments (``inc_valid``, ``inc_tech``, ``inc_addr``, ``inc_mask``) to the accumulator. ``symbol_done`` pulses with ``symbol_mask`` when a symbol closes with at least one AxC, and ``slot_done`` pulses after the last increment of a slot. Windows whose tag epoch differs from ``link_epoch`` are discarded, and a change of ``link_epoch`` discards the open symbols.
+
+Accumulator
+~~~~~~~~~~~
+
+Each increment reads a map word, adds 1 with saturation to the selected 16-bit counters and writes the word back. The pipeline accepts increments back to back, including to one word, by forwarding. A read-and-clear from the framer is compared with the addresses in the increment pipeline and forwarded so that an increment is counted once, in the frame or in the next one, as the Interface table "Requests that meet on one resource" requires. RTL assertions cover the forwarding cases.
+
+TX framer
+~~~~~~~~~
+
+The framer starts a frame on the READOUT_PERIOD trigger at ``sample_index`` 2,048 or on a send command. It reads and clears the map words in order, counts the symbols of each AxC from ``symbol_done`` and ``symbol_mask``, computes the CRC-32 and serializes the words on the two lanes. ``time_count`` and ``time_strobe`` are registered at the pins, and the timestamp is captured one cycle after the ``sample_strobe`` of sample 0 to make up for that register. The ``tx_data`` launch flip-flops and the ``tx_fclk`` divider flip-flop are the last flip-flops before the ports, of one cell type, on one clock net, with only an output buffer after them. No frame starts before ``status_ready`` is 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 8 50
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - symbol buffer
+     - fakeram7_2048x39
+     - 8
+     - two banks an AxC, bank = sample address bit 9, word = 32 data bits and 7 check bits
+   * - FFT delay 1,024
+     - fakeram_256x128
+     - 1
+     - 4 samples a word, one read and one write every 4 cycles
+   * - FFT delay 512
+     - fakeram_256x64
+     - 1
+     - 2 samples a word, read and write on alternate cycles
+   * - FFT delay 256
+     - fakeram7_128x64
+     - 1
+     - 2 samples a word, read and write on alternate cycles
+   * - FFT delays 128 and 64
+     - fakeregfile_64x64
+     - 2
+     - two-port, one sample a word
+   * - twiddle tables
+     - fakeram7_256x32
+     - 3
+     - W256, W1024 and W2048, word ``{cos[15:0], sin[15:0]}``
+   * - per-RB metrics
+     - fakeram_256x64
+     - 1
+     - LTE RBs at words 0 to 99, NR RBs at 128 to 178, flags in words 100 to 127 and 179 to 255
+   * - occupancy maps
+     - fakeram_256x128
+     - 2
+     - one a technology, eight 16-bit counters a word
+
+The 19 macros cover 34,596 µm². Their wrappers have the ports ``clk``, ``enable``, ``write``, ``addr``, ``wdata`` and ``rdata``, except the two-port register file. Read data is valid in the cycle after ``enable`` and is undefined after a cycle without it. A value that is needed later must be held in a register. Because the SRAM views are typical only, SRAM timing figures in this document are estimates and a 10% derate is applied to the macros in timing analysis. The views of fakeram7_128x64 and fakeregfile_64x64 carry no usable simulation model, so behavioural models with the LEF pins are used in simulation.
+
+In the occupancy maps, the word of LTE symbol l and RB r is ``13 l + r / 8`` and the word of NR symbol m and RB q is ``7 m + q / 8``. The LTE map uses 182 words and the NR map 196. Macro contents survive a reset, and both maps and the metrics memory are swept to zero after ``core_rst_n``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 25 12 50
+
+   * - Clock
+     - Source
+     - Period
+     - Distribution
+   * - core_clk
+     - top edge pin
+     - 904.2 ps
+     - balanced trunk from the bend, insertion at most 350 ps, skew 80 ps, all macro clock pins
+   * - rx_fclk
+     - notch edge pin, forwarded by the PHY
+     - 2,034.5 ps
+     - short local tree for the rx_fclk domain, insertion at most 350 ps, skew 80 ps
+   * - tx_fclk
+     - core_clk divided by 2 in the TX framer
+     - 1,808.4 ps
+     - generated clock on the output port, insertion at most 420 ps
+   * - scan_clk
+     - top edge pin
+     - 10 ns
+     - replaces core_clk and rx_fclk in shift mode
+
+rx_fclk is asynchronous to core_clk. The only paths between the two domains are the FIFO entries and the synchronizer inputs. Their delay is bounded to 0.9 ns, less than one core_clk cycle, so that the Gray pointer bits and the entry data settle before the read side can use them. ``clock_mux`` selects ``scan_clk`` for both domains when ``test_mode`` is 1. ``tx_fclk`` toggles on each rising edge of core_clk and the TX lanes change on the same edges, so a lane bit lasts one core_clk cycle, which is one DDR unit interval of tx_fclk. Uncertainty is 30 ps for setup and 8 ps for hold on each clock.
+
+Resets
+------
+
+``core_rst_n`` resets the core_clk domain and, through the AND with ``rx_rst_n`` in ``dss_slice``, the rx_fclk domain. ``rx_rst_n`` from the PHY resets the rx_fclk domain only. Each enters a ``reset_sync`` in its domain, which asserts its output asynchronously and releases it on the second clock edge after the input rises. Because the functional flip-flops see the reset synchronously, the release sequence alone gives them two clean reset edges. In shift mode ``test_mode`` holds both resets released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``core_rst_n``
+     - 16 core_clk cycles
+     - Both domains are reset and the crossing flushes. Registers return to their reset values and the table valid flags are cleared, but the SRAM contents are kept. After the release the maps and the metrics memory are swept, and ``status_ready`` rises when the sweep is done.
+   * - ``rx_rst_n``
+     - 8 rx_fclk cycles
+     - The rx_fclk domain is reset, the crossing flushes and ``link_lost`` pulses. The timeline becomes invalid, trackers unlock, open symbols and queued windows are discarded and a packet in progress is aborted. Registers, tables and counts are kept.
+
+No port accepts a transfer while the logic behind it is in reset. The receive lanes are accepted from the first sync word after the rx side leaves reset, packets from ``status_link_up``, and frames are sent after ``status_ready``. While ``rx_fclk`` is stopped, the length of ``rx_rst_n`` is counted in time (8 x 2,034.5 ps), and the rx side acts on the reset at the first edges after the clock restarts.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+A reset must stay asserted until each flip-flop of the domains it resets has seen a clean reset edge and the crossing is in the flush state on both sides. The first edge after the asynchronous assertion may fall inside the recovery window, and the second edge is counted. The worst case for ``rx_rst_n`` is the full flush round trip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step of ``rx_rst_n`` with both clocks running
+     - Time
+   * - reset-done flag cleared on the second rx_fclk edge
+     - 4,069 ps
+   * - flag through the core-side synchronizer, at most 3 core_clk cycles
+     - 2,713 ps
+   * - read side registers the flush state
+     - 904 ps
+   * - flush state through the rx-side synchronizer, at most 3 rx_fclk cycles
+     - 6,104 ps
+   * - write pointer cleared on the next rx_fclk edge
+     - 2,035 ps
+   * - total, against 8 rx_fclk cycles (16,276 ps)
+     - 15,825 ps
+
+For ``core_rst_n`` the read side flushes at the second core_clk edge (1,808 ps), the flush state crosses to the rx side in 6,104 ps and the write pointer is cleared 2,035 ps later, 9,947 ps in all against 16 core_clk cycles (14,467 ps). The rx_fclk domain gets its two reset edges within 4,069 ps of the assertion. Both minimum lengths therefore leave at least 450 ps of margin. A shorter reset still clears the registers through the release sequence, but the crossing then completes its flush after the release.
+
+After ``core_rst_n`` the slice is ready only when the sweep is done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step after the release of ``core_rst_n``
+     - core_clk cycles
+   * - reset synchronizer release, including the asynchronous input
+     - 3
+   * - sweep of the maps and the metrics memory, one word a cycle in parallel
+     - 256
+   * - unit ready registers and ``status_ready`` register
+     - 2
+   * - total
+     - 261
+
+``status_ready`` must rise within 264 cycles of the release, which leaves 3 cycles for the pipelines of the units. The classifier and the accumulator accept nothing during the sweep. A ``core_rst_n`` of minimum length therefore takes 280 cycles from assertion to ``status_ready`` at most.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks and checks
+   * - ``func``
+     - 0
+     - 0
+     - core_clk, rx_fclk and tx_fclk, all port budgets
+   * - ``shift``
+     - 1
+     - 1
+     - scan_clk on both domains, resets held released, scan ports only
+
+The flip-flops are SDFH scan flip-flops (inverting), swapped in after the floorplan and stitched into 8 chains by placement, one of them for the rx_fclk domain. The flip-flops of the reset synchronizers are left out, no chain ends on the first stage of a synchronizer, and a lockup latch is added where a chain passes between clock branches.
+
+Floorplan
+---------
+
+The PHY hard macro takes the lower-left quarter of the bounding box, so the slice is an L. The bounding box is W by H with W = 1.4 H, the notch is W/2 by H/2, and the area of the L is 0.75 W H = 1.05 H².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Outline figure
+     - Value
+   * - macro area (19 macros, from the LEF sizes)
+     - 34,596 µm²
+   * - standard cell area after synthesis (estimate)
+     - 6,600 µm²
+   * - L area at 53% utilization, (34,596 + 6,600) / 0.53
+     - 77,730 µm²
+   * - H = sqrt(area / 1.05) (estimate)
+     - 272.1 µm
+   * - W = 1.4 H (estimate)
+     - 380.9 µm
+   * - leg width and arm height, W/2 and H/2 (estimate)
+     - 190.5 µm, 136.0 µm
+
+The outline is derived again from the first synthesis area with the same rules and is fixed at RTL freeze. The die is drawn as the L polygon if the flow and sign-off accept it, and otherwise as the bounding box with a placement and routing blockage over the notch.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - Region
+     - Place
+     - Contents
+   * - buffer row
+     - top of the right leg, full leg width
+     - the 8 symbol buffer macros as 4 mirrored pairs, one pair an AxC, with the ``sym_buffer`` logic in the channel of its pair
+   * - front end
+     - right leg below the buffer row
+     - ``tx_framer`` and the divider at the top of the usable notch edge, ``lane_rx`` with its capture flip-flops against the notch edge below, ``lane_cdc`` and ``ctrl_decode`` beside them, the trackers under the channel of their AxC, ``occ_accum`` and the two maps towards the right edge
+   * - engine
+     - upper arm, above the notch
+     - ``fft_sched`` and the FFT input at the bend, FFT stages running left along the top edge with their delay and twiddle macros, ``rb_classifier`` and the metrics macro returning right along the lower side of the arm
+
+The fakeram7_2048x39 is 166.6 µm tall, which exceeds the arm height. The buffers must therefore sit in the leg. Their 8 x 20.33 = 162.64 µm of width leaves 27.8 µm of the leg for four channels, 6.95 µm each with no halo. The floorplan allows 6.5 to 6.9 µm for each channel so that the pairs can be snapped to the placement grid, with the leg edges and the joints between pairs taking the backs of the macros. The channel width is held by the CI floorplan check. By area a channel is about 20% full with its ``sym_buffer`` logic, the hold buffers on the macro inputs and the taps (estimate). The buffer row leaves 272.1 - 166.6 = 105.5 µm of the notch edge below it for the lane pins and the front end.
+
+Macros block M1 to M4, and buses cross them on M5 to M7. They are placed in R0 or MY, and MX or R180 where a pair is flipped vertically, with the M4 pins facing the logic. The per-AxC read buses leave the channels through one register stage after the SECDED decoders and meet at the FFT input across the bend. The RB decisions return from the classifier to the accumulator through two register stages.
+
+Pins
+~~~~
+
+The lane pins are placed on the vertical inner edge of the notch, facing the PHY, in this order from top to bottom:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Order
+     - Pin
+     - Reason
+   * - 1
+     - ``tx_data[1]``
+     - TX group highest, nearest the early trunk tap
+   * - 2
+     - ``tx_fclk``
+     - between its two lanes
+   * - 3
+     - ``tx_data[0]``
+     -
+   * - 4
+     - ``rx_rst_n``
+     -
+   * - 5, 6
+     - ``rx_data[3]``, ``rx_data[2]``
+     -
+   * - 7
+     - ``rx_fclk``
+     - in the middle of the RX lanes, to keep the capture tree short
+   * - 8
+     - ``rx_ctrl``
+     -
+   * - 9, 10
+     - ``rx_data[1]``, ``rx_data[0]``
+     -
+
+All other pins are on the top edge, with ``core_clk`` and ``core_rst_n`` above the bend, followed by the ``time_``, ``status_`` and scan groups. The integration notes record the lane order as the one agreed with the PHY.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+core_clk enters at the top edge above the bend and is distributed from the bend as a balanced trunk to the arm, the buffer row and the far end of the leg. The SRAM clock pins are balanced with the register tree. The tx_fclk divider and the TX launch flip-flops hang on an early tap of the trunk and are declared as registers clocked apart for pin timing. Because the rest of the core is clocked up to 350 - 265 = 85 ps later, the framer feeds these flip-flops directly from registers.
+
+rx_fclk drives only the rx_fclk domain beside the notch edge. The capture data paths carry delay cells matched to the capture tree, so that data delay minus clock insertion stays within ±50 ps for each lane at both corners.
+
+Power grid
+~~~~~~~~~~
+
+Signals use M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps and M7 straps, and the chip grid runs on M8 and M9. The grid is fed at bump sites on M9 at a 50 µm pitch for each rail, which the integration notes state as the chip's bump map. The M4 supply pins of each macro are reached by M5 straps. Static IR drop must stay within 3% of the supply on each rail, with 3 mW counted for each macro (57 mW for the 19 macros).
+
+Sizes and margins
+-----------------
+
+Timing figures are for SS, 0.63 V, 100 °C with 5% OCV, and hold is also checked at FF.
+
+FFT load
+~~~~~~~~
+
+One AxC needs 14 x 2,048 + 28 x 1,024 = 57,344 transform cycles a millisecond. Four AxCs need 229,376 of the 1,105,920 core_clk cycles in a millisecond, a load of 20.7%. Each AxC must classify 42 symbols a millisecond. The workload run reports the lowest count over the AxCs as ``axc_symbols_per_ms``.
+
+Scheduler queue and buffer depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+LTE symbol l ends with NR symbol 2l + 1. At each LTE symbol end all eight trackers request a window within the spread of their offsets (at most 128 samples). This burst is the worst queue: 4 x 2,048 + 4 x 1,024 = 12,288 cycles of reads. Bursts are at least 1,096 - 128 = 968 samples (34,848 cycles) apart, and a burst is served before the next begins. A window is therefore read completely within 12,288 cycles, about 342 sample periods, of its request. At most 8 requests are outstanding against a FIFO of 16.
+
+A window is requested when its last sample is written. Its first sample is overwritten 4,096 - N + 1 samples later, which is 2,049 sample periods for LTE. This leaves about 1,700 sample periods of margin over the worst queue. The oldest tracker operand, x(n-L-N), is 2,192 samples back for LTE, also within the 4,096 samples of the buffer.
+
+The classifier deadline of 16,384 cycles must not close a symbol before the window of its last AxC arrives. The last LTE window of a burst starts at most 12,288 - 2,048 = 10,240 cycles after the first, and the last NR window at most 11,264 cycles after, which leaves at least 5,120 cycles of margin.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+An LTE window read in bit-reversed order pairs samples 1,024 apart, which lie in one bank, and the bank changes at least after each second pair. An NR window pairs samples 512 apart, one in each bank. Neither bank is therefore read for more than 4 cycles in a row, also across back-to-back windows of one AxC, and a queued write waits at most 4 cycles. Over all start addresses, each bank is free in at least 16 of any 36 consecutive cycles of FFT reads, against at most 7 other accesses a sample (one write and six tracker reads).
+
+Latency
+~~~~~~~
+
+The instrument subtracts the latency from a sample's last lane bit to its buffer write. This latency must be at most 12 core_clk cycles. The worst case is a word whose last bit is captured on a rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycles
+     - Cumulative
+   * - last bit to FIFO write pointer update, 2 UI (one rx_fclk cycle)
+     - 2.25
+     - 2.25
+   * - two-flop pointer synchronizer, unregistered empty check
+     - 3
+     - 5.25
+   * - FIFO read to ``rd_valid``
+     - 1
+     - 6.25
+   * - control decoder register to ``sample_strobe`` (presented)
+     - 1
+     - 7.25
+   * - bank queue to the write
+     - 4
+     - 11.25
+
+A sample is presented within 8 cycles and written within 12, with 0.75 cycle to spare. A third synchronizer flip-flop would move the presentation to 8.25 cycles and break the bound.
+
+Synchronizer MTBF
+~~~~~~~~~~~~~~~~~
+
+The chapter "Latches, flip-flops and timing", section "Metastability and the synchroniser", gives the mean time between failures of a two-flip-flop synchronizer as MTBF = exp(t_r / τ) / (T_0 f_clk f_data), with the resolution time t_r = T_clk - t_clk-q - t_setup when no logic sits between the flip-flops. The chapter's figures are used for τ (100 ps), t_clk-q (60 ps) and t_setup (40 ps). T_0 is not given there and is assumed to be 40 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Synchronizer
+     - f_clk
+     - f_data
+     - t_r
+     - MTBF at τ = 100 ps
+   * - write pointer into core_clk
+     - 1,105.92 MHz
+     - 30.72 MHz
+     - 804 ps
+     - 2.3 ms
+
+The reset-done flag and the flush state change only at resets, and their synchronizers add nothing significant. With the chapter's τ the write pointer synchronizer would fail every few milliseconds, and a third flip-flop would break the latency bound. An MTBF of 1,000 years needs τ of at most 21 ps at SS for the synchronizer flip-flops. The ASAP7 libraries do not state τ, and this figure rests on an assumption and is not checked by any run.
+
+RX capture
+~~~~~~~~~~
+
+The RX lanes are valid from 190 ps before to 190 ps after each rx_fclk edge. Because data and clock enter on different pins, OCV applies to both whole paths. With a capture tree of 350 ps and data delay at most 50 ps above it, 5% of 750 ps is 37.5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Setup (ps)
+     - Hold (ps)
+   * - valid window on one side of the edge
+     - 190
+     - 190
+   * - data-to-clock mismatch
+     - -50
+     - -50
+   * - uncertainty
+     - -30
+     - -8
+   * - OCV on both paths
+     - -37.5
+     - -37.5
+   * - setup time of the capture flip-flop (estimate)
+     - -25
+     -
+   * - left, before the hold time of the flip-flop
+     - 47.5
+     - 94.5
+
+About 47 ps of setup slack remains. Each 100 ps taken off the capture tree and its matched data delay returns 10 ps. The rx_fclk tree is kept short for this reason.
+
+TX window and tx_fclk insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each TX lane must be within ±50 ps of tx_fclk at the pins. After uncertainty, data minus tx_fclk must lie between -42 ps and +20 ps, a window of 62 ps. The data and tx_fclk paths share the leaf clock net, and about 140 ps of each path lies after it (estimate). At 5%, late on one path and early on the other, this costs 14 ps. The budget carries 19 ps for each check, which covers 190 ps of unshared path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - tx_fclk path relative to the data
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - identical paths (data minus tx_fclk = 0)
+     - 1
+     - 23
+   * - tx_fclk about 11 ps later (data minus tx_fclk = -11)
+     - 12
+     - 12
+
+The data and tx_fclk paths therefore use identical cells on one leaf clock net, and the tx_fclk path is made about 11 ps later than the data to centre the window. The check is made at SS and at FF, one corner at a time.
+
+On a balanced tree the divider would see up to 350 ps of core_clk insertion, and with about 150 ps of clock-to-output and pin driver at SS (estimate) tx_fclk would arrive about 500 ps after core_clk, against the limit of 420 ps. On the early tap the core_clk arrival at the divider is at most about 265 ps, which gives 265 + 150 = 415 ps and leaves 5 ps. The insertion and the per-lane skew are measured on the routed design at SS and FF.
