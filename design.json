@@ -11,7 +11,29 @@
     "rtl/mem/sram_256x128.sv",
     "rtl/mem/sram_256x32.sv",
     "rtl/mem/sram_256x64.sv",
-    "rtl/dss_slice.sv"
+    "rtl/booth_multiplier.sv",
+    "rtl/complex_multiplier.sv",
+    "rtl/cp_tracker.sv",
+    "rtl/ctrl_decode.sv",
+    "rtl/ddr_capture.sv",
+    "rtl/dss_slice.sv",
+    "rtl/fft_constant_rotator.sv",
+    "rtl/fft_delay.sv",
+    "rtl/fft_engine.sv",
+    "rtl/fft_sched.sv",
+    "rtl/fft_stage.sv",
+    "rtl/fft_table_rotator.sv",
+    "rtl/gold_sequence.sv",
+    "rtl/lane_cdc.sv",
+    "rtl/lane_rx.sv",
+    "rtl/occ_accum.sv",
+    "rtl/rb_classifier.sv",
+    "rtl/rb_engine.sv",
+    "rtl/rb_metrics.sv",
+    "rtl/secded_decode.sv",
+    "rtl/secded_encode.sv",
+    "rtl/sym_buffer.sv",
+    "rtl/tx_framer.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,9 +74,17 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 150,
     "plusargs": [
-      "+case=workload"
+      "+case=workload",
+      "+case=rx_reset",
+      "+case=core_reset",
+      "+case=both_resets",
+      "+case=tables",
+      "+case=collision",
+      "+case=unlocked",
+      "+case=weak_interleaved",
+      "+case=offsets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -202,7 +202,7 @@ The classifier implements the Interface section "Transform and classification". 
 Accumulator
 ~~~~~~~~~~~
 
-Each increment reads a map word, adds 1 with saturation to the selected 16-bit counters and writes the word back. The pipeline accepts increments back to back, including to one word, by forwarding. A read-and-clear from the framer is compared with the addresses in the increment pipeline and forwarded so that an increment is counted once, in the frame or in the next one, as the Interface table "Requests that meet on one resource" requires. RTL assertions cover the forwarding cases.
+Each increment reads a map word, adds 1 with saturation to the selected 16-bit counters and writes the word back. Each map is single-ported, so increments to one map must be at least 4 cycles apart, which the classifier's slot decision guarantees. A read-and-clear from the framer is compared with the addresses in the increment pipeline and forwarded so that an increment is counted once, in the frame or in the next one, as the Interface table "Requests that meet on one resource" requires. RTL assertions cover the forwarding cases.
 
 TX framer
 ~~~~~~~~~

@@ -1,5 +1,5 @@
 module secded_decode
-  import dss_pkg::SECDED_COLUMN;
+  import dss_pkg::SECDED_COLUMNS;
 (
   input  logic [38:0] code,
   output logic [31:0] data,
@@ -8,14 +8,13 @@ module secded_decode
 
   logic [6:0]  syndrome;
   logic [31:0] flip;
-  logic        check_bit_error;
 
   // syndrome
   always_comb begin
     syndrome = code[38:32];
     for (int i = 0; i < 32; i++) begin
       if (code[i]) begin
-        syndrome = syndrome ^ SECDED_COLUMN[i];
+        syndrome = syndrome ^ SECDED_COLUMNS[7 * i +: 7];
       end
     end
   end
@@ -23,15 +22,14 @@ module secded_decode
   // single error location
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      flip[i] = (syndrome == SECDED_COLUMN[i]);
+      flip[i] = (syndrome == SECDED_COLUMNS[7 * i +: 7]);
     end
   end
 
-  assign check_bit_error = ($countones(syndrome) == 1);
-
   assign data = code[31:0] ^ flip;
 
-  // a zero syndrome, a data column or a single check bit is correctable, anything else is not
-  assign uncorrectable = (syndrome != '0) & ~(|flip) & ~check_bit_error;
+  // every column has odd weight, so a double error leaves even overall parity and a nonzero syndrome
+  // the parity is taken from the code word itself to keep it beside the syndrome trees
+  assign uncorrectable = (|syndrome) & ~(^code);
 
 endmodule

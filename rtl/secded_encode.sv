@@ -1,5 +1,5 @@
 module secded_encode
-  import dss_pkg::SECDED_COLUMN;
+  import dss_pkg::SECDED_COLUMNS;
 (
   input  logic [31:0] data,
   output logic [38:0] code
@@ -11,7 +11,7 @@ module secded_encode
     check = '0;
     for (int i = 0; i < 32; i++) begin
       if (data[i]) begin
-        check = check ^ SECDED_COLUMN[i];
+        check = check ^ SECDED_COLUMNS[7 * i +: 7];
       end
     end
   end

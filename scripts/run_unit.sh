@@ -10,14 +10,19 @@ failed=0
 for bench in tests/unit/*_tb.sv; do
   top=$(basename "$bench" .sv)
   out=build/unit/$top
+  sources=$rtl
+  # the crossing test replaces the synchronizer by a stand-in that models a late capture
+  if [ "$top" = lane_cdc_tb ]; then
+    sources="$(echo "$rtl" | tr ' ' '\n' | grep -v '/sync_2ff.sv$' | tr '\n' ' ') tests/unit/models/sync_2ff.sv"
+  fi
   mkdir -p "$out"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
-       -Mdir "$out/obj" -o ../sim $rtl $models "$bench" > "$out/build.log" 2>&1; then
+  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+       -Mdir "$out/obj" -o ../sim $sources $models "$bench" > "$out/build.log" 2>&1; then
     echo "FAIL $top (build, see $out/build.log)"
     failed=$((failed + 1))
     continue
   fi
-  if "$out/sim" > "$out/run.log" 2>&1 && [ "$(tail -n 1 "$out/run.log")" = "UNIT PASS" ]; then
+  if "$out/sim" > "$out/run.log" 2>&1 && grep -qx "UNIT PASS" "$out/run.log" && ! grep -q "UNIT FAIL" "$out/run.log"; then
     echo "pass $top"
     passed=$((passed + 1))
   else

@@ -171,7 +171,7 @@ module lane_cdc_tb;
     check = '0;
     for (int i = 0; i < 32; i++) begin
       if (data[i]) begin
-        check = check ^ SECDED_COLUMN[i];
+        check = check ^ SECDED_COLUMNS[7 * i +: 7];
       end
     end
     return check;

@@ -1,0 +1,112 @@
+import sys
+
+from model.codes import GOLD_OFFSET, SYNC_WORD, crc16, crc32, crc_update, gold_sequence, twiddle_table
+
+CHECK_TEXT = b"123456789"
+
+
+def crc16_bytes(data):
+    crc = 0xFFFF
+    for byte in data:
+        crc = crc_update(crc, byte, 8, 0x1021, 16)
+    return crc
+
+
+def crc32_bytes(data):
+    crc = 0xFFFFFFFF
+    for byte in data:
+        crc = crc_update(crc, byte, 8, 0x04C11DB7, 32)
+    return crc
+
+
+def check_crc():
+    assert crc16_bytes(CHECK_TEXT) == 0x29B1, hex(crc16_bytes(CHECK_TEXT))
+    assert crc32_bytes(CHECK_TEXT) == 0x0376E6E7, hex(crc32_bytes(CHECK_TEXT))
+
+    # halfword and word entry points against the byte-wise ones
+    halfwords = [0x3132, 0x3334, 0x3536, 0x3738]
+    assert crc16(halfwords) == crc16_bytes(b"12345678")
+    words = [0x31323334, 0x35363738]
+    assert crc32(words) == crc32_bytes(b"12345678")
+
+
+# first bits worked out by hand from x1(n+31) = x1(n+3) + x1(n) and
+# x2(n+31) = x2(n+3) + x2(n+2) + x2(n+1) + x2(n), with no 1600-step offset
+HAND_BITS = {
+    0: [1] + [0] * 30 + [1, 0, 0, 0],
+    2: [1, 1] + [0] * 29 + [0, 1, 0],
+}
+
+
+def check_gold_by_hand():
+    for c_init, bits in HAND_BITS.items():
+        found = gold_sequence(c_init, len(bits), offset=0).tolist()
+        assert found == bits, (c_init, found)
+
+
+def _advance(state, taps, steps):
+    # the register state after `steps` shifts, as a bit mask, by squaring the companion matrix
+    def step(vector):
+        feedback = 0
+        for tap in taps:
+            feedback ^= (vector >> tap) & 1
+        return (vector >> 1) | (feedback << 30)
+
+    columns = [step(1 << bit) for bit in range(31)]
+
+    def apply(matrix, vector):
+        result = 0
+        for bit in range(31):
+            if (vector >> bit) & 1:
+                result ^= matrix[bit]
+        return result
+
+    while steps:
+        if steps & 1:
+            state = apply(columns, state)
+        columns = [apply(columns, column) for column in columns]
+        steps >>= 1
+    return state
+
+
+def check_gold_offset():
+    for c_init in (0, 1, 0x12345, 2 ** 31 - 1, 1_234_567_891 % 2 ** 31):
+        x1 = _advance(1, (0, 3), GOLD_OFFSET)
+        x2 = _advance(c_init, (0, 1, 2, 3), GOLD_OFFSET)
+        expected = [((x1 ^ x2) >> bit) & 1 for bit in range(31)]
+        assert gold_sequence(c_init, 31).tolist() == expected, c_init
+
+
+def check_twiddles():
+    assert twiddle_table(0)[0] == (32767, 0)
+    assert twiddle_table(0)[64] == (0, 32767)
+    assert twiddle_table(0)[128] == (-32767, 0)
+    assert twiddle_table(1)[0] == (32767, 0)
+    assert twiddle_table(2)[255] == (23170, 23170)
+    assert all(cosine >= sine >= 0 for cosine, sine in twiddle_table(2))
+
+
+def check_sync_word():
+    stream = (SYNC_WORD << 64) | (SYNC_WORD << 32) | SYNC_WORD
+    for shift in range(1, 32):
+        assert (stream >> shift) & 0xFFFFFFFF != SYNC_WORD, shift
+
+
+CHECKS = [check_crc, check_gold_by_hand, check_gold_offset, check_twiddles, check_sync_word]
+
+
+def main():
+    failed = 0
+    for check in CHECKS:
+        try:
+            check()
+            print(f"pass {check.__name__}")
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL {check.__name__}: {error}")
+    if failed:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

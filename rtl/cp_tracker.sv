@@ -1,0 +1,477 @@
+module cp_tracker
+  import dss_pkg::LTE_FFT_SIZE;
+  import dss_pkg::NR_FFT_SIZE;
+  import dss_pkg::LTE_SHORT_CP;
+  import dss_pkg::NR_SHORT_CP;
+  import dss_pkg::LTE_SYMBOLS;
+  import dss_pkg::NR_SYMBOLS;
+  import dss_pkg::BUFFER_DEPTH;
+#(
+  parameter int TECH = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        enable,
+  input  logic        sample_strobe,
+  input  logic [11:0] sample_addr,
+  input  logic [14:0] sample_index,
+  input  logic [3:0]  subframe_number,
+  input  logic [31:0] new_sample,
+  output logic        rd_req,
+  output logic [11:0] rd_addr,
+  input  logic        rd_valid,
+  input  logic [31:0] rd_data,
+  input  logic [15:0] threshold,
+  output logic        win_req,
+  output logic [11:0] win_start,
+  output logic [3:0]  win_subframe,
+  output logic [4:0]  win_symbol,
+  output logic        locked
+);
+
+  localparam int N             = (TECH != 0) ? NR_FFT_SIZE : LTE_FFT_SIZE;
+  localparam int L             = (TECH != 0) ? NR_SHORT_CP : LTE_SHORT_CP;
+  localparam int LONG_CP       = (TECH != 0) ? 88 : 160;
+  localparam int LAST_SYMBOL   = ((TECH != 0) ? NR_SYMBOLS : LTE_SYMBOLS) - 1;
+  localparam int SLOT_SYMBOLS  = (LAST_SYMBOL + 1) / 2;
+  localparam int SEARCH        = 64;
+  localparam int POSITION_BITS = (TECH != 0) ? 12 : 13;
+  localparam int COUNT_BITS    = (TECH != 0) ? 11 : 12;
+  localparam int COUNT_ARMED   = N + L + 1;
+
+  localparam logic [POSITION_BITS-1:0] AFTER_SHORT = POSITION_BITS'(SEARCH + 1 - N - L);
+  localparam logic [POSITION_BITS-1:0] AFTER_LONG  = POSITION_BITS'(SEARCH + 1 - N - LONG_CP);
+  localparam logic [POSITION_BITS-1:0] SEARCH_FIRST = POSITION_BITS'(-SEARCH);
+  localparam logic [POSITION_BITS-1:0] SEARCH_LAST  = POSITION_BITS'(SEARCH);
+  localparam logic [3:0]               STEP_DONE   = 4'd8;
+
+  // reads of x(n-N), x(n-L), x(n-L-N)
+  logic [1:0]  read_index;
+  logic [1:0]  read_select;
+  logic [11:0] lagged_addr;
+  logic [11:0] read_base;
+
+  // operands
+  logic [31:0] lead_sample;
+  logic [31:0] lead_reference;
+  logic [31:0] trail_sample;
+  logic [31:0] trail_reference;
+  logic [1:0]  received;
+  logic        subtract;
+  logic        sample_active;
+
+  // multiplier
+  logic [3:0]         product_step;
+  logic               product_issue;
+  logic [31:0]        a_word;
+  logic [31:0]        b_word;
+  logic [15:0]        a_operand;
+  logic [15:0]        b_operand;
+  logic               product_negate;
+  logic               stage0_valid;
+  logic               stage0_imag;
+  logic               stage1_valid;
+  logic               stage1_imag;
+  logic               stage2_valid;
+  logic               stage2_imag;
+  logic [13:0]        product_low;
+  logic [13:0]        product_middle;
+  logic [3:0]         product_top;
+
+  // adder in three chunks of 14 bits, one chunk a cycle
+  logic        op_product;
+  logic        op_abs_real;
+  logic        op_add_imag;
+  logic        op_compare;
+  logic [2:0]  chunk_product;
+  logic [2:0]  chunk_abs_real;
+  logic [2:0]  chunk_add_imag;
+  logic [2:0]  chunk_compare;
+  logic [2:0]  chunk_imag;
+  logic [2:0][13:0] chunk_a;
+  logic [2:0][13:0] chunk_b;
+  logic [2:0][13:0] chunk_sum;
+  logic [2:0]  chunk_carry_in;
+  logic [2:0]  chunk_carry_out;
+  logic [2:0][13:0] product_chunk;
+  logic [1:0]  carry;
+
+  logic [2:0][13:0] sum_real;
+  logic [2:0][13:0] sum_imag;
+  logic        real_sign;
+  logic        imag_sign;
+  logic [42:0] metric;
+  logic [42:0] peak;
+  logic [7:0]  peak_position;
+  logic        greater;
+
+  // timeline and lock
+  logic [6:0]  phase;
+  logic [POSITION_BITS-1:0] position;
+  logic [POSITION_BITS-1:0] next_position;
+  logic [4:0]  symbol;
+  logic [4:0]  next_symbol;
+  logic        long_next;
+  logic        short_cp;
+  logic [COUNT_BITS-1:0] count;
+  logic        armed;
+  logic        search_first;
+  logic        measure;
+  logic        peak_valid;
+  logic signed [7:0] offset;
+  logic signed [8:0] difference;
+  logic        near_previous;
+  logic        near_offset;
+  logic [1:0]  run_length;
+  logic [1:0]  misses;
+  logic        busy;
+
+  // read requests
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_index <= 2'd0;
+    end else if (sample_strobe && enable) begin
+      read_index <= 2'd1;
+    end else if (read_index == 2'd1) begin
+      read_index <= 2'd2;
+    end else begin
+      read_index <= 2'd0;
+    end
+  end
+
+  assign read_select = sample_strobe ? 2'd0 : read_index;
+  assign lagged_addr = sample_addr - 12'(L);
+  assign read_base   = (read_select == 2'd0) ? sample_addr : lagged_addr;
+  assign rd_addr     = (read_select == 2'd1) ? read_base : read_base - 12'(N);
+  assign rd_req      = (sample_strobe & enable) | (read_index != 2'd0);
+
+  // operand capture
+  always_ff @(posedge clk) begin
+    if (sample_strobe) begin
+      lead_sample <= new_sample;
+    end
+    if (rd_valid) begin
+      case (received)
+        2'd0:    lead_reference <= rd_data;
+        2'd1:    trail_sample <= rd_data;
+        default: trail_reference <= rd_data;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      received      <= 2'd3;
+      subtract      <= 1'b0;
+      sample_active <= 1'b0;
+    end else begin
+      if (sample_strobe) begin
+        sample_active <= enable;
+      end
+      if (sample_strobe && enable) begin
+        received <= 2'd0;
+        subtract <= (count >= COUNT_BITS'(L));
+      end else if (rd_valid) begin
+        received <= received + 2'd1;
+      end
+    end
+  end
+
+  // products, x(n) x*(n-N) added and x(n-L) x*(n-L-N) taken off
+  assign product_issue = (product_step != STEP_DONE) && (product_step[2] ? (received == 2'd3) : (received != 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (rst || !enable) begin
+      product_step <= STEP_DONE;
+    end else if (sample_strobe) begin
+      product_step <= 4'd0;
+    end else if (product_issue) begin
+      product_step <= product_step + 4'd1;
+    end
+  end
+
+  assign a_word    = product_step[2] ? trail_sample : lead_sample;
+  assign b_word    = product_step[2] ? trail_reference : lead_reference;
+  assign a_operand = (product_step[0] ^ product_step[1]) ? a_word[15:0] : a_word[31:16];
+  assign b_operand = product_step[0] ? b_word[15:0] : b_word[31:16];
+
+  // products taken off are negated inside the multiplier
+  assign product_negate = product_step[2] ^ (product_step[1] & product_step[0]);
+
+  booth_multiplier u_multiplier (
+    .clk            (clk),
+    .a              (a_operand),
+    .b              (b_operand),
+    .negate         (product_negate),
+    .product_low    (product_low),
+    .product_middle (product_middle),
+    .product_top    (product_top)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage0_valid <= 1'b0;
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage0_valid <= product_issue & (~product_step[2] | subtract);
+      stage1_valid <= stage0_valid;
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage0_imag <= product_step[1];
+    stage1_imag <= stage0_imag;
+    stage2_imag <= stage1_imag;
+  end
+
+  // adder operations
+  // the metric passes run in the first cycles of a sample slot, before its products arrive
+  assign op_product  = stage2_valid;
+  assign op_abs_real = sample_strobe;
+  assign op_add_imag = phase[0];
+  assign op_compare  = phase[1];
+
+  assign chunk_product[0]  = op_product;
+  assign chunk_abs_real[0] = op_abs_real;
+  assign chunk_add_imag[0] = op_add_imag;
+  assign chunk_compare[0]  = op_compare;
+  assign chunk_imag[0]     = stage2_imag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chunk_product[2:1]  <= '0;
+      chunk_abs_real[2:1] <= '0;
+      chunk_add_imag[2:1] <= '0;
+      chunk_compare[2:1]  <= '0;
+    end else begin
+      chunk_product[2:1]  <= chunk_product[1:0];
+      chunk_abs_real[2:1] <= chunk_abs_real[1:0];
+      chunk_add_imag[2:1] <= chunk_add_imag[1:0];
+      chunk_compare[2:1]  <= chunk_compare[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chunk_imag[2:1] <= chunk_imag[1:0];
+    carry           <= chunk_carry_out[1:0];
+  end
+
+  assign product_chunk[0] = product_low;
+  assign product_chunk[1] = product_middle;
+  assign product_chunk[2] = {{10{product_top[3]}}, product_top};
+
+  assign real_sign = sum_real[2][13];
+  assign imag_sign = sum_imag[2][13];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      if (chunk_product[k]) begin
+        chunk_a[k] = chunk_imag[k] ? sum_imag[k] : sum_real[k];
+        chunk_b[k] = product_chunk[k];
+      end else if (chunk_abs_real[k]) begin
+        chunk_a[k] = '0;
+        chunk_b[k] = sum_real[k] ^ {14{real_sign}};
+      end else if (chunk_add_imag[k]) begin
+        chunk_a[k] = metric[14 * k +: 14];
+        chunk_b[k] = sum_imag[k] ^ {14{imag_sign}};
+      end else begin
+        chunk_a[k] = metric[14 * k +: 14];
+        chunk_b[k] = ~peak[14 * k +: 14];
+      end
+    end
+  end
+
+  always_comb begin
+    if (op_product) begin
+      chunk_carry_in[0] = 1'b0;
+    end else if (op_abs_real) begin
+      chunk_carry_in[0] = real_sign;
+    end else if (op_add_imag) begin
+      chunk_carry_in[0] = imag_sign;
+    end else begin
+      chunk_carry_in[0] = 1'b0;
+    end
+  end
+
+  assign chunk_carry_in[2:1] = carry;
+
+  for (genvar k = 0; k < 3; k++) begin : g_chunk
+    assign {chunk_carry_out[k], chunk_sum[k]} = {1'b0, chunk_a[k]} + {1'b0, chunk_b[k]} + 15'(chunk_carry_in[k]);
+  end
+
+  // correlation sums, 42-bit wrap-around
+  always_ff @(posedge clk) begin
+    if (rst || !enable) begin
+      sum_real <= '0;
+      sum_imag <= '0;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        if (chunk_product[k] && !chunk_imag[k]) begin
+          sum_real[k] <= chunk_sum[k];
+        end
+        if (chunk_product[k] && chunk_imag[k]) begin
+          sum_imag[k] <= chunk_sum[k];
+        end
+      end
+    end
+  end
+
+  // metric |re s| + |im s| and its compare with the peak
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (chunk_abs_real[k] || chunk_add_imag[k]) begin
+        metric[14 * k +: 14] <= chunk_sum[k];
+      end
+    end
+    if (chunk_abs_real[2]) begin
+      metric[42] <= 1'b0;
+    end
+    if (chunk_add_imag[2]) begin
+      metric[42] <= chunk_carry_out[2];
+    end
+    if (chunk_compare[2]) begin
+      greater <= (metric[42] & ~peak[42]) | ((metric[42] | ~peak[42]) & chunk_carry_out[2]);
+    end
+  end
+
+  // slot phases after each strobe
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= '0;
+    end else begin
+      phase <= {phase[5:0], sample_strobe};
+    end
+  end
+
+  // sample position against the nominal end of the symbol being searched
+  assign next_symbol = (symbol == 5'(LAST_SYMBOL)) ? 5'd0 : symbol + 5'd1;
+  assign long_next   = (next_symbol == 5'd0) || (next_symbol == 5'(SLOT_SYMBOLS));
+  assign short_cp    = (symbol != 5'd0) && (symbol != 5'(SLOT_SYMBOLS));
+
+  always_comb begin
+    if (sample_index == '0) begin
+      next_position = POSITION_BITS'(1);
+    end else if (position == SEARCH_LAST) begin
+      next_position = long_next ? AFTER_LONG : AFTER_SHORT;
+    end else begin
+      next_position = position + POSITION_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      position <= '0;
+      symbol   <= '0;
+    end else if (phase[5]) begin
+      position <= next_position;
+      if (sample_index == '0) begin
+        symbol <= 5'(LAST_SYMBOL);
+      end else if (position == SEARCH_LAST) begin
+        symbol <= next_symbol;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !enable) begin
+      count <= '0;
+    end else if (phase[5] && sample_active && count != COUNT_BITS'(COUNT_ARMED)) begin
+      count <= count + COUNT_BITS'(1);
+    end
+  end
+
+  // peak search over e-64 to e+64, earliest largest metric
+  assign search_first = enable && short_cp && (position == SEARCH_FIRST) && (count == COUNT_BITS'(COUNT_ARMED));
+
+  always_ff @(posedge clk) begin
+    if (phase[4] && (search_first || (armed && greater))) begin
+      peak          <= metric;
+      peak_position <= position[7:0];
+    end
+  end
+
+  assign peak_valid = (|peak[42:32]) || (peak[31:16] >= threshold);
+  assign measure    = phase[5] && armed && (position == SEARCH_LAST);
+
+  // lock
+  assign difference    = 9'(signed'(peak_position)) - 9'(offset);
+  assign near_previous = (difference >= -9'sd1) && (difference <= 9'sd1);
+  assign near_offset   = (difference >= -9'sd4) && (difference <= 9'sd4);
+
+  // while unlocked, offset holds the previous measurement
+  always_ff @(posedge clk) begin
+    if (rst || !enable) begin
+      armed      <= 1'b0;
+      locked     <= 1'b0;
+      run_length <= 2'd0;
+      misses     <= 2'd0;
+    end else begin
+      if (phase[4] && search_first) begin
+        armed <= 1'b1;
+      end
+
+      if (measure) begin
+        armed <= 1'b0;
+        if (!locked) begin
+          if (!peak_valid) begin
+            run_length <= 2'd0;
+          end else if (run_length != 2'd0 && near_previous) begin
+            if (run_length == 2'd2) begin
+              locked     <= 1'b1;
+              run_length <= 2'd0;
+            end else begin
+              run_length <= run_length + 2'd1;
+            end
+          end else begin
+            run_length <= 2'd1;
+          end
+        end else if (peak_valid && near_offset) begin
+          misses <= 2'd0;
+        end else if (misses == 2'd3) begin
+          locked <= 1'b0;
+          misses <= 2'd0;
+        end else begin
+          misses <= misses + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (measure && peak_valid && (!locked || near_offset)) begin
+      offset <= peak_position;
+    end
+  end
+
+  // window request when the sample at e + offset is written
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      win_req <= 1'b0;
+    end else begin
+      win_req <= phase[6] && enable && locked && (position == POSITION_BITS'(offset));
+    end
+  end
+
+  assign win_symbol   = symbol;
+  assign win_subframe = ((symbol == 5'(LAST_SYMBOL)) && !position[POSITION_BITS-1] && (position != '0))
+                        ? ((subframe_number == 4'd0) ? 4'd9 : subframe_number - 4'd1)
+                        : subframe_number;
+  assign win_start    = sample_addr + 12'(BUFFER_DEPTH - N + 1);
+
+  // checks
+  assign busy = (product_step != STEP_DONE) | stage0_valid | stage1_valid | stage2_valid | (|chunk_product[2:1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(sample_strobe && enable && busy))
+        else $error("sample strobe while the previous sample is still in the tracker");
+      assert (!(|(chunk_product & (chunk_abs_real | chunk_add_imag | chunk_compare))))
+        else $error("product and metric pass meet on the adder");
+      assert (!(rd_valid && received == 2'd3))
+        else $error("tracker read response without a request");
+    end
+  end
+
+endmodule
