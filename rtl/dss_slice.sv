@@ -131,6 +131,7 @@ module dss_slice
   logic [TRACKERS-1:0] tracker_locked;
   logic [AXC_COUNT-1:0] ecc_error;
   logic        classifier_ready;
+  logic        fft_busy;
   logic        accum_ready;
 
   ctrl_decode #(
@@ -244,7 +245,6 @@ module dss_slice
   logic        fft_in_first;
   logic        fft_in_size;
   window_tag_t fft_in_tag;
-  logic        fft_busy;
   logic        fft_out_valid;
   logic [31:0] fft_out_data;
   logic [10:0] fft_out_bin;

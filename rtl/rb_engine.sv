@@ -249,7 +249,12 @@ module rb_engine #(
 
   always_comb begin
     merge_wdata = mem_rdata;
-    merge_wdata[8 * merge_byte +: 8] = energy_flags;
+    // constant selects: the variable part-select write was read differently by the synthesis front end
+    for (int index = 0; index < 7; index++) begin
+      if (merge_byte == 3'(index)) begin
+        merge_wdata[8 * index +: 8] = energy_flags;
+      end
+    end
     if (sweep_reference) begin
       merge_wdata[63:56] = record_presence ? mem_rdata[63:56] | reference_flags : reference_flags;
     end

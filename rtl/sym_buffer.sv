@@ -199,7 +199,7 @@ module sym_buffer (
       trk_rd_valid[0] <= read_done & ~read_done_port;
       trk_rd_valid[1] <= read_done & read_done_port;
       fft_error       <= fft_decoding & fft_uncorrectable;
-      ecc_error       <= fft_error | ((new_valid | (|trk_rd_valid)) & track_uncorrectable);
+      ecc_error       <= fft_error | (new_valid & track_uncorrectable);
     end
   end
 

@@ -137,8 +137,14 @@ module dss_slice_tb;
   logic [15:0] status_history [HISTORY];
   int          figure_value = -1;
 
-  assign core_rst_n = core_holds == 0;
-  assign rx_rst_n = rx_holds == 0;
+  // both resets fall just after time 0, so their synchronizers see an edge from a random start
+  logic power_up = 1'b1;
+
+  initial
+    #1ps power_up = 1'b0;
+
+  assign core_rst_n = power_up | (core_holds == 0);
+  assign rx_rst_n = power_up | (rx_holds == 0);
 
   function automatic void fail_check(input string message);
     failed++;

@@ -32,7 +32,6 @@ module ctrl_decode_tb #(
   logic [2:0]           table_we;
   logic [7:0]           table_addr;
   logic [31:0]          table_wdata;
-  logic [2:0]           table_valid;
   logic [TRACKERS-1:0]  tracker_locked = '0;
   logic [AXC_COUNT-1:0] ecc_error = '0;
   logic                 engine_ready = 1'b0;
@@ -73,7 +72,6 @@ module ctrl_decode_tb #(
     .table_we            (table_we),
     .table_addr          (table_addr),
     .table_wdata         (table_wdata),
-    .table_valid         (table_valid),
     .tracker_locked      (tracker_locked),
     .ecc_error           (ecc_error),
     .engine_ready        (engine_ready),
@@ -193,8 +191,8 @@ module ctrl_decode_tb #(
         || track_threshold !== expected_register[5] || readout_period !== expected_register[6][7:0]) begin
       fail({step, ": registers differ"});
     end
-    if (table_valid !== expected_valid || status_table_valid !== expected_valid) begin
-      fail($sformatf("%s: table flags %b expected %b", step, table_valid, expected_valid));
+    if (status_table_valid !== expected_valid) begin
+      fail($sformatf("%s: table flags %b expected %b", step, status_table_valid, expected_valid));
     end
     if (status_packet_error !== expected_error) begin
       fail($sformatf("%s: packet error %b expected %b", step, status_packet_error, expected_error));
