@@ -9,7 +9,7 @@ BENCH    := $(filter-out $(MODELS),$(sort $(wildcard tb/*.sv)))
 CASES    := workload rx_reset core_reset both_resets tables collision unlocked weak_interleaved offsets
 SIGNOFF  := signoff/$(DESIGN).toml
 
-.PHONY: all lint unit cases bench check ci signoff signoff-function early clean
+.PHONY: xcheck all lint unit cases bench check ci test test-function test-flow signoff signoff-function clean
 
 all: lint bench
 
@@ -33,7 +33,7 @@ bench: $(BUILD)/bench/Vdss_slice_tb
 	done
 
 check:
-	python3 model/selftest.py
+	python3 -m model.selftest
 
 -include flow/flow.mk
 
@@ -43,5 +43,23 @@ signoff-function:
 ci:
 	bash .ci/run
 
+# the checks that every landing runs: function sign-off groups and the flow through placement, side by side
+test:
+	$(MAKE) lint
+	$(MAKE) check
+	$(MAKE) -j 2 test-function test-flow
+
+test-function:
+	mkdir -p $(BUILD)
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function
+
+test-flow:
+	$(MAKE) NUM_CORES=8 place
+	$(MAKE) NUM_CORES=8 flow-ci
+
 clean:
 	rm -rf $(BUILD)/bench
+
+# four-state check of the synthesized netlist
+xcheck: $(BUILD)/$(DESIGN)/1_synth.v
+	bash scripts/xcheck.sh $<

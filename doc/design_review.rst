@@ -6,59 +6,120 @@ The plan was reviewed against the requirements before design work began, by work
 First review
 ------------
 
-===== ======== ================================================================ ======================================================================== ==============================================
-Case  Severity Failing case                                                     Fix                                                                      Covered by
-===== ======== ================================================================ ======================================================================== ==============================================
-R1    serious  An LTE window followed at once by an NR window: a bypassed last  In 1,024-point mode the last stage passes data through its delay memory  bench ``workload`` (every LTE symbol end is
-               stage would send the NR output while the delay-1,024 memory      as a plain delay with its butterfly idle, so both sizes have the same    followed by NR windows, per-RB patterns
-               still drains the LTE symbol, and 1,024 outputs collide.          latency.                                                                 compared with the model); unit test of
-                                                                                                                                                         ``fft_engine`` (random sizes back to back)
-R2    serious  NR's 612 subcarriers centre on DC, so natural-order bin 0 falls  Odd-index input samples are negated, so the output runs from -N/2 to      bench ``workload`` (energy in NR RB 25 and in
-               inside RB 25 and every NR RB sum is wrong if summing starts at   N/2-1 and every RB is 12 consecutive bins.                               the LTE RBs next to DC)
-               bin 0.
-R3    serious  FIFO pointers reset by different resets give five entries in a   One reset domain with a flush state, reset-done flag through a           bench ``rx_reset``, ``core_reset`` and
-               four-entry FIFO, and an rx reset released with rx_fclk stopped   synchronizer, Gray pointer stable for 3 cycles before the flush ends,    ``both_resets``; unit test of ``lane_cdc``
-               leaves a three-bit Gray jump.                                    core_rst_n into the rx domain through an asynchronous-assert
-                                                                                synchronizer.
-R4    serious  The moving sum subtracts products that were never added after a  L fixed at the short prefix, subtraction only after L products since a   bench ``core_reset`` (stale buffer contents);
-               reset or a prefix change, leaving an offset larger than a peak.  clear, 42-bit wrap-around sums.                                          unit test of ``cp_tracker`` (random start)
-R5    serious  Cross-antenna sums in arrival order mix two symbols after a link Window requests tagged with technology and symbol number from one        bench ``rx_reset`` (reset between two AxCs'
-               loss between two AxCs' window ends.                              timeline; symbols closed on a tag change or deadline with an antenna     window ends) and ``unlocked``
-                                                                                mask; a link loss drops the whole symbol for every AxC.
-R6    serious  Macro contents survive reset, so increments add onto stale       Both occupancy maps and the metrics memory are swept to zero in 256      bench ``core_reset``; gate-level simulation
-               counts and partial sums after core_rst_n.                        cycles after core_rst_n, no counts sent before.                          from random and all-ones starts
-R7    serious  tx_fclk insertion on a balanced tree is about 500 ps against     TX group at the top of the usable notch edge; divider and TX launch      insertion and per-lane skew report on the
-               420.                                                             flip-flops on an early trunk tap.                                        routed design at SS and FF
-R8    serious  The TX window leaves about 1 ps of setup slack with identical    Identical cells on one leaf net, fewer stages to the pins, tx_fclk made  sign-off slack on tx_data in func mode at SS
-               paths after OCV.                                                 about 11 ps later than the data.                                         and FF; per-lane skew report
-R9    minor    With tracker reads ahead of the write, a write can wait about    Write always first, tracker reads at fixed phases, SECDED encoded        bench ``workload`` (timestamp of every
-               13 cycles.                                                       before the FIFO, two-flop synchronizer with an unregistered empty check. subframe marker); assertion on the bank queue
-                                                                                                                                                         wait in ``sym_buffer``
-R10   minor    The W2048 octant needs 257 entries in a 256-word table.          Store m = 1 to 256, m = 0 is unity in logic.                             bench ``workload`` (tone on the bins of the
-                                                                                                                                                         45-degree entry); unit test of ``fft_engine``
-R11   minor    A twiddle load during analysis, or one with a bad CRC, corrupts  Loads only while analysis is stopped, valid flag set on a CRC pass,      bench ``tables``
-               a table in use.                                                  analysis cannot start on an invalid table.
-R12   minor    A read-and-clear between an increment's read and write is        Address compare with forwarding in ``occ_accum``.                        bench ``collision``; assertions in
-               overwritten and counted twice.                                                                                                            ``occ_accum``; unit test of ``occ_accum``
-R13   minor    Four 7 um channels do not fit in the leg with any halo.          Channels of 6.5 to 6.9 um with no halo, macros' backs on the leg edges.  CI floorplan check; placed layout picture
-R14   minor    The RX setup budget left out OCV (about 37 ps).                  Short rx_fclk capture tree; budget restated with OCV.                    sign-off slack on rx_data and rx_ctrl at SS
-                                                                                                                                                         and FF; per-lane skew report
-===== ======== ================================================================ ======================================================================== ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - An LTE window followed at once by an NR window: a bypassed last stage would send the NR output while the delay-1,024 memory still drains the LTE symbol, and 1,024 outputs collide.
+     - In 1,024-point mode the last stage passes data through its delay memory as a plain delay with its butterfly idle, so both sizes have the same latency.
+     - bench ``workload`` (every LTE symbol end is followed by NR windows, per-RB patterns compared with the model); unit test of ``fft_engine`` (random sizes back to back)
+   * - R2
+     - serious
+     - NR's 612 subcarriers centre on DC, so natural-order bin 0 falls inside RB 25 and every NR RB sum is wrong if summing starts at bin 0.
+     - Odd-index input samples are negated, so the output runs from -N/2 to N/2-1 and every RB is 12 consecutive bins.
+     - bench ``workload`` (energy in NR RB 25 and in the LTE RBs next to DC)
+   * - R3
+     - serious
+     - FIFO pointers reset by different resets give five entries in a four-entry FIFO, and an rx reset released with rx_fclk stopped leaves a three-bit Gray jump.
+     - One reset domain with a flush state, reset-done flag through a synchronizer, Gray pointer stable for 3 cycles before the flush ends, core_rst_n into the rx domain through an asynchronous-assert synchronizer.
+     - bench ``rx_reset``, ``core_reset`` and ``both_resets``; unit test of ``lane_cdc``
+   * - R4
+     - serious
+     - The moving sum subtracts products that were never added after a reset or a prefix change, leaving an offset larger than a peak.
+     - L fixed at the short prefix, subtraction only after L products since a clear, 42-bit wrap-around sums.
+     - bench ``core_reset`` (stale buffer contents); unit test of ``cp_tracker`` (random start)
+   * - R5
+     - serious
+     - Cross-antenna sums in arrival order mix two symbols after a link loss between two AxCs' window ends.
+     - Window requests tagged with technology and symbol number from one timeline; symbols closed on a tag change or deadline with an antenna mask; a link loss drops the whole symbol for every AxC.
+     - bench ``rx_reset`` (reset between two AxCs' window ends) and ``unlocked``
+   * - R6
+     - serious
+     - Macro contents survive reset, so increments add onto stale counts and partial sums after core_rst_n.
+     - Both occupancy maps and the metrics memory are swept to zero in 256 cycles after core_rst_n, no counts sent before.
+     - bench ``core_reset``; gate-level simulation from random and all-ones starts
+   * - R7
+     - serious
+     - tx_fclk insertion on a balanced tree is about 500 ps against 420.
+     - TX group at the top of the usable notch edge; divider and TX launch flip-flops on an early trunk tap.
+     - insertion and per-lane skew report on the routed design at SS and FF
+   * - R8
+     - serious
+     - The TX window leaves about 1 ps of setup slack with identical paths after OCV.
+     - Identical cells on one leaf net, fewer stages to the pins, tx_fclk made about 11 ps later than the data.
+     - sign-off slack on tx_data in func mode at SS and FF; per-lane skew report
+   * - R9
+     - minor
+     - With tracker reads ahead of the write, a write can wait about 13 cycles.
+     - Write always first, tracker reads at fixed phases, SECDED encoded before the FIFO, two-flop synchronizer with an unregistered empty check.
+     - bench ``workload`` (timestamp of every subframe marker); assertion on the bank queue wait in ``sym_buffer``
+   * - R10
+     - minor
+     - The W2048 octant needs 257 entries in a 256-word table.
+     - Store m = 1 to 256, m = 0 is unity in logic.
+     - bench ``workload`` (tone on the bins of the 45-degree entry); unit test of ``fft_engine``
+   * - R11
+     - minor
+     - A twiddle load during analysis, or one with a bad CRC, corrupts a table in use.
+     - Loads only while analysis is stopped, valid flag set on a CRC pass, analysis cannot start on an invalid table.
+     - bench ``tables``
+   * - R12
+     - minor
+     - A read-and-clear between an increment's read and write is overwritten and counted twice.
+     - Address compare with forwarding in ``occ_accum``.
+     - bench ``collision``; assertions in ``occ_accum``; unit test of ``occ_accum``
+   * - R13
+     - minor
+     - Four 7 um channels do not fit in the leg with any halo.
+     - Channels of 6.5 to 6.9 um with no halo, macros' backs on the leg edges.
+     - CI floorplan check; placed layout picture
+   * - R14
+     - minor
+     - The RX setup budget left out OCV (about 37 ps).
+     - Short rx_fclk capture tree; budget restated with OCV.
+     - sign-off slack on rx_data and rx_ctrl at SS and FF; per-lane skew report
 
 Second reading
 --------------
 
-===== ======== ================================================================ ======================================================================== ==============================================
-Case  Severity Failing case                                                     Fix                                                                      Covered by
-===== ======== ================================================================ ======================================================================== ==============================================
-S1    serious  Only LTE data in RB 10 of LTE symbol 2, which has no cell        Per-symbol energy flags are kept in the metrics memory's free words      bench ``weak_interleaved``
-               reference signal: energy alone counts it as NR too, correlation  until the slot's reference symbols decide which technology each RB
-               alone counts it empty.                                           carries; a symbol counts for a technology when its energy flag is set
-                                                                                and the RB is present in its slot.
-S2    serious  A window steered three samples late is requested after the       The tag is the tracker's own symbol number (the symbol that holds the    bench ``workload`` and ``offsets``; unit test
-               timeline has moved on, so it is tagged with the next symbol.     window's middle sample), taken with the symbol's subframe number.        of ``cp_tracker``
-S3    serious  Interleaved LTE and NR windows change the tag at every window,   One open symbol, antenna mask and deadline for each technology; only a   bench ``weak_interleaved``
-               so every symbol closes after one antenna.                        window of the same technology closes a symbol.
-S4    serious  A reload cut by a link loss before its CRC leaves a corrupt      One valid flag a table, cleared at the load header and set only when a   bench ``tables``
-               table marked valid.                                              complete load passes its CRC; analysis needs all three.
-===== ======== ================================================================ ======================================================================== ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Only LTE data in RB 10 of LTE symbol 2, which has no cell reference signal: energy alone counts it as NR too, correlation alone counts it empty.
+     - Per-symbol energy flags are kept in the metrics memory's free words until the slot's reference symbols decide which technology each RB carries; a symbol counts for a technology when its energy flag is set and the RB is present in its slot.
+     - bench ``weak_interleaved``
+   * - S2
+     - serious
+     - A window steered three samples late is requested after the timeline has moved on, so it is tagged with the next symbol.
+     - The tag is the tracker's own symbol number (the symbol that holds the window's middle sample), taken with the symbol's subframe number.
+     - bench ``workload`` and ``offsets``; unit test of ``cp_tracker``
+   * - S3
+     - serious
+     - Interleaved LTE and NR windows change the tag at every window, so every symbol closes after one antenna.
+     - One open symbol, antenna mask and deadline for each technology; only a window of the same technology closes a symbol.
+     - bench ``weak_interleaved``
+   * - S4
+     - serious
+     - A reload cut by a link loss before its CRC leaves a corrupt table marked valid.
+     - One valid flag a table, cleared at the load header and set only when a complete load passes its CRC; analysis needs all three.
+     - bench ``tables``
+   * - S5
+     - serious
+     - On DSS traffic with LTE and NR at equal power in one symbol, the single-symbol peak of ``|Re S| + |Im S|`` lands within one sample of the boundary in about a quarter of the symbols, and three consecutive agreeing measurements are rare, so the trackers as specified seldom lock (the reference model locked in none of 12 trials).
+     - None yet. The reference model points to three remedies to weigh: the magnitude ``|S|`` as the metric (72% of peaks within one sample, against 50% on the same data), a wider lock tolerance with the window backed off into the prefix, and peak accumulation over several symbols.
+     - Open. The test cases draw each symbol's data until the measured peaks fall on the boundary, so no bench run shows this case.

@@ -1,0 +1,48 @@
+# TARWEED-DSS slice
+
+TARWEED-DSS is one slice of a fronthaul test instrument ASIC: an LTE/NR dynamic spectrum sharing analyzer for one 4T4R radio under test. Four antenna-carrier streams of 16-bit IQ at 30.72 Msps arrive from the die-to-die PHY on a forwarded-clock DDR link. The slice tracks the LTE and NR symbol timing of each stream from its cyclic prefixes, transforms every LTE and NR symbol in one shared 2,048/1,024-point FFT, classifies every resource block of every symbol by its energy and its reference-signal correlation, and sends occupancy counts on two DDR transmit lanes. It is one flat level, `dss_slice`, in ASAP7 at 1,105.92 MHz with 19 SRAM macros, on an L-shaped outline around the PHY's notch.
+
+![placed layout](runs/images/place.png)
+
+The design is **not signed off**. The table gives each target of the specification against the latest measured figure, with the run that measured it.
+
+@TARGETS@
+
+## Documents
+
+| document | contents |
+|---|---|
+| [doc/specification.rst](doc/specification.rst) | function, units, memories, clocks, resets, floorplan and the derivation of the main sizes and margins |
+| [doc/interface.rst](doc/interface.rst) | ports, lane and frame formats, registers, classification rule, ordering where requests meet |
+| [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the tests that cover them |
+| [runs/README.rst](runs/README.rst) | table of flow and sign-off runs, with a record of each run that decided something |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module a file; `rtl/mem/` SRAM wrappers, `rtl/lib/` clock mux, reset synchronizer and two-flop synchronizer |
+| `tb/` | top-level self-checking testbench `dss_slice_tb`; `tb/models/` behavioural models of the six SRAM macros |
+| `model/` | reference model (Python and NumPy); `model/make_cases.py` writes `tests/cases/` |
+| `tests/cases/` | generated stimulus and expected frames, one folder a bench run |
+| `tests/unit/` | unit testbenches of the RTL units |
+| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) |
+| `flow/` | Tcl flow: `flow/lib/` stage scripts, `flow/dss_slice/` the block's setup, floorplan, grid, placement, clock and ECO files, `flow/flow.mk` make targets |
+| `signoff/` | sign-off configuration; `dss_slice.limits.toml` holds the specification's limits |
+| `scripts/` | the project's own checks (floorplan and scan targets, unit test runner) |
+
+## Tools
+
+The project needs OpenROAD, Yosys with its built-in slang front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the ASAP7 kit as installed with OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the installed `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS of `signoff run signoff/dss_slice.toml` signs the design off.
+
+## Test
+
+```
+make test
+```
+
+runs the lint, the reference model's self-test, the sign-off command's function checks (`lock`, `design`, `bench`, `mutants`) and, beside them, the flow from synthesis through placement with the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed database. CI runs `bash .ci/run`, which calls `make test`.
+
+Other targets: `make bench` runs every bench case on the RTL with Verilator, `make unit` the unit testbenches, `make cases` regenerates the test cases, `make synth`, `make floorplan` and `make place` run the flow stages into `build/dss_slice/`.
+
+@OPEN@
