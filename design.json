@@ -84,7 +84,8 @@
       "+case=collision",
       "+case=unlocked",
       "+case=weak_interleaved",
-      "+case=offsets"
+      "+case=offsets",
+      "+case=test_clocks"
     ]
   },
   "spec": "doc/specification.rst",

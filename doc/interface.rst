@@ -34,7 +34,7 @@ Port                         Dir    Width Function
 ``scan_out``                 out    8     scan chain outputs
 ============================ ====== ===== ==========================================================
 
-Every status output is registered on core_clk. ``time_strobe`` and ``time_count`` are sampled on core_clk. In functional mode ``test_mode`` and ``scan_en`` are 0.
+Every status output is registered on core_clk. ``time_strobe`` and ``time_count`` are sampled on core_clk. In functional mode ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1 every register, the ``tx_fclk`` divider included, runs on ``scan_clk``.
 
 Receive lanes
 -------------

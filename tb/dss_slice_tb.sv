@@ -19,7 +19,10 @@ module dss_slice_tb;
   localparam int PRINT_LIMIT = 200;
   localparam logic [31:0] SYNC_WORD = 32'h1ACF_FC1D;
   localparam real RX_PERIOD = 2.0345;
+  localparam real SCAN_PERIOD = 10.0;
   localparam real DEFAULT_PHASE_PS = 500.0;
+  localparam int SCAN_CYCLES = 24;
+  localparam int RETURN_CYCLES = 32;
 
   logic        core_clk = 1'b0;
   logic        core_rst_n;
@@ -61,6 +64,7 @@ module dss_slice_tb;
   int           event_count = 0;
   real          phase_ps = 0.0;
   real          core_period = 0.9042;
+  bit           core_clock_stopped = 1'b0;
   bit           loaded = 1'b0;
 
   // verdict
@@ -210,6 +214,8 @@ module dss_slice_tb;
       fail_check("no case named: run with +case=<name>");
       return;
     end
+    if (case_name == "test_clocks")
+      return;
     foreach (names[i]) begin
       handle = $fopen(case_file(names[i]), "r");
       if (handle == 0)
@@ -680,6 +686,7 @@ module dss_slice_tb;
       end else if (status_ready && !ready_seen) begin
         ready_seen = 1'b1;
         passed++;
+        $display("note: status_ready rose %0d cycles after core_rst_n ended", cycle - core_release_cycle);
       end
     end
   endtask
@@ -851,6 +858,90 @@ module dss_slice_tb;
                     index, frame_buffer[3][15:0], status_history[stamp % HISTORY]));
   endtask
 
+  // test mode clocking
+  task automatic count_tx_toggles(input int edges, output int toggles, output int glitches);
+    logic previous;
+
+    toggles = 0;
+    glitches = 0;
+    previous = tx_fclk;
+    for (int i = 0; i < edges; i++) begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 4.0);
+      if (tx_fclk !== previous)
+        toggles++;
+      previous = tx_fclk;
+      #(SCAN_PERIOD / 4.0);
+      scan_clk = 1'b0;
+      if (tx_fclk !== previous)
+        glitches++;
+    end
+  endtask
+
+  task automatic run_test_clocks();
+    int toggles;
+    int glitches;
+    int misses = 0;
+    logic previous;
+
+    $display("case test_clocks: functional reset, then scan_clk on the core domain with test_mode 1 and scan_en 0");
+    fork
+      begin
+        repeat (2 * INITIAL_RESET_CYCLES)
+          #(RX_PERIOD / 2.0) rx_fclk = ~rx_fclk;
+      end
+    join_none
+    repeat (INITIAL_RESET_CYCLES)
+      @(negedge core_clk);
+    core_holds = 0;
+    rx_holds = 0;
+    repeat (16)
+      @(negedge core_clk);
+
+    // nothing is judged before the reset has acted on the divider
+    previous = tx_fclk;
+    for (int i = 0; i < RETURN_CYCLES; i++) begin
+      @(negedge core_clk);
+      if (tx_fclk === previous)
+        misses++;
+      previous = tx_fclk;
+    end
+    check(misses == 0, $sformatf("tx_fclk missed %0d of %0d core_clk edges before test_mode", misses, RETURN_CYCLES));
+
+    // core_clk and rx_fclk stop low so that the muxes switch without a glitch
+    core_clock_stopped = 1'b1;
+    wait (!core_clk);
+    #(core_period);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    #(SCAN_PERIOD);
+    count_tx_toggles(SCAN_CYCLES, toggles, glitches);
+    check(toggles == SCAN_CYCLES && glitches == 0,
+          $sformatf("with test_mode 1 tx_fclk toggled on %0d of %0d scan_clk rising edges and %0d times elsewhere",
+                    toggles, SCAN_CYCLES, glitches));
+
+    // back to core_clk, while scan_clk keeps running
+    test_mode = 1'b0;
+    #(SCAN_PERIOD);
+    core_clock_stopped = 1'b0;
+    fork
+      repeat (8)
+        #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+    join_none
+    repeat (4)
+      @(negedge core_clk);
+    misses = 0;
+    previous = tx_fclk;
+    for (int i = 0; i < RETURN_CYCLES; i++) begin
+      @(negedge core_clk);
+      if (tx_fclk === previous)
+        misses++;
+      previous = tx_fclk;
+    end
+    check(misses == 0, $sformatf("after test_mode fell tx_fclk missed %0d of %0d core_clk edges", misses, RETURN_CYCLES));
+  endtask
+
   // verdict
   task automatic finish_run();
     if (finishing)
@@ -954,12 +1045,18 @@ module dss_slice_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       $display("note: no +period_ns given, core_clk runs at %0.4f ns", core_period);
     fork
-      forever #(core_period / 2.0) core_clk = ~core_clk;
+      forever begin
+        #(core_period / 2.0);
+        if (!core_clock_stopped || core_clk)
+          core_clk = ~core_clk;
+      end
     join_none
 
     load_case(case_ok);
     if (case_ok)
       run_case();
+    else if (case_name == "test_clocks" && failed == 0)
+      run_test_clocks();
     finish_run();
   end
 
