@@ -1,0 +1,108 @@
+set design dss_slice
+set kit $::env(FLOW_HOME)/platforms/asap7
+set build_dir build/$design
+
+# kit views
+set tech_lef $kit/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+set macro_masters {
+  fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeram7_128x64
+  fakeregfile_64x64 fakeram7_256x32
+}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $kit/lef/$master.lef
+  lappend macro_libs $kit/lib/NLDM/$master.lib
+}
+
+proc corner_libs {corner vts} {
+  set libs {}
+  foreach vt $vts {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set found [glob -nocomplain $::kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+      lappend libs [lindex [lsort $found] 0]
+    }
+  }
+  return $libs
+}
+
+# RVT comes first, so flip-flops, clock gates and clock buffers are RVT
+set vt_list {RVT LVT SLVT}
+set slow_libs [corner_libs SS $vt_list]
+set slvt_share_max 0.25
+
+# synthesis
+set rtl_files [concat rtl/dss_pkg.sv [lsort [glob rtl/lib/*.sv]] [lsort [glob rtl/mem/*.sv]] \
+  [lsort [glob rtl/*.sv]]]
+set expected_macros 19
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_min_flops 4
+set synth_period_ps 904
+
+# DFFHQx4 and DFFLQx4 have no scan twin, so every flop must map to a QN flop
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+
+# floorplan
+set core_utilization 0.53
+set utilization_max 0.70
+set aspect_ratio 1.4
+set site asap7sc7p5t
+set core_margin 0.54
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set channel_min 6.5
+set channel_max 6.9
+set macro_block_layers {M1 M2 M3 M4}
+
+# macros by master and instance path, the engine row from the bend leftwards in stage order
+set engine_row {
+  fakeram7_256x32 {*u_fft_engine.g_stage\[5\].*u_rotator*}
+  fakeregfile_64x64 {*u_fft_engine.g_stage\[6\].u_stage*}
+  fakeregfile_64x64 {*u_fft_engine.g_stage\[7\].u_stage*}
+  fakeram7_256x32 {*u_fft_engine.g_stage\[7\].*u_rotator*}
+  fakeram7_128x64 {*u_fft_engine.g_stage\[8\].u_stage*}
+  fakeram_256x64 {*u_fft_engine.g_stage\[9\].u_stage*}
+  fakeram7_256x32 {*u_fft_engine.g_stage\[9\].*u_rotator*}
+  fakeram_256x128 {*u_fft_engine.g_stage\[10\].u_stage*}
+}
+set metrics_macro {fakeram_256x64 *u_rb_classifier*}
+set occupancy_macros {fakeram_256x128 *u_occ_accum*}
+set occupancy_gap 10.0
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set lane_pin_order {
+  tx_data[1] tx_fclk tx_data[0] rx_rst_n rx_data[3] rx_data[2] rx_fclk rx_ctrl rx_data[1] rx_data[0]
+}
+set lane_pin_pitch 4.8
+set lane_pin_top_gap 6.0
+set top_pin_pitch 1.44
+
+# power grid, bumps at the chip's pitch on each rail
+set bump_pitch 50.0
+set bump_offset 12.5
+
+# scan
+set scan_chain_count 8
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set lockup_latch DLLx1_ASAP7_75t_R
+set synchronizer_first_stage *stage_first*
+
+# placement
+set place_density 0.62
+set setup_margin_ps 0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7

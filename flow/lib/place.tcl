@@ -1,0 +1,29 @@
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+open_stage 2_floorplan
+read_constraints func
+set_dont_use $dont_use_cells
+
+# global placement
+set started [clock seconds]
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+puts "global placement: [expr {[clock seconds] - $started}] s"
+
+stitch_scan_chains
+save_stage 3_1_global_place
+estimate_parasitics -placement
+
+# repair
+buffer_ports -inputs -outputs
+repair_design
+source flow/$design/place.tcl
+puts "repair: [expr {[clock seconds] - $started}] s"
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_stage 3_place
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/3_place_paths.rpt
+save_stage 3_place
