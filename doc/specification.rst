@@ -156,7 +156,7 @@ Control decoder and timeline
 
 The timeline outputs are registered one cycle after ``rd_valid``. ``sample_strobe`` marks a new sample and is issued only while ``link_up`` is 1. ``sample_addr`` is a free-running sample counter modulo 4,096 and is the buffer address of that sample. ``sample_index`` (0 to 30,719) and ``subframe_number`` follow the markers as the Interface section "Timeline" defines, and ``timeline_valid`` is 1 from the first marker after the link comes up until the next link loss. ``link_epoch`` is a 2-bit count of ``link_lost`` pulses, used to discard windows that were requested before a link loss.
 
-Because samples arrive through a synchronizer, the interval between two strobes is 36 cycles on average and can be 35 or 37. Units that work in the sample slot must finish their work in 35 cycles.
+Because samples arrive through a synchronizer, the interval between two strobes is 36 cycles on average and can lie between 34 and 38 cycles when a synchronizer resolves late. Units that work in the sample slot must finish their work in 34 cycles.
 
 The packet parser checks the CRC-16 and executes register writes, table loads and commands with the refusal rules of the Interface. A table load writes one 32-bit entry for each two payload halfwords through ``table_we``, ``table_addr`` and ``table_wdata``. A load header is refused while RUN is 1 or ``fft_busy`` is 1. The header clears the table's valid flag and a matching CRC at the end sets it. The status outputs are registered here. ``status_lte_locked[a]`` and ``status_nr_locked[a]`` are the lock flags of trackers ``2a`` and ``2a+1``, and are 0 for an AxC beyond ``AXC_COUNT``.
 
@@ -169,7 +169,7 @@ Each AxC has two ``sram_2048x39`` banks. Sample address bit 9 selects the bank, 
 2. the sample write, which is queued on ``sample_strobe`` and issued when its bank is free,
 3. the tracker reads, LTE port before NR port.
 
-The write must be issued within 4 cycles of ``sample_strobe``, and an RTL assertion checks this. When the write is issued, the corrected sample is broadcast to both trackers for one cycle (``new_valid``, ``new_sample``). Each tracker port accepts at most three reads a sample, queued at least three deep, and returns them in request order within 30 cycles. The FFT port has a fixed latency of 3 cycles (``FFT_READ_LATENCY``: address register, macro read, decode register). SECDED decode corrects single errors and detects double errors on each read path, and ``ecc_error`` pulses on a double error.
+The write must be issued within 4 cycles of ``sample_strobe``, and an RTL assertion checks this. When the write is issued, the corrected sample is broadcast to both trackers for one cycle (``new_valid``, ``new_sample``). Each tracker port accepts at most three reads a sample, queued at least three deep, and returns them in request order within 30 cycles. The FFT port has a fixed latency of 3 cycles (``FFT_READ_LATENCY``): the macro is addressed from the scheduler's registered ``rd_en`` and ``rd_addr``, the read word is registered, and the decoded sample is registered again. SECDED decode corrects single errors and detects double errors on each read path. ``ecc_error`` pulses, one cycle after the data, on a double error in a transform read or in a sample just written. Tracker reads are not counted, because after a reset they read words that were never written.
 
 Prefix trackers
 ~~~~~~~~~~~~~~~
@@ -183,7 +183,7 @@ A window request (``win_req``) carries the buffer address of the first sample of
 FFT scheduler
 ~~~~~~~~~~~~~
 
-Requests enter a FIFO of 16 entries in request order, and requests in the same cycle enter in index order ``2a + tech``. For each window the scheduler reads N samples from the buffer of AxC ``axc``, one a cycle, at address ``(start + bitrev(j)) mod 4096`` for j = 0 to N - 1, where bitrev reverses the log2(N) bits of j. It drives the one-hot ``rd_en`` and the shared ``rd_addr``. Samples with j >= N/2, which have an odd time index, are negated in I and Q. The output to the engine follows the fixed read latency, with ``out_first`` on j = 0, ``out_size`` (1 for 2,048 points) and ``out_tag``, whose epoch is ``link_epoch`` at request time. Queued windows follow each other with no gap. When ``run`` is 0 the queue is emptied and no new window starts, but a window already being read is finished.
+Each tracker has one request register, and a queue of eight entries holds the order of the cycles in which requests arrived. Requests of one cycle are served in index order ``2a + tech``. A tracker requests again at least about 34,800 cycles after its previous request, and the longest wait in the queue is about 14,300 cycles, so one register a tracker is enough. For each window the scheduler reads N samples from the buffer of AxC ``axc``, one a cycle, at address ``(start + bitrev(j)) mod 4096`` for j = 0 to N - 1, where bitrev reverses the log2(N) bits of j. It drives the one-hot ``rd_en`` and the shared ``rd_addr``. Samples with j >= N/2, which have an odd time index, are negated in I and Q. The output to the engine follows the fixed read latency, with ``out_first`` on j = 0, ``out_size`` (1 for 2,048 points) and ``out_tag``, whose epoch is ``link_epoch`` at request time. Queued windows follow each other with no gap. When ``run`` is 0 the queue is emptied and no new window starts, but a window already being read is finished.
 
 FFT engine
 ~~~~~~~~~~
@@ -476,6 +476,28 @@ Power grid
 
 Signals use M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps and M7 straps, and the chip grid runs on M8 and M9. The grid is fed at bump sites on M9 at a 50 µm pitch for each rail, which the integration notes state as the chip's bump map. The M4 supply pins of each macro are reached by M5 straps. Static IR drop must stay within 3% of the supply on each rail, with 3 mW counted for each macro (57 mW for the 19 macros).
 
+Timing exceptions
+-----------------
+
+Every exception in the constraints is listed here with the reason it is true. The constraints repeat the reason in a comment above each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Exception
+     - Reason
+   * - multicycle 0 (setup) and -1 (hold) from core_clk to ``tx_data`` against ``tx_fclk``
+     - Each lane flip-flop loads a new bit on every core_clk rising edge, and the ``tx_fclk`` divider flip-flop toggles on the same edge, so the bit launched at edge k and the ``tx_fclk`` transition launched at edge k leave together. This is the edge-aligned relation of the Interface, and the check compares the two on one edge, against the limit of 50 ps either way. The testbench checks that ``tx_fclk`` toggles on every core_clk edge and that every frame bit is received in the cycle it was sent.
+   * - ``set_max_delay`` 900 ps with ``-ignore_clock_latency`` between rx_fclk and core_clk, with the hold check removed
+     - Every crossing is the FIFO's Gray pointers, the reset-done and flush flags (each through a two-flop synchronizer), or FIFO words read only after their pointer has been synchronized. The bound keeps the skew between the bits of a Gray pointer and the settling of a word below one core_clk period.
+   * - ``set_max_delay`` 900 ps from ``core_rst_n`` and ``rx_rst_n``, hold removed
+     - Both resets assert asynchronously and are released through their own synchronizers, so only the path to the synchronizer and the assertion path need a bound.
+   * - case analysis on ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` in func, on ``test_mode`` and ``scan_en`` in shift
+     - The modes are defined by these pins, which are static in each mode.
+   * - ``set_max_delay`` 900 ps from the functional inputs in shift mode, hold removed
+     - In shift mode every flip-flop takes its scan input, so these inputs reach no flip-flop, and the bound covers the paths to the clock gates and muxes.
+
 Sizes and margins
 -----------------
 
@@ -489,7 +511,7 @@ One AxC needs 14 x 2,048 + 28 x 1,024 = 57,344 transform cycles a millisecond. F
 Scheduler queue and buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-LTE symbol l ends with NR symbol 2l + 1. At each LTE symbol end all eight trackers request a window within the spread of their offsets (at most 128 samples). This burst is the worst queue: 4 x 2,048 + 4 x 1,024 = 12,288 cycles of reads. Bursts are at least 1,096 - 128 = 968 samples (34,848 cycles) apart, and a burst is served before the next begins. A window is therefore read completely within 12,288 cycles, about 342 sample periods, of its request. At most 8 requests are outstanding against a FIFO of 16.
+LTE symbol l ends with NR symbol 2l + 1. At each LTE symbol end all eight trackers request a window within the spread of their offsets (at most 128 samples). This burst is the worst queue: 4 x 2,048 + 4 x 1,024 = 12,288 cycles of reads. Bursts are at least 1,096 - 128 = 968 samples (34,848 cycles) apart, and a burst is served before the next begins. A window is therefore read completely within 12,288 cycles, about 342 sample periods, of its request. At most one request a tracker is outstanding, which the one request register a tracker holds.
 
 A window is requested when its last sample is written. Its first sample is overwritten 4,096 - N + 1 samples later, which is 2,049 sample periods for LTE. This leaves about 1,700 sample periods of margin over the worst queue. The oldest tracker operand, x(n-L-N), is 2,192 samples back for LTE, also within the 4,096 samples of the buffer.
 
