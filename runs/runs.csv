@@ -1,1 +1,6 @@
 run,commit,stage reached,cells,area_um2,WNS_ps,TNS_ps,hold_WNS_ps,overflow,DRC,record
+synth-axc2,e53d303,synthesis (AXC_COUNT 2),"60,121","29,606 (15 macros)",,,,,,first_synthesis.rst
+synth-axc3,e53d303,synthesis (AXC_COUNT 3),"67,702","37,453 (17 macros)",,,,,,first_synthesis.rst
+synth-axc4,e53d303,synthesis (AXC_COUNT 4),"74,770","45,263 (19 macros)",,,,,,first_synthesis.rst
+place-1,before e53d303,detailed placement (RVT only),"84,081","13,342 cells + 34,596 macros",-192.4,"-71,795.8",+22.2,,,placement.rst
+place-2,e53d303,detailed placement (LVT and SLVT by slack),"82,799","13,222 cells + 34,596 macros",-112.1 (core_clk -20.5),-470.2,+13.6,,,placement.rst
