@@ -11,6 +11,8 @@ module dss_slice_tb;
   localparam int SAMPLES_PER_SUBFRAME = 30720;
   localparam int SWEEP_CYCLES = 256;
   localparam int READY_SLACK = 8;
+  localparam int READY_EDGE = 259;
+  localparam int READY_LATE_EDGE = 260;
   localparam int PRESENT_LIMIT = 8;
   localparam int DELIVERY_CYCLES = 12;
   localparam int SETTLE_CYCLES = 64;
@@ -654,6 +656,7 @@ module dss_slice_tb;
     status_history[cycle % HISTORY] = status_word();
     if (!status_link_up)
       link_low_seen = 1'b1;
+    check_ready();
     if (cycle <= INITIAL_RESET_CYCLES + 1)
       return;
 
@@ -672,22 +675,30 @@ module dss_slice_tb;
       end
     end
     last_tx_fclk = tx_fclk;
+  endtask
 
-    if (core_holds == 0 && !ready_failed) begin
-      if (status_ready && cycle < core_release_cycle + SWEEP_CYCLES) begin
-        fail_check($sformatf("status_ready rose at cycle %0d, %0d cycles after core_rst_n ended", cycle, cycle - core_release_cycle));
-        ready_failed = 1'b1;
-      end else if (!status_ready && cycle > core_release_cycle + SWEEP_CYCLES + READY_SLACK) begin
-        fail_check($sformatf("status_ready is 0 at cycle %0d, %0d cycles after core_rst_n ended", cycle, cycle - core_release_cycle));
-        ready_failed = 1'b1;
-      end else if (!status_ready && ready_seen) begin
-        fail_check($sformatf("status_ready fell at cycle %0d without a core reset", cycle));
-        ready_failed = 1'b1;
-      end else if (status_ready && !ready_seen) begin
-        ready_seen = 1'b1;
-        passed++;
-        $display("note: status_ready rose %0d cycles after core_rst_n ended", cycle - core_release_cycle);
-      end
+  // edge 1 is the first core_clk rising edge after core_rst_n rises, judged at the falling edge that follows
+  task automatic check_ready();
+    int edge_number = cycle - core_release_cycle;
+
+    if (core_holds > 0 || ready_failed)
+      return;
+
+    if (!ready_seen && edge_number < READY_EDGE && status_ready !== 1'b0) begin
+      fail_check($sformatf("status_ready is %b after core_clk edge %0d from the release of core_rst_n (cycle %0d), expected 0 up to edge %0d",
+                           status_ready, edge_number, cycle, READY_EDGE - 1));
+      ready_failed = 1'b1;
+    end else if (!ready_seen && edge_number >= READY_LATE_EDGE && status_ready !== 1'b1) begin
+      fail_check($sformatf("status_ready is %b after core_clk edge %0d from the release of core_rst_n (cycle %0d), expected 1 from edge %0d or %0d",
+                           status_ready, edge_number, cycle, READY_EDGE, READY_LATE_EDGE));
+      ready_failed = 1'b1;
+    end else if (ready_seen && status_ready !== 1'b1) begin
+      fail_check($sformatf("status_ready is %b at cycle %0d without a core reset", status_ready, cycle));
+      ready_failed = 1'b1;
+    end else if (!ready_seen && status_ready === 1'b1) begin
+      ready_seen = 1'b1;
+      passed++;
+      $display("note: status_ready rose at core_clk edge %0d after core_rst_n ended", edge_number);
     end
   endtask
 
