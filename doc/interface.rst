@@ -208,6 +208,8 @@ Reset                  Minimum length                Effect
 
 No port accepts a transfer while the logic behind it is in reset.
 
+After ``core_rst_n`` rises, ``status_ready`` is 1 from the 259th core_clk rising edge on (two edges of the reset synchronizer, 256 sweep writes and the status register), or from the 260th when the synchronizer's first stage resolves late.
+
 Latency
 -------
 
