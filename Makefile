@@ -47,7 +47,7 @@ ci:
 test:
 	$(MAKE) lint
 	$(MAKE) check
-	$(MAKE) -j 2 test-function test-flow
+	$(MAKE) -j 3 test-function test-flow unit
 
 test-function:
 	mkdir -p $(BUILD)

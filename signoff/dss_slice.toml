@@ -60,3 +60,8 @@ output_ns = [0.0, 3.0]
 name = "tx_*"
 modes = ["shift"]
 output_ns = [0.0, 3.0]
+
+# bump feed points of the chip grid, 50 um apart a rail on M9, as flow/dss_slice/pdn.tcl places them
+[power]
+sources.VDD = [["M9", 387.500, 12.500], ["M9", 387.500, 62.500], ["M9", 387.500, 112.500], ["M9", 387.500, 162.500], ["M9", 387.500, 212.500], ["M9", 387.500, 262.500], ["M9", 337.500, 12.500], ["M9", 337.500, 62.500], ["M9", 337.500, 112.500], ["M9", 337.500, 162.500], ["M9", 337.500, 212.500], ["M9", 337.500, 262.500], ["M9", 287.500, 12.500], ["M9", 287.500, 62.500], ["M9", 287.500, 112.500], ["M9", 287.500, 162.500], ["M9", 287.500, 212.500], ["M9", 287.500, 262.500], ["M9", 237.500, 12.500], ["M9", 237.500, 62.500], ["M9", 237.500, 112.500], ["M9", 237.500, 162.500], ["M9", 237.500, 212.500], ["M9", 237.500, 262.500], ["M9", 187.500, 162.500], ["M9", 187.500, 212.500], ["M9", 187.500, 262.500], ["M9", 137.500, 162.500], ["M9", 137.500, 212.500], ["M9", 137.500, 262.500], ["M9", 87.500, 162.500], ["M9", 87.500, 212.500], ["M9", 87.500, 262.500], ["M9", 37.500, 162.500], ["M9", 37.500, 212.500], ["M9", 37.500, 262.500]]
+sources.VSS = [["M9", 362.500, 37.500], ["M9", 362.500, 87.500], ["M9", 362.500, 137.500], ["M9", 362.500, 187.500], ["M9", 362.500, 237.500], ["M9", 312.500, 37.500], ["M9", 312.500, 87.500], ["M9", 312.500, 137.500], ["M9", 312.500, 187.500], ["M9", 312.500, 237.500], ["M9", 262.500, 37.500], ["M9", 262.500, 87.500], ["M9", 262.500, 137.500], ["M9", 262.500, 187.500], ["M9", 262.500, 237.500], ["M9", 212.500, 37.500], ["M9", 212.500, 87.500], ["M9", 212.500, 137.500], ["M9", 212.500, 187.500], ["M9", 212.500, 237.500], ["M9", 162.500, 187.500], ["M9", 162.500, 237.500], ["M9", 112.500, 187.500], ["M9", 112.500, 237.500], ["M9", 62.500, 187.500], ["M9", 62.500, 237.500], ["M9", 12.500, 187.500], ["M9", 12.500, 237.500]]

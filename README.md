@@ -6,7 +6,23 @@ TARWEED-DSS is one slice of a fronthaul test instrument ASIC: an LTE/NR dynamic 
 
 The design is **not signed off**. The table gives each target of the specification against the latest measured figure, with the run that measured it.
 
-@TARGETS@
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 904.2 ps | -20.5 ps at placement, ideal clocks | place-2 |
+| RX lanes, center-aligned DDR | valid 190 ps either side of each rx_fclk edge | not measured yet: needs the rx_fclk tree | |
+| TX lanes against tx_fclk at the pins | within 50 ps | not measured yet: needs the core_clk tree | |
+| core_clk insertion and skew | 350 ps, 80 ps | not measured yet | |
+| rx_fclk insertion and skew at the capture flip-flops | 350 ps, 80 ps | not measured yet | |
+| tx_fclk insertion | 420 ps | not measured yet | |
+| timebase input and status output delays | 450 ps, 400 ps | constrained; `signoff --early` sdc passes | place-2 |
+| latency from a sample's last lane bit to its buffer write | 12 core_clk cycles | presented within 8 cycles on every subframe marker (bench timestamp check), written within 4 more (RTL assertion) | bench, all runs |
+| throughput, symbols classified a millisecond, lowest AxC | at least 42 | 42 | bench `workload` |
+| SLVT share | at most 25% of cells | 2.1% | place-2 |
+| static IR drop per rail, 3 mW a macro | 3% | not measured yet | |
+| utilization at the start | 53% | 55.4% over the L after placement (outline from 53% of the synthesized area) | place-2 |
+| cells | about 50,000 (limit 100,000) | 74,770 synthesized, 82,799 placed | synth-axc4, place-2 |
+| bench coverage | 90% of lines and branches | 97.5% lines, 95.7% branches | `signoff --only coverage`, commit 56a6dc4 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), control passes | CI trial, commit 8239333 |
 
 ## Documents
 
