@@ -61,4 +61,18 @@ runs the lint, the reference model's self-test, the sign-off command's function 
 
 Other targets: `make bench` runs every bench case on the RTL with Verilator, `make unit` the unit testbenches, `make cases` regenerates the test cases, `make synth`, `make floorplan` and `make place` run the flow stages into `build/dss_slice/`.
 
-@OPEN@
+## Status
+
+The RTL, the reference model, the testbench and the flow through placement are complete at full size: all 19 macros, `AXC_COUNT` = 4 (runs/first_synthesis.rst). All ten bench runs pass on the RTL against the reference model's frames, also from random starts, and `signoff run --only lock,design,bench,coverage` passes. `signoff run --early` on the placed database passes lock, taps, exceptions, constrained and sdc.
+
+The design is one flat level, so the flat timing check across a hierarchy does not apply.
+
+Open, and listed in `signoff/pending` where the sign-off command judges them:
+
+- Mutants: 25 of 30 caught over all modules against a bar of 26. The survivors are in `signoff/pending`.
+- The clock trees, routing, GDS and the full sign-off run have not been completed, so every layout, timing and deck check of the full run, the gate-level simulations, equivalence and the clock, skew and IR-drop targets above are not measured yet.
+- The prefix trackers, implemented exactly as the specification states, seldom lock on DSS traffic where LTE and NR share a symbol at equal power (doc/design_review.rst, case S5). The test cases draw each symbol's data until the measured peaks fall on the symbol boundary, so the bench does not show this weakness.
+- The slice is 74,770 cells after synthesis against the plan's 50,000, mostly in the FFT multipliers and the trackers.
+- The bench runs take about 105 s of CPU together, above the 40 s the sign-off command recommends, which slows the gate-level simulations and the mutant check.
+- The synchronizer MTBF rests on an assumed resolution time constant, since the kit gives none (doc/specification.rst).
+
