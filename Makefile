@@ -9,7 +9,7 @@ BENCH    := $(filter-out $(MODELS),$(sort $(wildcard tb/*.sv)))
 CASES    := workload rx_reset core_reset both_resets tables collision unlocked weak_interleaved offsets
 SIGNOFF  := signoff/$(DESIGN).toml
 
-.PHONY: xcheck all lint unit cases bench check ci test test-function test-flow signoff signoff-function clean
+.PHONY: clock-report xcheck all lint unit cases bench check ci test test-function test-flow signoff signoff-function clean
 
 all: lint bench
 
@@ -63,3 +63,14 @@ clean:
 # four-state check of the synthesized netlist
 xcheck: $(BUILD)/$(DESIGN)/1_synth.v
 	bash scripts/xcheck.sh $<
+
+# clock insertion and skew, and the per-lane skew report, one corner a session
+CLOCK_STAGE ?= 6_final
+clock-report:
+	mkdir -p $(BUILD)/reports
+	for corner in SS FF; do \
+	  STAGE=$(CLOCK_STAGE) CORNER=$$corner DESIGN=$(DESIGN) NUM_CORES=4 openroad -no_splash -exit scripts/clock_report.tcl \
+	    > $(BUILD)/reports/clock_$${corner}.log 2>&1; status=$$?; \
+	  grep -E "^FIGURE|^ +(data|lane)|^CLOCK" $(BUILD)/reports/clock_$${corner}.log; \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; [ -z "$$failed" ]

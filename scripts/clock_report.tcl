@@ -1,0 +1,146 @@
+source flow/lib/common.tcl
+
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set failures 0
+
+# one corner a session, so no clock mixes the corners
+foreach lib [concat [corner_libs $corner $vt_list] $macro_libs] {
+  read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_db $build_dir/$stage.odb
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+proc figure {name value limit} {
+  set verdict [expr {$value <= $limit ? "pass" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr ::failures
+  }
+  puts [format "FIGURE %-34s %9.1f ps  limit %6.1f  %s" $name $value $limit $verdict]
+}
+
+proc pin_arrivals {pins which} {
+  set values {}
+  foreach pin $pins {
+    set value [get_property $pin $which]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+      error "no arrival at [get_full_name $pin]"
+    }
+    lappend values $value
+  }
+  return $values
+}
+
+# the cell pin on a port's net stands for the port, which carries no arrival of its own here
+proc port_cell_pin {port direction} {
+  set pins [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == $direction"]
+  if {[llength $pins] != 1} {
+    error "[get_full_name $port]: [llength $pins] cell pins on its net, expected 1"
+  }
+  return [lindex $pins 0]
+}
+
+proc clock_pins {clock} {
+  set pins {}
+  foreach register [all_registers -clock $clock -edge_triggered -cells] {
+    if {[get_property [get_lib_cells -of_objects $register] is_memory]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# core_clk tree at the flip-flops
+set core_pins [clock_pins core_clk]
+set core_late [pin_arrivals $core_pins arrival_max_rise]
+set core_early [pin_arrivals $core_pins arrival_min_rise]
+figure core_clk_insertion [tcl::mathfunc::max {*}$core_late] 350
+figure core_clk_skew [expr {[tcl::mathfunc::max {*}$core_late] - [tcl::mathfunc::min {*}$core_early]}] 80
+
+# capture flip-flops of each lane, bit i of the capture pair
+set lanes {}
+foreach index {0 1 2 3 4} port {rx_data[0] rx_data[1] rx_data[2] rx_data[3] rx_ctrl} {
+  set cells {}
+  foreach cell [get_cells u_lane_rx.u_capture.*] {
+    set name [get_full_name $cell]
+    if {[string first "rise_bit\[$index\]" $name] >= 0 || [string first "fall_bit\[$index\]" $name] >= 0} {
+      lappend cells $cell
+    }
+  }
+  if {[llength $cells] != 2} {
+    error "lane $port: found [llength $cells] capture flip-flops, expected 2"
+  }
+  lappend lanes [list [get_ports $port] $cells]
+}
+
+# rx_fclk tree at the capture flip-flops
+set capture_pins {}
+foreach lane $lanes {
+  foreach cell [lindex $lane 1] {
+    lappend capture_pins {*}[get_pins -of_objects $cell -filter "is_clock"]
+  }
+}
+set rx_late [pin_arrivals $capture_pins arrival_max_rise]
+set rx_early [pin_arrivals $capture_pins arrival_min_rise]
+figure rx_fclk_insertion [tcl::mathfunc::max {*}$rx_late] 350
+figure rx_fclk_skew [expr {[tcl::mathfunc::max {*}$rx_late] - [tcl::mathfunc::min {*}$rx_early]}] 80
+
+# rx lanes: pin to capture D, less the capture clock's insertion
+set rx_half_period [expr {[get_property [get_clocks rx_fclk] period] / 2.0}]
+foreach lane $lanes {
+  set port [lindex $lane 0]
+  set port_arrival [get_property [port_cell_pin $port input] arrival_max_rise]
+  foreach cell [lindex $lane 1] {
+    set endpoint {}
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        set endpoint $pin
+      }
+    }
+    set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
+    set data [expr {[get_property $endpoint arrival_max_rise] - $port_arrival}]
+    set clock [get_property $clock_pin arrival_max_rise]
+
+    # a falling-edge flip-flop captures half a period after the rising edge
+    if {[string match "*FL*" [get_full_name [get_lib_cells -of_objects $cell]]]} {
+      set clock [expr {[get_property $clock_pin arrival_max_fall] - $rx_half_period}]
+    }
+    set skew [expr {$data - $clock}]
+    figure "[get_full_name $port] [get_full_name $cell]" [expr {abs($skew)}] 50
+    puts [format "         data %7.1f ps  clock %7.1f ps  data - clock %7.1f ps" $data $clock $skew]
+  }
+}
+
+# tx lanes against tx_fclk at the pins
+set tx_clock [get_ports tx_fclk]
+set tx_clock_pin [port_cell_pin $tx_clock output]
+set clock_arrival [tcl::mathfunc::max [get_property $tx_clock_pin arrival_max_rise] [get_property $tx_clock_pin arrival_max_fall]]
+figure tx_fclk_insertion $clock_arrival 420
+foreach lane [get_ports tx_data*] {
+  set lane_pin [port_cell_pin $lane output]
+  set arrival [tcl::mathfunc::max [get_property $lane_pin arrival_max_rise] [get_property $lane_pin arrival_max_fall]]
+  figure "[get_full_name $lane] - tx_fclk" [expr {abs($arrival - $clock_arrival)}] 50
+  puts [format "         lane %7.1f ps  tx_fclk %7.1f ps" $arrival $clock_arrival]
+}
+
+if {$failures} {
+  puts "CLOCK REPORT FAIL $corner $stage: $failures figures over their limits"
+  exit 1
+}
+puts "CLOCK REPORT PASS $corner $stage"
