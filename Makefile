@@ -9,7 +9,7 @@ BENCH    := $(filter-out $(MODELS),$(sort $(wildcard tb/*.sv)))
 CASES    := workload rx_reset core_reset both_resets tables collision unlocked weak_interleaved offsets
 SIGNOFF  := signoff/$(DESIGN).toml
 
-.PHONY: clock-report xcheck all lint unit cases bench check ci test test-function test-flow signoff signoff-function clean
+.PHONY: scan-check clock-report xcheck all lint unit cases bench check ci test test-function test-flow signoff signoff-function clean
 
 all: lint bench
 
@@ -74,3 +74,8 @@ clock-report:
 	  grep -E "^FIGURE|^ +(data|lane)|^CLOCK" $(BUILD)/reports/clock_$${corner}.log; \
 	  [ $$status -eq 0 ] || failed=1; \
 	done; [ -z "$$failed" ]
+
+# shift a pattern through every scan chain of a database's netlist
+SCAN_STAGE ?= 6_final
+scan-check:
+	bash scripts/scan_check.sh $(SCAN_STAGE)
