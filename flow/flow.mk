@@ -2,26 +2,54 @@ FLOW_DIR  := $(BUILD)/$(DESIGN)
 FLOW_LOGS := $(FLOW_DIR)/logs
 NUM_CORES ?= 8
 OPENROAD  := openroad -exit -no_splash -threads $(NUM_CORES)
-FLOW_ENV  := DESIGN=$(DESIGN) NUM_CORES=$(NUM_CORES)
-FLOW_LIB  := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl
+ROUTE_ITERATIONS ?= 64
+FLOW_ENV  := DESIGN=$(DESIGN) NUM_CORES=$(NUM_CORES) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+FLOW_LIB  := flow/lib/common.tcl flow/$(DESIGN)/setup.tcl
 
-.PHONY: synth floorplan place flow-ci check-floorplan early layout-image clean-flow
+.PHONY: synth floorplan place cts global-route route final gds flow-ci check-floorplan early layout-image clean-flow
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+global-route: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_route.odb
+final gds: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/1_synth.v: $(RTL) $(FLOW_LIB)
+$(FLOW_DIR)/1_synth.v: $(RTL) flow/lib/synth.tcl flow/$(DESIGN)/setup.tcl
 	mkdir -p $(FLOW_LOGS)
 	$(FLOW_ENV) yosys -c flow/lib/synth.tcl > $(FLOW_LOGS)/1_synth.log 2>&1 || (tail -20 $(FLOW_LOGS)/1_synth.log; exit 1)
 	grep -A2 "cells$$" $(FLOW_DIR)/1_synth_stat.txt | head -3
 
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW_LIB) flow/lib/floorplan.tcl flow/$(DESIGN)/floorplan.tcl \
+  flow/$(DESIGN)/pdn.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/lib/floorplan.tcl > $(FLOW_LOGS)/2_floorplan.log 2>&1 || (tail -20 $(FLOW_LOGS)/2_floorplan.log; exit 1)
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/$(DESIGN)/place.tcl constraints/func.sdc
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/lib/place.tcl flow/lib/scan.tcl flow/$(DESIGN)/place.tcl \
+  constraints/func.sdc
 	$(FLOW_ENV) $(OPENROAD) flow/lib/place.tcl > $(FLOW_LOGS)/3_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_place.log; exit 1)
 	cat $(FLOW_DIR)/3_place.rpt
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl
+	$(FLOW_ENV) $(OPENROAD) flow/lib/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 || (tail -20 $(FLOW_LOGS)/4_cts.log; exit 1)
+	cat $(FLOW_DIR)/4_cts.rpt
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/lib/global_route.tcl
+	$(FLOW_ENV) $(OPENROAD) flow/lib/global_route.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_1_grt.log; exit 1)
+	grep -A12 "Final congestion report" $(FLOW_LOGS)/5_1_grt.log
+	cat $(FLOW_DIR)/5_1_grt.rpt
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/lib/route.tcl
+	$(FLOW_ENV) $(OPENROAD) flow/lib/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_route.log; exit 1)
+	grep "violations" $(FLOW_LOGS)/5_route.log | tail -1
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/lib/final.tcl
+	$(FLOW_ENV) $(OPENROAD) flow/lib/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_final.log; exit 1)
+	cat $(FLOW_DIR)/6_final.rpt
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/lib/stream.py
+	$(FLOW_ENV) klayout -zz -rd design=$(DESIGN) -rd build_dir=$(FLOW_DIR) -r flow/lib/stream.py \
+	  > $(FLOW_LOGS)/6_stream.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_stream.log; exit 1)
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl
@@ -31,9 +59,10 @@ early: $(FLOW_DIR)/3_place.odb
 
 flow-ci: check-floorplan early
 
-layout-image: $(FLOW_DIR)/3_place.odb
-	$(FLOW_ENV) IMAGE_STAGE=3_place $(OPENROAD) flow/lib/image.tcl > $(FLOW_LOGS)/image.log 2>&1
-	python3 flow/lib/image.py $(FLOW_DIR)/3_place.boxes $(FLOW_DIR)/3_place.png
+IMAGE_STAGE ?= 3_place
+layout-image: $(FLOW_DIR)/$(IMAGE_STAGE).odb
+	$(FLOW_ENV) IMAGE_STAGE=$(IMAGE_STAGE) $(OPENROAD) flow/lib/image.tcl > $(FLOW_LOGS)/image.log 2>&1
+	python3 flow/lib/image.py $(FLOW_DIR)/$(IMAGE_STAGE).boxes $(FLOW_DIR)/$(IMAGE_STAGE).png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -34,6 +34,7 @@ proc corner_libs {corner vts} {
 # RVT comes first, so flip-flops, clock gates and clock buffers are RVT
 set vt_list {RVT LVT SLVT}
 set slow_libs [corner_libs SS $vt_list]
+set fast_libs [corner_libs FF $vt_list]
 set slvt_share_max 0.25
 
 # synthesis
@@ -102,7 +103,31 @@ set synchronizer_first_stage *stage_first*
 set place_density 0.62
 set setup_margin_ps 0
 
+# clock tree
+# the platform estimates clock wire at 51 ohm/um, while the tree is routed on M4 to M7 (M5 has 19)
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_mux_cell AO21x2_ASAP7_75t_R
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+set clock_buffer_distance 80
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set tx_launch_pattern {u_tx_framer.launch_*}
+set tx_tap_buffer BUFx12f_ASAP7_75t_R
+set hold_margin_ps 5
+set hold_buffer_percent 20
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+set route_adjustment 0.25
+
+# final
+# plain fill only, because decap cells placed after routing can break spacing to the wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set layer_map $kit/KLayout/asap7.lyt
+set cell_gds [list \
+  $kit/gds/asap7sc7p5t_28_R_220121a.gds \
+  $kit/gds/asap7sc7p5t_28_L_220121a.gds \
+  $kit/gds/asap7sc7p5t_28_SL_220121a.gds]

@@ -2,18 +2,27 @@ source flow/$::env(DESIGN)/setup.tcl
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 suppress_message STA 1212
 
-proc read_kit {} {
+proc read_kit {{corners {}}} {
   read_lef $::tech_lef
   foreach lef [concat $::cell_lefs $::macro_lefs] {
     read_lef $lef
   }
-  foreach lib [concat $::slow_libs $::macro_libs] {
-    read_liberty $lib
+  if {![llength $corners]} {
+    foreach lib [concat $::slow_libs $::macro_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [set ::${corner}_libs] $::macro_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
-proc open_stage {name} {
-  read_kit
+proc open_stage {name {corners {}}} {
+  read_kit $corners
   read_db $::build_dir/$name.odb
 }
 
@@ -24,6 +33,9 @@ proc save_stage {name} {
 proc read_constraints {mode} {
   read_sdc constraints/$mode.sdc
   source $::kit/setRC.tcl
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
 }
 
 proc report_stage {name} {

@@ -1,0 +1,36 @@
+source flow/lib/common.tcl
+open_stage 3_place {slow fast}
+read_constraints func
+set_dont_use $dont_use_cells
+
+# clock tree
+set started [clock seconds]
+source flow/$design/clock.tcl
+detailed_placement
+puts "clock tree: [expr {[clock seconds] - $started}] s"
+save_stage 4_1_tree
+
+# port budgets count from the built tree, so the constraints are read again before repair
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+report_clock_latency -clocks [get_clocks {core_clk rx_fclk}] > $build_dir/4_1_tree_latency.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/4_1_tree_paths.rpt
+
+# repair
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 20 -max_passes 100
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+puts "repair: [expr {[clock seconds] - $started}] s"
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_stage 4_cts
+report_clock_latency -clocks [get_clocks {core_clk rx_fclk}] > $build_dir/4_cts_latency.rpt
+report_clock_skew -setup >> $build_dir/4_cts_latency.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/4_cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $build_dir/4_cts_paths.rpt
+report_checks -path_delay min_max -to [get_ports tx_data*] -fields {slew cap} > $build_dir/4_cts_tx.rpt
+save_stage 4_cts

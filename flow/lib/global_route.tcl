@@ -1,0 +1,17 @@
+source flow/lib/common.tcl
+open_stage 4_cts {slow fast}
+set ::clock_tree_built 1
+read_constraints func
+set_dont_use $dont_use_cells
+
+# global route
+set started [clock seconds]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -verbose
+puts "global route: [expr {[clock seconds] - $started}] s"
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/5_1_grt_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $build_dir/5_1_grt_paths.rpt
+save_stage 5_1_grt
