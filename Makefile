@@ -79,3 +79,13 @@ clock-report:
 SCAN_STAGE ?= 6_final
 scan-check:
 	bash scripts/scan_check.sh $(SCAN_STAGE)
+
+# the full run: every stage to GDS, the sign-off command and the project's own checks
+signoff:
+	$(MAKE) gds
+	status=0; \
+	signoff run $(SIGNOFF) -j 8 || status=1; \
+	bash scripts/xcheck.sh $(BUILD)/$(DESIGN)/1_synth.v || status=1; \
+	$(MAKE) scan-check || status=1; \
+	$(MAKE) clock-report || status=1; \
+	exit $$status

@@ -4,3 +4,6 @@ synth-axc3,e53d303,synthesis (AXC_COUNT 3),"67,702","37,453 (17 macros)",,,,,,fi
 synth-axc4,e53d303,synthesis (AXC_COUNT 4),"74,770","45,263 (19 macros)",,,,,,first_synthesis.rst
 place-1,before e53d303,detailed placement (RVT only),"84,081","13,342 cells + 34,596 macros",-192.4,"-71,795.8",+22.2,,,placement.rst
 place-2,e53d303,detailed placement (LVT and SLVT by slack),"82,799","13,222 cells + 34,596 macros",-112.1 (core_clk -20.5),-470.2,+13.6,,,placement.rst
+cts-1,c04dc45,clock tree and repair,"96,259","14,471 cells + 34,596 macros",-216.2,"-10,609",-12.6 (FF),,,clock_tree_and_route.rst
+grt-1,c04dc45,global route,"96,259","14,471 cells + 34,596 macros",-222.8,"-28,633",-28.4 (FF),0,,clock_tree_and_route.rst
+route-1,c04dc45,detailed route (stopped before the database was saved),"96,259",,,,,0,74,clock_tree_and_route.rst
