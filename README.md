@@ -8,12 +8,14 @@ The design is **not signed off**. The table gives each target of the specificati
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 904.2 ps | -20.5 ps at placement, ideal clocks | place-2 |
-| RX lanes, center-aligned DDR | valid 190 ps either side of each rx_fclk edge | not measured yet: needs the rx_fclk tree | |
-| TX lanes against tx_fclk at the pins | within 50 ps | not measured yet: needs the core_clk tree | |
-| core_clk insertion and skew | 350 ps, 80 ps | not measured yet | |
-| rx_fclk insertion and skew at the capture flip-flops | 350 ps, 80 ps | not measured yet | |
-| tx_fclk insertion | 420 ps | not measured yet | |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 904.2 ps | core_clk -20.5 ps at placement on ideal clocks; -222.8 ps after the tree and global route | place-2, grt-1 |
+| hold at SS and FF | slack >= 0 | -27.0 ps at SS, -28.4 ps at FF after global route | grt-1 |
+| routing | no overflow, no violation | global route overflow 0; detailed route stopped at 74 violations before the database was saved | grt-1, route-1 |
+| RX lanes, center-aligned DDR | valid 190 ps either side of each rx_fclk edge | capture setup slack +53 ps at SS after global route; hold repaired at the inputs | grt-1 |
+| TX lanes against tx_fclk at the pins | within 50 ps | -0.53 ps setup (tx_data[0]), -0.25 ps hold (tx_data[1]) at SS; +9.8 ps at FF | grt-1 |
+| core_clk insertion and skew | 350 ps, 80 ps | 801 ps, 457 ps at SS (miss) | grt-1 |
+| rx_fclk insertion and skew | 350 ps, 80 ps | 529 ps, 142 ps at SS (miss) | grt-1 |
+| tx_fclk insertion | 420 ps | 405 ps at SS | grt-1 |
 | timebase input and status output delays | 450 ps, 400 ps | constrained; `signoff --early` sdc passes | place-2 |
 | latency from a sample's last lane bit to its buffer write | 12 core_clk cycles | presented within 8 cycles on every subframe marker (bench timestamp check), written within 4 more (RTL assertion) | bench, all runs |
 | throughput, symbols classified a millisecond, lowest AxC | at least 42 | 42 | bench `workload` |
@@ -59,7 +61,7 @@ make test
 
 runs the lint, the reference model's self-test, the sign-off command's function checks (`lock`, `design`, `bench`, `mutants`) and, beside them, the flow from synthesis through placement with the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed database. CI runs `bash .ci/run`, which calls `make test`.
 
-Other targets: `make bench` runs every bench case on the RTL with Verilator, `make unit` the unit testbenches, `make cases` regenerates the test cases, `make synth`, `make floorplan` and `make place` run the flow stages into `build/dss_slice/`.
+Other targets: `make bench` runs every bench case on the RTL with Verilator, `make unit` the unit testbenches, `make cases` regenerates the test cases, `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route` and `gds` run the flow stages into `build/dss_slice/`, and `make signoff` runs every stage, the sign-off command and the project's own checks: the four-state reset check (`scripts/xcheck.sh`), the scan shift through every chain (`scripts/scan_check.sh`) and the clock and per-lane skew report at SS and FF (`scripts/clock_report.tcl`). The design is one flat level, so no flat timing across a hierarchy is needed.
 
 ## Status
 
@@ -70,7 +72,8 @@ The design is one flat level, so the flat timing check across a hierarchy does n
 Open, and listed in `signoff/pending` where the sign-off command judges them:
 
 - Mutants: 25 of 30 caught over all modules against a bar of 26. The survivors are in `signoff/pending`.
-- The clock trees, routing, GDS and the full sign-off run have not been completed, so every layout, timing and deck check of the full run, the gate-level simulations, equivalence and the clock, skew and IR-drop targets above are not measured yet.
+- The flow has reached global routing with no overflow (runs/clock_tree_and_route.rst). Detailed routing reached 74 violations and was stopped before its database was saved, so there is no routed database, GDS, hand-off view or full sign-off run yet, and the gate-level simulations, equivalence, layout, deck and IR-drop checks have not run. `signoff/pending` lists each of them.
+- The core_clk tree misses its insertion and skew targets by far, the rx_fclk tree is too long, and the TX lanes miss their window by under 1 ps at SS.
 - The prefix trackers, implemented exactly as the specification states, seldom lock on DSS traffic where LTE and NR share a symbol at equal power (doc/design_review.rst, case S5). The test cases draw each symbol's data until the measured peaks fall on the symbol boundary, so the bench does not show this weakness.
 - The slice is 74,770 cells after synthesis against the plan's 50,000, mostly in the FFT multipliers and the trackers.
 - The bench runs take about 105 s of CPU together, above the 40 s the sign-off command recommends, which slows the gate-level simulations and the mutant check.
