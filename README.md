@@ -61,7 +61,7 @@ make test
 
 runs the lint, the reference model's self-test, the sign-off command's function checks (`lock`, `design`, `bench`, `mutants`) and, beside them, the flow from synthesis through placement with the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed database. CI runs `bash .ci/run`, which calls `make test`.
 
-Other targets: `make bench` runs every bench case on the RTL with Verilator, `make unit` the unit testbenches, `make cases` regenerates the test cases, `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route` and `gds` run the flow stages into `build/dss_slice/`, and `make signoff` runs every stage, the sign-off command and the project's own checks: the four-state reset check (`scripts/xcheck.sh`), the scan shift through every chain (`scripts/scan_check.sh`) and the clock and per-lane skew report at SS and FF (`scripts/clock_report.tcl`). The design is one flat level, so no flat timing across a hierarchy is needed.
+Other targets: `make bench` runs every bench case on the RTL with Verilator, `make unit` the unit testbenches, `make cases` regenerates the test cases, `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route` and `gds` run the flow stages into `build/dss_slice/`, and `make signoff` runs every stage, the sign-off command and the project's own checks: the four-state reset check (`scripts/xcheck.sh`), the scan shift through every chain (`scripts/scan_check.sh`) and the clock and per-lane skew report at SS and FF (`scripts/clock_report.tcl`).
 
 ## Status
 
