@@ -614,7 +614,7 @@ module cp_tracker_tb;
     return (first > second) ? first - second : second - first;
   endfunction
 
-  // lock milestones of the strong technology
+  // lock points of the strong technology
   task automatic track_lock(input int axc, input int tech, input int absolute);
     int phase;
     if (view[axc][tech] != last_locked[axc][tech]) begin
