@@ -256,10 +256,8 @@ module sym_buffer_tb;
           if (latency > READ_LATENCY) begin
             fail($sformatf("tracker %0d response after %0d cycles", port, latency));
           end
-          if (kind == UNKNOWN) begin
-            check_ecc = 0;
-          end else begin
-            expect_ecc |= (kind == DOUBLE);
+          // tracker reads never raise ecc_error: after a reset they read words that were never written
+          if (kind != UNKNOWN) begin
             if (kind != DOUBLE && trk_rd_data[port] !== shadow_data[entry.addr]) begin
               fail($sformatf("tracker %0d read of %03h gave %08h, expected %08h", port, entry.addr, trk_rd_data[port], shadow_data[entry.addr]));
             end
