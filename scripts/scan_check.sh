@@ -31,8 +31,6 @@ TCL
 DESIGN=dss_slice NUM_CORES=2 openroad -no_splash -exit "$out/write_netlist.tcl" > "$out/netlist.log" 2>&1 \
   || { tail -5 "$out/netlist.log"; echo "SCAN FAIL: netlist"; exit 1; }
 
-# a lockup latch shares its name with its output net, which Verilog does not allow, so the latch is renamed here
-sed -i -E 's/^(\s+DLL\S+\s+\\\S+\/lockup)(\s+\()/\1_latch\2/' "$out/$stage.v"
 
 # the kit ships typical RVT models; the other flavours differ only in their names
 for flavour in L SL; do

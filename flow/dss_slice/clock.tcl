@@ -37,23 +37,181 @@ set root_driver [[$core_root getFirstOutput] getInst]
 puts "core_clk root net [$core_root getName], driven by [$root_driver getName] ([[$root_driver getMaster] getName])"
 
 # clock muxes
-# synthesis maps each test clock mux to an AO21x1, and every core_clk and rx_fclk arrival passes through it
+# synthesis maps each test clock mux to an AO21x1, and every core_clk and rx_fclk arrival passes through it;
+# placed where the optimizer left it, the port drove some 25 fF of wire into a weak mux, over 180 ps at SS
+# before the tree's root, so the mux (and any buffer ahead of it) now stands just inside the core at its pin
+proc inside_core {x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+    return 0
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 0
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc site_at {x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+    set pitch [$row getSpacing]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $pitch) * $pitch}]
+    return [list $x [$box yMin] [$row getOrient]]
+  }
+  error "no row under ($x, $y)"
+}
+
+set ::clock_root_nets {}
 foreach port {core_clk rx_fclk} {
-  set net [[$block findBTerm $port] getNet]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set chain {}
   while {1} {
-    set mux [[lindex [$net getITerms] 0] getInst]
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      error "$port: expected one load on [$net getName], found [llength $loads]"
+    }
+    set mux [[lindex $loads 0] getInst]
+    lappend chain $mux
     if {![string match BUF* [[$mux getMaster] getName]]} break
     set net [[$mux findITerm Y] getNet]
   }
   puts "$port mux [$mux getName] ([[$mux getMaster] getName]) to $clock_mux_cell"
   $mux swapMaster [$db findMaster $clock_mux_cell]
+
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set step [expr {round($clock_mux_inset * $dbu)}]
+  set placed 0
+  foreach {dx dy} {0 -1 0 1 1 0 -1 0} {
+    set x [expr {$pin_x + $dx * $step}]
+    set y [expr {$pin_y + $dy * $step}]
+    if {[inside_core $x $y]} {
+      # on a site of the row below the point, and FIRM, since the tree builder otherwise moves a root's
+      # driver to the middle of its sinks and the legalizer leaves it there
+      lassign [site_at $x $y] x y orient
+      foreach inst $chain {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+      }
+      # a strong driver beside the mux takes the wire to the tree's root, which the mux drove slowly
+      set mux_net [[$mux findITerm Y] getNet]
+      set trunk [odb::dbInst_create $block [$db findMaster $clock_trunk_buffer] ${port}_trunk]
+      set trunk_net [odb::dbNet_create $block ${port}_trunk_clk]
+      $trunk_net setSigType CLOCK
+      foreach term [$mux_net getITerms] {
+        if {[$term getIoType] eq "INPUT"} {
+          $term disconnect
+          $term connect $trunk_net
+        }
+      }
+      [$trunk findITerm A] connect $mux_net
+      [$trunk findITerm Y] connect $trunk_net
+      $trunk setOrient $orient
+      $trunk setLocation $x $y
+      $trunk setPlacementStatus FIRM
+      lappend ::clock_root_nets $trunk_net
+      set placed 1
+      puts [format "%s: %d cells moved to (%.2f, %.2f) beside the pin" $port [llength $chain] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      break
+    }
+  }
+  if {!$placed} {
+    error "$port: no place inside the core beside the pin"
+  }
 }
 
+# clock gates
+# a gate drives its registers itself, without a subtree: the tree builder balances a gate's subtree poorly
+# against the free registers (gated registers came up to 150 ps after them), so a gate with more registers
+# than one leaf takes is cloned, each clone placed among its own part of the registers
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap item $sinks {lindex $item 1}]
+  set ys [lmap item $sinks {lindex $item 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc place_at_centroid {inst group} {
+  set x 0
+  set y 0
+  foreach item $group {
+    incr x [lindex $item 1]
+    incr y [lindex $item 2]
+  }
+  $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+  $inst setPlacementStatus PLACED
+}
+
+set gate_master [$db findMaster $clock_gate_tree_cell]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach term [$gated getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    lassign [$term getAvgXY] found x y
+    lappend sinks [list $term $x $y]
+  }
+  set groups [split_sinks $sinks $clock_gate_fanout_max]
+  place_at_centroid $gate [lindex $groups 0]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set name "[$gate getName]_clone[incr index]"
+    set clone [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach item $group {
+      set term [lindex $item 0]
+      $term disconnect
+      $term connect $net
+    }
+    place_at_centroid $clone $group
+    incr clones
+  }
+}
+global_connect
+puts "clock gates: [llength $gates] to $clock_gate_tree_cell, $clones clones, at most $clock_gate_fanout_max registers each"
+
 repair_clock_inverters
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+clock_tree_synthesis -clk_nets [lmap net $::clock_root_nets {$net getName}] -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
-  -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none {*}$clock_tree_options
 
 # sram clock pins onto the nearest leaf of their own branch
 # each pin gets a buffer of its own, because the sram clock pins load a leaf far more than its flops

@@ -106,14 +106,23 @@ set setup_margin_ps 0
 # clock tree
 # the platform estimates clock wire at 51 ohm/um, while the tree is routed on M4 to M7 (M5 has 19)
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_mux_cell AO21x2_ASAP7_75t_R
+# the tree is LVT: its insertion delay is budgeted at 350 ps, and a few hundred buffers add little leakage
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_mux_cell AO21x2_ASAP7_75t_L
+set clock_mux_inset 1.5
+set clock_gate_tree_cell ICGx4_ASAP7_75t_L
+set clock_tree_options {}
+set clock_gate_fanout_max 20
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 30
 set clock_cluster_diameter 60
 set clock_buffer_distance 80
-set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set tx_launch_pattern {u_tx_framer.launch_*}
-set tx_tap_buffer BUFx12f_ASAP7_75t_R
+set tx_tap_buffer BUFx12f_ASAP7_75t_L
+set tx_lane_ports {tx_data\[0\] tx_data\[1\] tx_fclk}
+set tx_lane_inverter INVx2_ASAP7_75t_L
+set tx_lane_buffer BUFx4f_ASAP7_75t_L
 set hold_margin_ps 5
 set hold_buffer_percent 20
 

@@ -101,7 +101,8 @@ proc insert_lockup {from} {
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   connect_pin $latch CLK [[$from findITerm CLK] getNet]
-  set net [odb::dbNet_create $block $name]
+  # the output net is named apart from the latch, since Verilog gives both one name space
+  set net [odb::dbNet_create $block ${name}_q]
   [$latch findITerm Q] connect $net
   return [list $latch $net]
 }
@@ -120,7 +121,7 @@ proc link_chain {index cells} {
   set previous_cell ""
   set latches 0
   foreach inst $cells {
-    if {$previous_cell ne "" && [clock_group $previous_cell] ne [clock_group $inst]} {
+    if {$previous_cell ne "" && [needs_lockup [clock_group $previous_cell] [clock_group $inst]]} {
       lassign [insert_lockup $previous_cell] latch net
       connect_pin $latch D $previous
       set previous $net
@@ -142,6 +143,16 @@ proc link_chain {index cells} {
   }
   connect_pin [$driver getInst] A $previous
   return $latches
+}
+
+# a lockup latch holds a bit for half a cycle where the next cell's clock may come later than this one's;
+# from the balanced core tree into the early tap the next clock comes earlier, and a latch there would only
+# delay the data past the early edge, so that step takes none
+proc needs_lockup {from to} {
+  if {$from eq $to} {
+    return 0
+  }
+  return [expr {!($from eq "core" && $to eq "early")}]
 }
 
 proc clock_group {inst} {
@@ -193,7 +204,7 @@ proc stitch_scan_chains {} {
     lappend chains [lrange $core [expr {$i * $length}] [expr {($i + 1) * $length - 1}]]
   }
 
-  # the early trunk tap's registers end the last chain, behind a lockup latch
+  # the early trunk tap's registers end the last chain
   set last [expr {[llength $chains] - 1}]
   lset chains $last [concat [lindex $chains $last] [placement_order $early $band]]
 
