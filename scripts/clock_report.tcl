@@ -67,11 +67,28 @@ proc clock_pins {clock} {
 }
 
 # core_clk tree at the flip-flops
-set core_pins [clock_pins core_clk]
+# the tx launch flip-flops hang on the early tap on purpose, so the balanced tree's figures leave them out;
+# skew is the spread of the late arrivals, and the spread from early to late arrivals (5% OCV) is printed
+set core_pins {}
+set tap_pins {}
+foreach pin [clock_pins core_clk] {
+  if {[string match $tx_launch_pattern [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend tap_pins $pin
+  } else {
+    lappend core_pins $pin
+  }
+}
+if {[llength $tap_pins] != 3} {
+  error "expected three flip-flops on the early tap, found [llength $tap_pins]"
+}
 set core_late [pin_arrivals $core_pins arrival_max_rise]
 set core_early [pin_arrivals $core_pins arrival_min_rise]
+puts "core_clk: [llength $core_pins] flip-flops on the balanced tree, [llength $tap_pins] on the early tap"
 figure core_clk_insertion [tcl::mathfunc::max {*}$core_late] 350
-figure core_clk_skew [expr {[tcl::mathfunc::max {*}$core_late] - [tcl::mathfunc::min {*}$core_early]}] 80
+figure core_clk_skew [expr {[tcl::mathfunc::max {*}$core_late] - [tcl::mathfunc::min {*}$core_late]}] 80
+puts [format "         late arrivals %.1f to %.1f ps; with early arrivals the spread is %.1f ps" \
+  [tcl::mathfunc::min {*}$core_late] [tcl::mathfunc::max {*}$core_late] \
+  [expr {[tcl::mathfunc::max {*}$core_late] - [tcl::mathfunc::min {*}$core_early]}]]
 
 # capture flip-flops of each lane, bit i of the capture pair
 set lanes {}
@@ -99,7 +116,9 @@ foreach lane $lanes {
 set rx_late [pin_arrivals $capture_pins arrival_max_rise]
 set rx_early [pin_arrivals $capture_pins arrival_min_rise]
 figure rx_fclk_insertion [tcl::mathfunc::max {*}$rx_late] 350
-figure rx_fclk_skew [expr {[tcl::mathfunc::max {*}$rx_late] - [tcl::mathfunc::min {*}$rx_early]}] 80
+figure rx_fclk_skew [expr {[tcl::mathfunc::max {*}$rx_late] - [tcl::mathfunc::min {*}$rx_late]}] 80
+puts [format "         with early arrivals the spread is %.1f ps" \
+  [expr {[tcl::mathfunc::max {*}$rx_late] - [tcl::mathfunc::min {*}$rx_early]}]]
 
 # rx lanes: pin to capture D, less the capture clock's insertion
 set rx_half_period [expr {[get_property [get_clocks rx_fclk] period] / 2.0}]

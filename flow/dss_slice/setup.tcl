@@ -120,7 +120,7 @@ set clock_buffer_distance 80
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set tx_launch_pattern {u_tx_framer.launch_*}
 set tx_tap_buffer BUFx12f_ASAP7_75t_L
-set tx_lane_ports {tx_data\[0\] tx_data\[1\] tx_fclk}
+set tx_lane_ports {{tx_data\[0\]} {tx_data\[1\]} tx_fclk}
 set tx_lane_inverter INVx2_ASAP7_75t_L
 set tx_lane_buffer BUFx4f_ASAP7_75t_L
 set hold_margin_ps 5
