@@ -6,7 +6,7 @@ ROUTE_ITERATIONS ?= 64
 FLOW_ENV  := DESIGN=$(DESIGN) NUM_CORES=$(NUM_CORES) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 FLOW_LIB  := flow/lib/common.tcl flow/$(DESIGN)/setup.tcl
 
-.PHONY: synth floorplan place cts global-route route final gds flow-ci check-floorplan early layout-image clean-flow
+.PHONY: synth floorplan place cts global-route route eco final gds flow-ci check-floorplan early layout-image clean-flow
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -14,6 +14,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_2_eco.odb
 final gds: $(FLOW_DIR)/6_final.gds
 
 $(FLOW_DIR)/1_synth.v: $(RTL) flow/lib/synth.tcl flow/$(DESIGN)/setup.tcl
@@ -44,7 +45,11 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/lib/route.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/lib/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_route.log; exit 1)
 	grep "violations" $(FLOW_LOGS)/5_route.log | tail -1
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/lib/final.tcl
+$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_route.odb flow/lib/eco.tcl
+	$(FLOW_ENV) $(OPENROAD) flow/lib/eco.tcl > $(FLOW_LOGS)/5_2_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_eco.log; exit 1)
+	grep "^5_2_eco\|^eco:" $(FLOW_LOGS)/5_2_eco.log
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_eco.odb flow/lib/final.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/lib/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_final.log; exit 1)
 	cat $(FLOW_DIR)/6_final.rpt
 

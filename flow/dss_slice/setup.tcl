@@ -125,6 +125,7 @@ set tx_lane_inverter INVx2_ASAP7_75t_L
 set tx_lane_buffer BUFx4f_ASAP7_75t_L
 set hold_margin_ps 5
 set hold_buffer_percent 20
+set eco_buffer_percent 2
 
 # routing
 set signal_layers M2-M7

@@ -15,7 +15,7 @@ foreach port $tx_lane_ports {
       if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
       set term
     }]
-    if {[llength $inputs] != 1 || [[[$driver getMaster] getName] eq ""} {
+    if {[llength $inputs] != 1} {
       error "$port: [$driver getName] is not a single-input stage"
     }
     set kind [string range [[$driver getMaster] getName] 0 2]
