@@ -9,6 +9,3 @@ detailed_route -output_drc $build_dir/5_route_drc.rpt -droute_end_iter $iteratio
   -verbose 1
 puts "detailed route: [expr {[clock seconds] - $started}] s"
 save_stage 5_route
-
-# the kit has no antenna rules and no diode cell, so this only confirms that nothing is reported
-check_antennas -report_file $build_dir/5_route_antenna.rpt
