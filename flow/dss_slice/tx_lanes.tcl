@@ -1,16 +1,18 @@
 # tx lanes
-# each tx_data lane and tx_fclk leaves its launch flip-flop through an inverter and a port buffer, and the
-# lanes are judged against tx_fclk at the pins, so the three paths get the same cells and the optimizer may
-# not touch them afterwards (with both corners loaded it sees the divided clock's slow latency at the fast
-# corner, and it had resized and padded single lanes)
+# each tx_data lane and tx_fclk leaves its launch flip-flop through a few single-input stages, and the lanes
+# are judged against tx_fclk at the pins, so the three paths must have the same stages; they get the same
+# cells, and the optimizer may not touch them afterwards (with both corners loaded it sees the divided
+# clock's slow latency at the fast corner, and it had resized and padded single lanes)
 set block [ord::get_db_block]
 set db [ord::get_db]
-set stages [list $tx_lane_buffer $tx_lane_inverter]
+set lane_stages {}
 foreach port $tx_lane_ports {
   set net [[$block findBTerm $port] getNet]
-  set path {}
-  foreach master $stages {
+  set nets [list $net]
+  set stages {}
+  while {1} {
     set driver [[$net getFirstOutput] getInst]
+    if {[string match SDF* [[$driver getMaster] getName]]} break
     set inputs [lmap term [$driver getITerms] {
       if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
       set term
@@ -18,20 +20,31 @@ foreach port $tx_lane_ports {
     if {[llength $inputs] != 1} {
       error "$port: [$driver getName] is not a single-input stage"
     }
-    set kind [string range [[$driver getMaster] getName] 0 2]
-    if {$kind ne [string range $master 0 2]} {
-      error "$port: expected a [string range $master 0 2] stage, found [[$driver getMaster] getName]"
-    }
-    $driver swapMaster [$db findMaster $master]
-    $driver setDoNotTouch 1
-    $net setDoNotTouch 1
-    lappend path [$driver getName]
+    lappend stages $driver
     set net [[lindex $inputs 0] getNet]
+    lappend nets $net
   }
-  set flop [[$net getFirstOutput] getInst]
-  if {![string match SDF* [[$flop getMaster] getName]]} {
-    error "$port: the path does not start at a flip-flop ([$flop getName])"
+  lappend lane_stages [list $port $driver $stages $nets]
+}
+
+set kinds {}
+foreach lane $lane_stages {
+  lassign $lane port flop stages
+  lappend kinds [lmap stage $stages {string range [[$stage getMaster] getName] 0 2}]
+}
+if {[llength [lsort -unique $kinds]] != 1} {
+  error "tx lanes differ in their stages: $kinds"
+}
+
+foreach lane $lane_stages {
+  lassign $lane port flop stages nets
+  foreach stage $stages {
+    set master [expr {[string match INV* [[$stage getMaster] getName]] ? $tx_lane_inverter : $tx_lane_buffer}]
+    $stage swapMaster [$db findMaster $master]
+    $stage setDoNotTouch 1
   }
-  $net setDoNotTouch 1
-  puts "tx lane $port: [$flop getName] [lreverse $path], held"
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  puts "tx lane $port: [$flop getName] [lreverse [lmap stage $stages {$stage getName}]], held"
 }

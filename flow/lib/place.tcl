@@ -15,14 +15,14 @@ estimate_parasitics -placement
 
 # repair
 buffer_ports -inputs -outputs
+if {[file exists flow/$design/tx_lanes.tcl]} {
+  source flow/$design/tx_lanes.tcl
+}
 # both modes hold the scan enable by case analysis, and repair leaves a constant net alone, so it is released
 # here and its 15,000 loads get a buffer tree like any other high-fanout net
 unset_case_analysis [get_ports $scan_enable]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
-if {[file exists flow/$design/tx_lanes.tcl]} {
-  source flow/$design/tx_lanes.tcl
-}
 source flow/$design/place.tcl
 puts "repair: [expr {[clock seconds] - $started}] s"
 
