@@ -135,7 +135,10 @@ set route_adjustment 0.25
 
 # final
 # plain fill only, because decap cells placed after routing can break spacing to the wires
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 set layer_map $kit/KLayout/asap7.lyt
 set cell_gds [list \
   $kit/gds/asap7sc7p5t_28_R_220121a.gds \

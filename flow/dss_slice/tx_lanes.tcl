@@ -3,16 +3,15 @@
 # are judged against tx_fclk at the pins, so the three paths must have the same stages; they get the same
 # cells, and the optimizer may not touch them afterwards (with both corners loaded it sees the divided
 # clock's slow latency at the fast corner, and it had resized and padded single lanes)
-set block [ord::get_db_block]
-set db [ord::get_db]
-set lane_stages {}
-foreach port $tx_lane_ports {
-  set net [[$block findBTerm $port] getNet]
+proc lane_path {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
   set nets [list $net]
   set stages {}
   while {1} {
     set driver [[$net getFirstOutput] getInst]
-    if {[string match SDF* [[$driver getMaster] getName]]} break
+    if {[string match SDF* [[$driver getMaster] getName]]} {
+      return [list $driver $stages $nets]
+    }
     set inputs [lmap term [$driver getITerms] {
       if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
       set term
@@ -24,20 +23,39 @@ foreach port $tx_lane_ports {
     set net [[lindex $inputs 0] getNet]
     lappend nets $net
   }
-  lappend lane_stages [list $port $driver $stages $nets]
+}
+
+# timing-driven placement buffers the data lanes and not tx_fclk, so only the port buffers stay
+foreach port $tx_lane_ports {
+  lassign [lane_path $port] flop stages
+  foreach stage [lrange $stages 1 end] {
+    if {![string match BUF* [[$stage getMaster] getName]]} continue
+    set input [[$stage findITerm A] getNet]
+    set output [[$stage findITerm Y] getNet]
+    foreach term [$output getITerms] {
+      if {[$term getInst] ne $stage} {
+        $term disconnect
+        $term connect $input
+      }
+    }
+    puts "tx lane $port: buffer [$stage getName] removed"
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+  }
 }
 
 set kinds {}
-foreach lane $lane_stages {
-  lassign $lane port flop stages
+foreach port $tx_lane_ports {
+  lassign [lane_path $port] flop stages
   lappend kinds [lmap stage $stages {string range [[$stage getMaster] getName] 0 2}]
 }
 if {[llength [lsort -unique $kinds]] != 1} {
   error "tx lanes differ in their stages: $kinds"
 }
 
-foreach lane $lane_stages {
-  lassign $lane port flop stages nets
+set db [ord::get_db]
+foreach port $tx_lane_ports {
+  lassign [lane_path $port] flop stages nets
   foreach stage $stages {
     set master [expr {[string match INV* [[$stage getMaster] getName]] ? $tx_lane_inverter : $tx_lane_buffer}]
     $stage swapMaster [$db findMaster $master]

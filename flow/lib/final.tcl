@@ -15,7 +15,15 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # extraction drops the router's patches, so the database and the DEF are written first
 save_stage 6_final
 write_def $build_dir/6_final.def
-write_verilog -remove_cells [find_physical_only_masters] $build_dir/6_final.v
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILL|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build_dir/6_final.v
 
 set views [open $build_dir/6_final.views w]
 puts $views "technology [file normalize $layer_map]"
