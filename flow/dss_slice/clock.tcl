@@ -262,7 +262,7 @@ foreach {pin leaf} $sram_leaves {
   lassign [$pin getAvgXY] found pin_x pin_y
   set name sram_clock_[llength [$block getInsts]]
   set driver [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   $driver setLocation [expr {round($pin_x - 2.0 * $dbu)}] [expr {round($pin_y)}]
   $driver setPlacementStatus PLACED
