@@ -34,6 +34,48 @@ foreach inst $tx_flops {
   [$inst findITerm CLK] disconnect
 }
 set root_driver [[$core_root getFirstOutput] getInst]
+
+# rx capture flops off the tree, each lane's pair beside its pin with the lane's input buffer
+# the lanes are matched by construction: a short pin-to-flop wire on the data side and one tap off the
+# rx_fclk mux on the clock side, where the balanced tree had put the capture clock 100 ps behind the data
+set capture_flops {}
+foreach inst [$block getInsts] {
+  if {[string match $rx_capture_pattern [string map {\\ ""} [$inst getName]]]} {
+    lappend capture_flops $inst
+  }
+}
+if {[llength $capture_flops] != 2 * [llength $rx_lane_ports]} {
+  error "expected a rising and a falling capture flop for each rx lane, found [llength $capture_flops]"
+}
+set rx_root [[[lindex $capture_flops 0] findITerm CLK] getNet]
+foreach inst $capture_flops {
+  if {[[$inst findITerm CLK] getNet] ne $rx_root} {
+    error "rx capture flops are not on one clock net"
+  }
+  [$inst findITerm CLK] disconnect
+}
+foreach port $rx_lane_ports index {0 1 2 3 4} {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {[$box xMax] + round($clock_mux_inset * $dbu)}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set buffer [[[$bterm getNet] getITerms] 0]
+  set cells [list [$buffer getInst]]
+  foreach inst $capture_flops {
+    if {[string first "_bit\[$index\]" [string map {\\ ""} [$inst getName]]] >= 0} {
+      lappend cells $inst
+    }
+  }
+  if {[llength $cells] != 3} {
+    error "$port: expected an input buffer and two capture flops, found [llength $cells] cells"
+  }
+  foreach inst $cells {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  puts "$port: [join [lmap inst $cells {$inst getName}]] beside the pin"
+}
 puts "core_clk root net [$core_root getName], driven by [$root_driver getName] ([[$root_driver getMaster] getName])"
 
 # clock muxes
@@ -204,6 +246,24 @@ foreach gate $gates {
     incr clones
   }
 }
+# early tap for the rx capture flops, off the rx_fclk mux like the tx tap
+set leaf [odb::dbNet_create $block rx_capture_leaf]
+$leaf setSigType CLOCK
+set capture_tap [odb::dbInst_create $block $tap_master rx_capture_tap]
+set x 0
+set y 0
+foreach inst $capture_flops {
+  lassign [$inst getLocation] flop_x flop_y
+  incr x $flop_x
+  incr y $flop_y
+}
+$capture_tap setLocation [expr {$x / [llength $capture_flops]}] [expr {$y / [llength $capture_flops]}]
+$capture_tap setPlacementStatus PLACED
+[$capture_tap findITerm A] connect $rx_root
+[$capture_tap findITerm Y] connect $leaf
+foreach inst $capture_flops {
+  [$inst findITerm CLK] connect $leaf
+}
 global_connect
 puts "clock gates: [llength $gates] to $clock_gate_tree_cell, $clones clones, at most $clock_gate_fanout_max registers each"
 
@@ -300,6 +360,24 @@ $leaf_tap setPlacementStatus PLACED
 [$leaf_tap findITerm A] connect $trunk
 [$leaf_tap findITerm Y] connect $leaf
 foreach inst $tx_flops {
+  [$inst findITerm CLK] connect $leaf
+}
+# early tap for the rx capture flops, off the rx_fclk mux like the tx tap
+set leaf [odb::dbNet_create $block rx_capture_leaf]
+$leaf setSigType CLOCK
+set capture_tap [odb::dbInst_create $block $tap_master rx_capture_tap]
+set x 0
+set y 0
+foreach inst $capture_flops {
+  lassign [$inst getLocation] flop_x flop_y
+  incr x $flop_x
+  incr y $flop_y
+}
+$capture_tap setLocation [expr {$x / [llength $capture_flops]}] [expr {$y / [llength $capture_flops]}]
+$capture_tap setPlacementStatus PLACED
+[$capture_tap findITerm A] connect $rx_root
+[$capture_tap findITerm Y] connect $leaf
+foreach inst $capture_flops {
   [$inst findITerm CLK] connect $leaf
 }
 global_connect

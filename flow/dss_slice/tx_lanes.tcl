@@ -53,7 +53,36 @@ if {[llength [lsort -unique $kinds]] != 1} {
   error "tx lanes differ in their stages: $kinds"
 }
 
+# every other load of a launch flip-flop (the next scan input or scan_out, the divider's feedback) moves
+# behind a small buffer, so that each flip-flop drives exactly one inverter and one buffer input
 set db [ord::get_db]
+set block [ord::get_db_block]
+foreach port $tx_lane_ports {
+  lassign [lane_path $port] flop stages nets
+  set output [lindex $nets end]
+  set others [lmap term [$output getITerms] {
+    if {![$term isInputSignal] || [$term getInst] eq [lindex $stages end]} continue
+    set term
+  }]
+  if {![llength $others]} {
+    error "$port: [$flop getName] drives nothing but its lane"
+  }
+  set name tx_lane_side[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] tx_lane_side*]]
+  set buffer [odb::dbInst_create $block [$db findMaster $tx_lane_side_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  foreach term $others {
+    $term disconnect
+    $term connect $net
+  }
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm Y] connect $net
+  lassign [$flop getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  puts "tx lane $port: [llength $others] other loads behind $name"
+}
+
 foreach port $tx_lane_ports {
   lassign [lane_path $port] flop stages nets
   foreach stage $stages {
@@ -66,3 +95,4 @@ foreach port $tx_lane_ports {
   }
   puts "tx lane $port: [$flop getName] [lreverse [lmap stage $stages {$stage getName}]], held"
 }
+global_connect
