@@ -59,7 +59,7 @@ foreach port $rx_lane_ports index {0 1 2 3 4} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {[$box xMax] + round($clock_mux_inset * $dbu)}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set buffer [[[$bterm getNet] getITerms] 0]
+  set buffer [lindex [[$bterm getNet] getITerms] 0]
   set cells [list [$buffer getInst]]
   foreach inst $capture_flops {
     if {[string first "_bit\[$index\]" [string map {\\ ""} [$inst getName]]] >= 0} {
