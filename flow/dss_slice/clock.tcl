@@ -59,8 +59,38 @@ foreach port $rx_lane_ports index {0 1 2 3 4} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {[$box xMax] + round($clock_mux_inset * $dbu)}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set buffer [lindex [[$bterm getNet] getITerms] 0]
-  set cells [list [$buffer getInst]]
+  set net [$bterm getNet]
+  set buffers {}
+  while {[llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend buffers $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  if {![llength $buffers]} {
+    error "$port: no input buffer"
+  }
+
+  # repair put a second buffer on some lanes; each keeps only its input buffer
+  foreach inst [lrange $buffers 1 end] {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach term [$output getITerms] {
+      if {[$term getInst] ne $inst} {
+        $term disconnect
+        $term connect $input
+      }
+    }
+    puts "$port: buffer [$inst getName] removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set buffer [lindex $buffers 0]
+  $buffer swapMaster [$db findMaster $rx_lane_buffer]
+  $buffer setDoNotTouch 1
+  [$bterm getNet] setDoNotTouch 1
+  [[$buffer findITerm Y] getNet] setDoNotTouch 1
+  set cells [list $buffer]
   foreach inst $capture_flops {
     if {[string first "_bit\[$index\]" [string map {\\ ""} [$inst getName]]] >= 0} {
       lappend cells $inst
@@ -245,24 +275,6 @@ foreach gate $gates {
     place_at_centroid $clone $group
     incr clones
   }
-}
-# early tap for the rx capture flops, off the rx_fclk mux like the tx tap
-set leaf [odb::dbNet_create $block rx_capture_leaf]
-$leaf setSigType CLOCK
-set capture_tap [odb::dbInst_create $block $tap_master rx_capture_tap]
-set x 0
-set y 0
-foreach inst $capture_flops {
-  lassign [$inst getLocation] flop_x flop_y
-  incr x $flop_x
-  incr y $flop_y
-}
-$capture_tap setLocation [expr {$x / [llength $capture_flops]}] [expr {$y / [llength $capture_flops]}]
-$capture_tap setPlacementStatus PLACED
-[$capture_tap findITerm A] connect $rx_root
-[$capture_tap findITerm Y] connect $leaf
-foreach inst $capture_flops {
-  [$inst findITerm CLK] connect $leaf
 }
 global_connect
 puts "clock gates: [llength $gates] to $clock_gate_tree_cell, $clones clones, at most $clock_gate_fanout_max registers each"

@@ -120,6 +120,7 @@ set clock_buffer_distance 80
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set tx_launch_pattern {u_tx_framer.launch_*}
 set rx_capture_pattern {u_lane_rx.u_capture.*_bit*}
+set rx_lane_buffer BUFx4f_ASAP7_75t_L
 set rx_lane_ports {{rx_data\[0\]} {rx_data\[1\]} {rx_data\[2\]} {rx_data\[3\]} rx_ctrl}
 set tx_tap_buffer BUFx12f_ASAP7_75t_L
 set tx_lane_ports {{tx_data\[0\]} {tx_data\[1\]} tx_fclk}
