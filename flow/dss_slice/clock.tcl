@@ -61,8 +61,13 @@ foreach port $rx_lane_ports index {0 1 2 3 4} {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set net [$bterm getNet]
   set buffers {}
-  while {[llength [$net getITerms]] == 1} {
-    set inst [[lindex [$net getITerms] 0] getInst]
+  while {1} {
+    set loads [lmap term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set term
+    }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} break
     lappend buffers $inst
     set net [[$inst findITerm Y] getNet]
