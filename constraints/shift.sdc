@@ -30,6 +30,8 @@ set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 # every output is sampled like a scan output while the chains shift
 set_output_delay {*}$scan_outside -max 3000 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
+# nothing samples the tx lanes while the chains shift, and their launch flops lead the tree by about 240 ps
+set_output_delay {*}$scan_outside -min 300 [get_ports {tx_data* tx_fclk}]
 
 # functional ports
 # the lanes, timebase and resets are held while the chains shift, and the flops that they reach load

@@ -32,11 +32,15 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/lib/place.tcl flow/lib
 	$(FLOW_ENV) $(OPENROAD) flow/lib/place.tcl > $(FLOW_LOGS)/3_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_place.log; exit 1)
 	cat $(FLOW_DIR)/3_place.rpt
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc
 	$(FLOW_ENV) $(OPENROAD) flow/lib/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 || (tail -20 $(FLOW_LOGS)/4_cts.log; exit 1)
 	cat $(FLOW_DIR)/4_cts.rpt
 
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/lib/global_route.tcl
+$(FLOW_DIR)/4_2_shift.odb: $(FLOW_DIR)/4_cts.odb flow/lib/shift_hold.tcl constraints/shift.sdc
+	$(FLOW_ENV) $(OPENROAD) flow/lib/shift_hold.tcl > $(FLOW_LOGS)/4_2_shift.log 2>&1 || (tail -20 $(FLOW_LOGS)/4_2_shift.log; exit 1)
+	grep -A3 "worst slack" $(FLOW_LOGS)/4_2_shift.log
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_2_shift.odb flow/lib/global_route.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/lib/global_route.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_1_grt.log; exit 1)
 	grep -A12 "Final congestion report" $(FLOW_LOGS)/5_1_grt.log
 	cat $(FLOW_DIR)/5_1_grt.rpt

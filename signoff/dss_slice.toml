@@ -56,10 +56,18 @@ name = "status_*"
 modes = ["shift"]
 output_ns = [0.0, 3.0]
 
+# nothing samples the tx lanes while the chains shift, and their launch flops run on the early tap, about
+# 240 ps ahead of the tree's mean, so their hold bound in this mode allows that lead
 [[timing.port]]
 name = "tx_*"
 modes = ["shift"]
-output_ns = [0.0, 3.0]
+output_ns = [0.3, 3.0]
+
+# the tx launch flops (R7) and the rx capture flops (R14) sit on early taps so that the lanes meet their
+# pin windows; their ports are timed against the pins
+[[timing.offset]]
+name = ["u_tx_framer.launch_*", "u_lane_rx.u_capture.*"]
+reason = "TX launch and RX capture flip-flops are clocked from early taps for the source-synchronous pin windows"
 
 # bump feed points of the chip grid, 50 um apart a rail on M9, as flow/dss_slice/pdn.tcl places them
 [power]

@@ -20,6 +20,7 @@ report_checks -path_delay max -group_path_count 5 -format end > $build_dir/4_1_t
 # repair
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 20 -max_passes 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+
 puts "repair: [expr {[clock seconds] - $started}] s"
 
 # legal placement

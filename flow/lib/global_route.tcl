@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-open_stage 4_cts {slow fast}
+open_stage 4_2_shift {slow fast}
 set ::clock_tree_built 1
 read_constraints func
 set_dont_use $dont_use_cells

@@ -14,7 +14,10 @@ save_stage 3_1_global_place
 estimate_parasitics -placement
 
 # repair
+# buffer_ports passes over inputs under case analysis, and func mode holds the scan inputs
+unset_case_analysis [get_ports $scan_in_port*]
 buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports $scan_in_port*]
 if {[file exists flow/$design/tx_lanes.tcl]} {
   source flow/$design/tx_lanes.tcl
 }
