@@ -21,7 +21,10 @@ synth -top $design -flatten -run :fine
 opt -fast -full
 memory_map
 opt -full
-techmap
+
+# parallel-prefix carries: with the default ripple carry a 28-bit accumulate took 20 MAJ stages and set the
+# longest path
+techmap -map +/techmap.v -map +/choices/han-carlson.v
 opt -fast
 
 # clock gates
