@@ -32,10 +32,3 @@ set_output_delay {*}$scan_outside -max 3000 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
 # nothing samples the tx lanes while the chains shift, and their launch flops lead the tree by about 240 ps
 set_output_delay {*}$scan_outside -min 300 [get_ports {tx_data* tx_fclk}]
-
-# functional ports
-# the lanes, timebase and resets are held while the chains shift, and the flops that they reach load
-# their scan inputs, so their paths are bounded like any asynchronous input
-set held_inputs [get_ports {core_rst_n rx_rst_n rx_data* rx_ctrl time_*}]
-set_max_delay 900 -ignore_clock_latency -from $held_inputs
-set_false_path -hold -from $held_inputs

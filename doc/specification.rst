@@ -495,8 +495,6 @@ Every exception in the constraints is listed here with the reason it is true. Th
      - Both resets assert asynchronously and are released through their own synchronizers, so only the path to the synchronizer and the assertion path need a bound.
    * - case analysis on ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` in func, on ``test_mode`` and ``scan_en`` in shift
      - The modes are defined by these pins, which are static in each mode.
-   * - ``set_max_delay`` 900 ps from the functional inputs in shift mode, hold removed
-     - In shift mode every flip-flop takes its scan input, so these inputs reach no flip-flop, and the bound covers the paths to the clock gates and muxes.
 
 Sizes and margins
 -----------------
