@@ -92,17 +92,31 @@ foreach port $rx_lane_ports index {0 1 2 3 4} {
   }
   set buffer [lindex $buffers 0]
   $buffer swapMaster [$db findMaster $rx_lane_buffer]
-  $buffer setDoNotTouch 1
-  [$bterm getNet] setDoNotTouch 1
-  [[$buffer findITerm Y] getNet] setDoNotTouch 1
-  set cells [list $buffer]
+
+  # a second buffer brings the data delay up to the capture tap's insertion
+  set name rx_lane_delay$index
+  set delay [odb::dbInst_create $block [$db findMaster $rx_lane_delay_buffer] $name]
+  set delayed [odb::dbNet_create $block ${name}_out]
+  set buffered [[$buffer findITerm Y] getNet]
+  foreach term [$buffered getITerms] {
+    if {[$term isInputSignal]} {
+      $term disconnect
+      $term connect $delayed
+    }
+  }
+  [$delay findITerm A] connect $buffered
+  [$delay findITerm Y] connect $delayed
+  foreach object [list $buffer $delay [$bterm getNet] $buffered $delayed] {
+    $object setDoNotTouch 1
+  }
+  set cells [list $buffer $delay]
   foreach inst $capture_flops {
     if {[string first "_bit\[$index\]" [string map {\\ ""} [$inst getName]]] >= 0} {
       lappend cells $inst
     }
   }
-  if {[llength $cells] != 3} {
-    error "$port: expected an input buffer and two capture flops, found [llength $cells] cells"
+  if {[llength $cells] != 4} {
+    error "$port: expected two lane buffers and two capture flops, found [llength $cells] cells"
   }
   foreach inst $cells {
     $inst setLocation $x $y
@@ -218,20 +232,34 @@ foreach port {core_clk rx_fclk} {
 # a gate drives its registers itself, without a subtree: the tree builder balances a gate's subtree poorly
 # against the free registers (gated registers came up to 150 ps after them), so a gate with more registers
 # than one leaf takes is cloned, each clone placed among its own part of the registers
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# a group is split at its widest gap along its longer side until it holds few enough registers and spans
+# little enough wire for the gate to drive
+proc split_sinks {sinks limit span} {
   set xs [lmap item $sinks {lindex $item 1}]
   set ys [lmap item $sinks {lindex $item 2}]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  if {[llength $sinks] <= $limit && $dx + $dy <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut [expr {[llength $sorted] / 2}]
+  if {[llength $sorted] <= $limit} {
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+  }
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $cut end] $limit $span]]
 }
 
+# at the register nearest the group's centroid, so that legalization keeps the gate among its registers
 proc place_at_centroid {inst group} {
   set x 0
   set y 0
@@ -239,7 +267,17 @@ proc place_at_centroid {inst group} {
     incr x [lindex $item 1]
     incr y [lindex $item 2]
   }
-  $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+  set x [expr {$x / [llength $group]}]
+  set y [expr {$y / [llength $group]}]
+  set best_distance inf
+  foreach item $group {
+    set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set location [[[lindex $item 0] getInst] getLocation]
+    }
+  }
+  $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
 }
 
@@ -260,7 +298,7 @@ foreach gate $gates {
     lassign [$term getAvgXY] found x y
     lappend sinks [list $term $x $y]
   }
-  set groups [split_sinks $sinks $clock_gate_fanout_max]
+  set groups [split_sinks $sinks $clock_gate_fanout_max [expr {round($clock_gate_span_max * $dbu)}]]
   place_at_centroid $gate [lindex $groups 0]
   set index 0
   foreach group [lrange $groups 1 end] {
@@ -282,7 +320,7 @@ foreach gate $gates {
   }
 }
 global_connect
-puts "clock gates: [llength $gates] to $clock_gate_tree_cell, $clones clones, at most $clock_gate_fanout_max registers each"
+puts "clock gates: [llength $gates] to $clock_gate_tree_cell, $clones clones, at most $clock_gate_fanout_max registers and $clock_gate_span_max um each"
 
 repair_clock_inverters
 clock_tree_synthesis -clk_nets [lmap net $::clock_root_nets {$net getName}] -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \

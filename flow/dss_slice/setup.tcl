@@ -113,6 +113,7 @@ set clock_mux_inset 1.5
 set clock_gate_tree_cell ICGx4_ASAP7_75t_L
 set clock_tree_options {}
 set clock_gate_fanout_max 20
+set clock_gate_span_max 40
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 30
 set clock_cluster_diameter 60
@@ -120,7 +121,8 @@ set clock_buffer_distance 80
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set tx_launch_pattern {u_tx_framer.launch_*}
 set rx_capture_pattern {u_lane_rx.u_capture.*_bit*}
-set rx_lane_buffer BUFx4f_ASAP7_75t_L
+set rx_lane_buffer BUFx2_ASAP7_75t_R
+set rx_lane_delay_buffer BUFx2_ASAP7_75t_R
 set rx_lane_ports {{rx_data\[0\]} {rx_data\[1\]} {rx_data\[2\]} {rx_data\[3\]} rx_ctrl}
 set tx_tap_buffer BUFx12f_ASAP7_75t_L
 set tx_lane_ports {{tx_data\[0\]} {tx_data\[1\]} tx_fclk}
