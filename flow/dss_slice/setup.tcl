@@ -111,7 +111,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_mux_cell AO21x2_ASAP7_75t_L
 set clock_mux_inset 1.5
 set clock_gate_tree_cell ICGx4_ASAP7_75t_L
-set clock_tree_options {}
+# the tree builder keeps its buffers off the macros, and leaves then sat up to 140 um from registers placed in
+# the channels between the SRAMs (clock slew up to 173 ps at TT); legalization puts them beside the macros
+set clock_tree_options {-no_obstruction_aware}
 set clock_gate_fanout_max 20
 set clock_gate_span_max 40
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
@@ -132,6 +134,7 @@ set tx_lane_side_buffer BUFx2_ASAP7_75t_L
 set hold_margin_ps 5
 set hold_buffer_percent 20
 set eco_buffer_percent 2
+set grt_buffer_percent 5
 
 # routing
 set signal_layers M2-M7
