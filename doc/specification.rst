@@ -467,9 +467,9 @@ All other pins are on the top edge, with ``core_clk`` and ``core_rst_n`` above t
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-core_clk enters at the top edge above the bend and is distributed from the bend as a balanced trunk to the arm, the buffer row and the far end of the leg. The SRAM clock pins are balanced with the register tree. The tx_fclk divider and the TX launch flip-flops hang on an early tap of the trunk and are declared as registers clocked apart for pin timing. Because the rest of the core is clocked up to 350 - 265 = 85 ps later, the framer feeds these flip-flops directly from registers.
+core_clk enters at the top edge above the bend. The functional/scan clock mux and a BUFx16f trunk driver stand beside the pin, and the trunk runs from there to a balanced LVT tree over the arm, the buffer row and the leg. Each clock gate drives its registers directly, without a subtree of its own. A gate with more than 20 registers, or whose registers span more than 40 µm, is cloned, and each clone stands among its part of the registers. The SRAM clock pins are taken off the net before the tree is built and each is joined to the nearest leaf of its own branch afterwards through a buffer of its own. The tx_fclk divider and the TX launch flip-flops hang on an early tap off the mux output and are declared as registers clocked apart for pin timing. Because the rest of the core is clocked later, the framer feeds these flip-flops directly from registers. Each TX lane and tx_fclk leave their flip-flop through the same inverter and port buffer, and every other load of the flip-flop sits behind one small buffer, so that the three paths are alike.
 
-rx_fclk drives only the rx_fclk domain beside the notch edge. The capture data paths carry delay cells matched to the capture tree, so that data delay minus clock insertion stays within ±50 ps for each lane at both corners.
+rx_fclk drives only the rx_fclk domain beside the notch edge. The ten capture flip-flops stand beside their pins on an early tap off the rx_fclk mux. Each lane reaches its capture pair through its input buffer and one more buffer of the same kind, which brings the data delay up to the tap's insertion, so that data delay minus clock insertion stays within ±50 ps for each lane at both corners.
 
 Power grid
 ~~~~~~~~~~
