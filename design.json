@@ -85,6 +85,7 @@
       "+case=unlocked",
       "+case=weak_interleaved",
       "+case=offsets",
+      "+case=open_slot",
       "+case=test_clocks"
     ]
   },

@@ -657,8 +657,46 @@ def case_offsets(variant=0):
     return builder
 
 
+def case_open_slot(variant=0):
+    builder = CaseBuilder("open_slot", seed=1111 + 1000 * variant)
+    delays = (1, 0, -1, 2)
+    links = channels(builder.rng, delays)
+    period = builder.configure(CONFIG_START, standard_config(builder, readout=0))
+    first_marker = period + 40
+    builder.radio(0, first_marker, 2, links)
+
+    # run stops once lte symbol 5 is in the classifier, so slot 0 of subframe 2 never gets its symbol 6
+    request = first_marker + int(SYMBOL_END[LTE][5]) + max(delays)
+    period = builder.write(request + 600, control.CONTROL, control.control_value(False, 0xF))
+    second_marker = period + 100
+    builder.radio(second_marker, second_marker, 3, links)
+    builder.write(second_marker + 1, control.CONTROL, control.control_value(True, 0xF))
+
+    # the first window of subframe 3 decides that slot, and the frame reads it before that window's deadline
+    arrival = ((second_marker + int(SYMBOL_END[LTE][4]) + min(delays)) * CYCLES_PER_SAMPLE
+               + WRITE_DELAY + REQUEST_DELAY + FFT_LATENCY)
+    last = builder.command(command_period_for(arrival + 1500), control.COMMAND_SEND_FRAME)
+    lanes = last + 64
+
+    def check(builder):
+        model = builder.model
+        for axc in range(AXC_COUNT):
+            for marker in (first_marker, second_marker):
+                expect_lock(builder, axc, LTE, first_locks(marker)[LTE])
+        intent(len(model.frames) == 1, "one frame expected")
+        decided = [entry[1:4] for entry in model.slot_log]
+        intent(decided == [(LTE, 2, 0)], f"slot decisions {decided}")
+        words = slice(MAP_GROUPS[LTE] * 4, MAP_GROUPS[LTE] * 6)
+        settled = model.map_values[LTE][0, words][~model.map_uncertain[LTE][0, words]]
+        intent(settled.sum() > 20, f"only {settled.sum()} settled counts of the open slot")
+
+    builder.checks.append(check)
+    builder.build(lanes)
+    return builder
+
+
 CASES = [case_workload, case_rx_reset, case_core_reset, case_both_resets, case_tables, case_collision,
-         case_unlocked, case_weak_interleaved, case_offsets]
+         case_unlocked, case_weak_interleaved, case_offsets, case_open_slot]
 
 
 def main():
