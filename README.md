@@ -65,17 +65,16 @@ Other targets: `make bench` runs every bench case on the RTL with Verilator, `ma
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through placement are complete at full size: all 19 macros, `AXC_COUNT` = 4 (runs/first_synthesis.rst). All ten bench runs pass on the RTL against the reference model's frames, also from random starts, and `signoff run --only lock,design,bench,coverage` passes. `signoff run --early` on the placed database passes lock, taps, exceptions, constrained and sdc.
+The RTL, the reference model, the testbench and the flow through placement are complete at full size: all 19 macros, `AXC_COUNT` = 4 (runs/first_synthesis.rst). All eleven bench runs pass on the RTL against the reference model's frames, also from random starts, and `signoff run --only lock,design,bench,coverage` passes. The benches catch 26 of 30 mutants over all modules, at the bar of 26, and 19 of 20 in control logic. `signoff run --early` on the placed database passes lock, taps, exceptions, constrained and sdc.
 
 The design is one flat level, so the flat timing check across a hierarchy does not apply.
 
 Open, and listed in `signoff/pending` where the sign-off command judges them:
 
-- Mutants: 25 of 30 caught over all modules against a bar of 26. The survivors are in `signoff/pending`.
 - The flow has reached global routing with no overflow (runs/clock_tree_and_route.rst). Detailed routing reached 74 violations and was stopped before its database was saved, so there is no routed database, GDS, hand-off view or full sign-off run yet, and the gate-level simulations, equivalence, layout, deck and IR-drop checks have not run. `signoff/pending` lists each of them.
 - The core_clk tree misses its insertion and skew targets by far, the rx_fclk tree is too long, and the TX lanes miss their window by under 1 ps at SS.
 - The prefix trackers, implemented exactly as the specification states, seldom lock on DSS traffic where LTE and NR share a symbol at equal power (doc/design_review.rst, case S5). The test cases draw each symbol's data until the measured peaks fall on the symbol boundary, so the bench does not show this weakness.
 - The slice is 74,770 cells after synthesis against the plan's 50,000, mostly in the FFT multipliers and the trackers.
-- The bench runs take about 105 s of CPU together, above the 40 s the sign-off command recommends, which slows the gate-level simulations and the mutant check.
+- The bench runs take about 114 s of CPU together, above the 40 s the sign-off command recommends, which slows the gate-level simulations and the mutant check.
 - The synchronizer MTBF rests on an assumed resolution time constant, since the kit gives none (doc/specification.rst).
 
