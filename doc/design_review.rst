@@ -123,3 +123,18 @@ Second reading
      - On DSS traffic with LTE and NR at equal power in one symbol, the single-symbol peak of ``|Re S| + |Im S|`` lands within one sample of the boundary in about a quarter of the symbols, and three consecutive agreeing measurements are rare, so the trackers as specified seldom lock (the reference model locked in none of 12 trials).
      - None yet. The reference model points to three remedies to weigh: the magnitude ``|S|`` as the metric (72% of peaks within one sample, against 50% on the same data), a wider lock tolerance with the window backed off into the prefix, and peak accumulation over several symbols.
      - Open. The test cases draw each symbol's data until the measured peaks fall on the boundary, so no bench run shows this case.
+   * - S6
+     - minor
+     - The bench case ``collision`` never makes a read-and-clear meet an increment of the same word: a probe in a scratch copy of the RTL counted no forwarding and no stall in that run (the nearest increment and clear of one word were 14 and 27 cycles apart). The R12 hazard is therefore not exercised at the top level, and the mutant that makes the accumulator's technology compare always true survives.
+     - None yet. A case needs two NR decisions on one slot with no frame between, and a frame timed to the update stage to the cycle (about 1.9 ms of traffic).
+     - Open. Only the ``occ_accum`` unit test forces the collision.
+   * - S7
+     - minor
+     - ``status_ecc_error`` reports double errors only, and no port shows a corrected single error, so a wrong encoder check bit is corrected silently and cannot be seen from outside.
+     - None yet. A corrected-error status bit or counter would make the check bits observable.
+     - Open. The ``secded_encode`` mutant that forces a check bit survives.
+   * - S8
+     - minor
+     - The specification decides a slot when a symbol of a later slot opens. The RTL decides it when a symbol of any other slot opens, which also covers a marker that restarts at a lower subframe number.
+     - None yet. The specification should say which is meant.
+     - bench ``open_slot`` covers the later-slot case.
