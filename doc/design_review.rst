@@ -74,7 +74,7 @@ First review
      - minor
      - A read-and-clear between an increment's read and write is overwritten and counted twice.
      - Address compare with forwarding in ``occ_accum``.
-     - bench ``collision``; assertions in ``occ_accum``; unit test of ``occ_accum``
+     - unit test of ``occ_accum`` (a read-and-clear at every offset from an increment of the same word); assertions in ``occ_accum``; bench ``collision`` does not reach the hazard (S6)
    * - R13
      - minor
      - Four 7 um channels do not fit in the leg with any halo.
