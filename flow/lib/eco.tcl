@@ -14,7 +14,18 @@ proc extracted_slack {name} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::build_dir/$name.spef
   }
-  set slack [list [sta::worst_slack -max] [sta::worst_slack -min]]
+  # with both corners loaded the divided clock gets the slow latency at the fast corner too, so the tx
+  # lanes, which are held and judged one corner at a time, are left out here
+  set slack {}
+  foreach delay {max min} {
+    set worst inf
+    foreach group {core_clk rx_fclk} {
+      foreach path [find_timing_paths -path_delay $delay -path_group $group -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+    }
+    lappend slack $worst
+  }
   puts [format "%s: setup %.1f ps, hold %.1f ps" $name {*}$slack]
   return $slack
 }
@@ -42,7 +53,6 @@ if {$setup < 0 || $hold < $eco_hold_margin_ps} {
   }
 
   # repair on the routed database, then legalize only what was added or resized
-  global_route -start_incremental
   repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_buffer_percent
   repair_timing -setup -setup_margin 0 -max_passes 50
   set locked {}
@@ -70,7 +80,9 @@ if {$setup < 0 || $hold < $eco_hold_margin_ps} {
     incr rerouted
   }
   puts "eco: $rerouted nets to route again"
-  global_route -end_incremental
+  # fresh guides, then the router keeps the existing wires and routes the rest
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  global_route
   detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -droute_end_iter 20 -verbose 1
   puts "eco: [expr {[clock seconds] - $started}] s"
   extracted_slack 5_2_eco_after
