@@ -52,7 +52,9 @@ if {$setup < 0 || $hold < $eco_hold_margin_ps} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
-  # repair on the routed database, then legalize only what was added or resized
+  # repair on the routed database, then legalize only what was added or resized; the resizer cannot build
+  # its trees from the routed database's guides (RSZ-0074), so it works on placement estimates
+  estimate_parasitics -placement
   repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_buffer_percent
   repair_timing -setup -setup_margin 0 -max_passes 50
   set locked {}
