@@ -56,7 +56,8 @@ if {$setup < 0 || $hold < $eco_hold_margin_ps} {
   # its trees from the routed database's guides (RSZ-0074), so it works on placement estimates
   estimate_parasitics -placement
   repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_buffer_percent
-  repair_timing -setup -setup_margin 0 -max_passes 50
+  # buffering needs the guides as well, so setup is repaired by sizing and flavour alone
+  repair_timing -setup -setup_margin 0 -max_passes 50 -skip_buffering -skip_gate_cloning -skip_pin_swap
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
