@@ -7,3 +7,8 @@ place-2,e53d303,detailed placement (LVT and SLVT by slack),"82,799","13,222 cell
 cts-1,c04dc45,clock tree and repair,"96,259","14,471 cells + 34,596 macros",-216.2,"-10,609",-12.6 (FF),,,clock_tree_and_route.rst
 grt-1,c04dc45,global route,"96,259","14,471 cells + 34,596 macros",-222.8,"-28,633",-28.4 (FF),0,,clock_tree_and_route.rst
 route-1,c04dc45,detailed route (stopped before the database was saved),"96,259",,,,,0,74,clock_tree_and_route.rst
+cts-2,2e5812a,clock tree and repair (mux and trunk at the pin; gates cloned; early RX and TX taps),"90,811","14,113 cells + 34,596 macros",-20.2 (core_clk),,-2.9 (core_clk),,,clock_tree_second_pass.rst
+grt-2,2e5812a,global route,"90,846","14,115 cells + 34,596 macros",-54.1 (core_clk),,-14.7 (core_clk),0,,clock_tree_second_pass.rst
+route-2,2e5812a,detailed route,"90,846",,,,,0,0,clock_tree_second_pass.rst
+cts-3,08ffc4d,clock tree and repair (tree without obstruction awareness; clones split by span; two RX lane buffers),"91,375","14,167 cells + 34,596 macros",-17.8 (core_clk),,,,,clock_tree_second_pass.rst
+grt-3,08ffc4d,global route with repair on its parasitics,"92,344","14,240 cells + 34,596 macros",-1.0 (core_clk),,-4.1 (core_clk),0,,clock_tree_second_pass.rst

@@ -52,12 +52,11 @@ if {$setup < 0 || $hold < $eco_hold_margin_ps} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
-  # repair on the routed database, then legalize only what was added or resized; the resizer cannot build
-  # its trees from the routed database's guides (RSZ-0074), so it works on placement estimates
+  # hold repair on the routed database, then legalize only what was added; the resizer cannot build its
+  # trees from the routed database's guides (RSZ-0074), so it works on placement estimates, and its setup
+  # repair stops on the same error even without buffering, so setup is left to the earlier stages
   estimate_parasitics -placement
   repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_buffer_percent
-  # buffering needs the guides as well, so setup is repaired by sizing and flavour alone
-  repair_timing -setup -setup_margin 0 -max_passes 50 -skip_buffering -skip_gate_cloning -skip_pin_swap
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
