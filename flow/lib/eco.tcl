@@ -55,6 +55,7 @@ if {$setup < 0 || $hold < $eco_hold_margin_ps} {
   # hold repair on the routed database, then legalize only what was added; the resizer cannot build its
   # trees from the routed database's guides (RSZ-0074), so it works on placement estimates, and its setup
   # repair stops on the same error even without buffering, so setup is left to the earlier stages
+  global_route -start_incremental
   estimate_parasitics -placement
   repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_buffer_percent
   set locked {}
@@ -82,9 +83,9 @@ if {$setup < 0 || $hold < $eco_hold_margin_ps} {
     incr rerouted
   }
   puts "eco: $rerouted nets to route again"
-  # fresh guides, then the router keeps the existing wires and routes the rest
-  set_global_routing_layer_adjustment $signal_layers $route_adjustment
-  global_route
+  # guides for the changed nets only; a full global route gave every net new guides, and the router then
+  # met the old wires everywhere
+  global_route -end_incremental
   detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -droute_end_iter 20 -verbose 1
   puts "eco: [expr {[clock seconds] - $started}] s"
   extracted_slack 5_2_eco_after
