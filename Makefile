@@ -9,7 +9,7 @@ BENCH    := $(filter-out $(MODELS),$(sort $(wildcard tb/*.sv)))
 CASES    := workload rx_reset core_reset both_resets tables collision unlocked weak_interleaved offsets open_slot
 SIGNOFF  := signoff/$(DESIGN).toml
 
-.PHONY: scan-check clock-report xcheck all lint unit cases bench check ci test test-function test-flow signoff signoff-function clean
+.PHONY: check-floorplan-final scan-check clock-report xcheck all lint unit cases bench check ci test test-function test-flow signoff signoff-function clean
 
 all: lint bench
 
@@ -71,12 +71,15 @@ clock-report:
 	for corner in SS FF; do \
 	  STAGE=$(CLOCK_STAGE) CORNER=$$corner DESIGN=$(DESIGN) NUM_CORES=4 openroad -no_splash -exit scripts/clock_report.tcl \
 	    > $(BUILD)/reports/clock_$${corner}.log 2>&1; status=$$?; \
-	  grep -E "^FIGURE|^ +(data|lane)|^CLOCK" $(BUILD)/reports/clock_$${corner}.log; \
+	  grep -E "^FIGURE|^ +(data|lane|late|with)|^parasitics|^core_clk:|^CLOCK" $(BUILD)/reports/clock_$${corner}.log; \
 	  [ $$status -eq 0 ] || failed=1; \
 	done; [ -z "$$failed" ]
 
 # shift a pattern through every scan chain of a database's netlist
 SCAN_STAGE ?= 6_final
+check-floorplan-final:
+	CHECK_STAGE=$(BUILD)/$(DESIGN)/6_final.odb DESIGN=$(DESIGN) openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+
 scan-check:
 	bash scripts/scan_check.sh $(SCAN_STAGE)
 
@@ -86,6 +89,7 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF) -j 8 || status=1; \
 	bash scripts/xcheck.sh $(BUILD)/$(DESIGN)/1_synth.v || status=1; \
+	CHECK_STAGE=$(BUILD)/$(DESIGN)/6_final.odb $(MAKE) check-floorplan-final || status=1; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) clock-report || status=1; \
 	exit $$status

@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
   set area [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
   if {[[$inst getMaster] isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {![regexp {^(FILL|DECAP)} [[$inst getMaster] getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
   if {[$box xMin] < [lindex $expected_notch 2] && [$box yMin] < [lindex $expected_notch 3]} {
@@ -106,7 +106,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILL|DECAP)} $master]} continue
   incr cells
   if {[string match *_SL $master]} {
     incr slvt

@@ -16,10 +16,13 @@ read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
+# the final database has its extracted parasitics; earlier stages get placement estimates
+if {[file exists $build_dir/$stage.spef]} {
+  read_spef $build_dir/$stage.spef
+  puts "parasitics: $build_dir/$stage.spef"
 } else {
   estimate_parasitics -placement
+  puts "parasitics: placement estimates"
 }
 
 proc figure {name value limit} {

@@ -52,6 +52,7 @@ proc report_stage {name} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
+    if {[regexp {^(FILL|DECAP)} [$master getName]]} continue
     if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
       set cell_area [expr {$cell_area + $area}]
       continue
