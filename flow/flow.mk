@@ -51,7 +51,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/lib/route.tcl
 
 $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_route.odb flow/lib/eco.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/lib/eco.tcl > $(FLOW_LOGS)/5_2_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_eco.log; exit 1)
-	grep "^5_2_eco\|^eco:" $(FLOW_LOGS)/5_2_eco.log
+	grep "^eco" $(FLOW_LOGS)/5_2_eco.log
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_eco.odb flow/lib/final.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/lib/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_final.log; exit 1)

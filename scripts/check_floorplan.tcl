@@ -157,8 +157,7 @@ set previous_y Inf
 set order_ok 1
 set side_ok 1
 foreach pin $lane_pin_order {
-  set name [string map {\[ \\\[ \] \\\]} $pin]
-  set box [pin_box $name]
+  set box [pin_box $pin]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {[$box xMin] != [lindex $expected_notch 2] || $y > [lindex $expected_notch 3]} {
     set side_ok 0
@@ -261,7 +260,7 @@ proc reaches_port {net port_net} {
 set chains 0
 set chained {}
 for {set i 0} {$i < $scan_chain_count} {incr i} {
-  set net [[$block findBTerm "$scan_in_port\\\[$i\\\]"] getNet]
+  set net [[$block findBTerm "$scan_in_port\[$i\]"] getNet]
   set cells {}
   while 1 {
     set next [scan_loads $net]
@@ -273,7 +272,7 @@ for {set i 0} {$i < $scan_chain_count} {incr i} {
     set out [expr {[string match DLL* [[$next getMaster] getName]] ? "Q" : "QN"}]
     set net [[$next findITerm $out] getNet]
   }
-  set reaches [reaches_port $net [[$block findBTerm "$scan_out_port\\\[$i\\\]"] getNet]]
+  set reaches [reaches_port $net [[$block findBTerm "$scan_out_port\[$i\]"] getNet]]
   if {[llength $cells] && $reaches} {
     incr chains
   }

@@ -54,6 +54,7 @@ foreach inst $capture_flops {
   }
   [$inst findITerm CLK] disconnect
 }
+set rx_held {}
 foreach port $rx_lane_ports index {0 1 2 3 4} {
   set bterm [$block findBTerm $port]
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -106,9 +107,7 @@ foreach port $rx_lane_ports index {0 1 2 3 4} {
   }
   [$delay findITerm A] connect $buffered
   [$delay findITerm Y] connect $delayed
-  foreach object [list $buffer $delay [$bterm getNet] $buffered $delayed] {
-    $object setDoNotTouch 1
-  }
+  lappend rx_held $buffer $delay [$bterm getNet] $buffered $delayed
   set cells [list $buffer $delay]
   foreach inst $capture_flops {
     if {[string first "_bit\[$index\]" [string map {\\ ""} [$inst getName]]] >= 0} {
@@ -436,3 +435,8 @@ foreach inst $capture_flops {
   [$inst findITerm CLK] connect $leaf
 }
 global_connect
+
+# the rx lane cells are held once their supplies are tied, since global_connect passes over held cells
+foreach object $rx_held {
+  $object setDoNotTouch 1
+}

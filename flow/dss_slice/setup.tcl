@@ -125,15 +125,19 @@ set tx_launch_pattern {u_tx_framer.launch_*}
 set rx_capture_pattern {u_lane_rx.u_capture.*_bit*}
 set rx_lane_buffer BUFx2_ASAP7_75t_R
 set rx_lane_delay_buffer BUFx2_ASAP7_75t_R
-set rx_lane_ports {{rx_data\[0\]} {rx_data\[1\]} {rx_data\[2\]} {rx_data\[3\]} rx_ctrl}
+set rx_lane_ports {rx_data[0] rx_data[1] rx_data[2] rx_data[3] rx_ctrl}
 set tx_tap_buffer BUFx12f_ASAP7_75t_L
-set tx_lane_ports {{tx_data\[0\]} {tx_data\[1\]} tx_fclk}
+set tx_lane_ports {tx_data[0] tx_data[1] tx_fclk}
 set tx_lane_inverter INVx2_ASAP7_75t_L
 set tx_lane_buffer BUFx4f_ASAP7_75t_L
 set tx_lane_side_buffer BUFx2_ASAP7_75t_L
 set hold_margin_ps 5
+# the routed and extracted database read about 15 ps less hold slack than global routing
+set grt_hold_margin_ps 20
 set hold_buffer_percent 20
-set eco_buffer_percent 2
+set eco_rounds 6
+set eco_path_count 500
+set eco_setup_reserve_ps 40
 set grt_buffer_percent 5
 
 # routing

@@ -57,6 +57,7 @@ if {[llength [lsort -unique $kinds]] != 1} {
 # behind a small buffer, so that each flip-flop drives exactly one inverter and one buffer input
 set db [ord::get_db]
 set block [ord::get_db_block]
+set held {}
 foreach port $tx_lane_ports {
   lassign [lane_path $port] flop stages nets
   set output [lindex $nets end]
@@ -79,7 +80,7 @@ foreach port $tx_lane_ports {
   lassign [$flop getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
+  lappend held $buffer
   puts "tx lane $port: [llength $others] other loads behind $name"
 }
 
@@ -88,11 +89,15 @@ foreach port $tx_lane_ports {
   foreach stage $stages {
     set master [expr {[string match INV* [[$stage getMaster] getName]] ? $tx_lane_inverter : $tx_lane_buffer}]
     $stage swapMaster [$db findMaster $master]
-    $stage setDoNotTouch 1
+    lappend held $stage
   }
   foreach net $nets {
-    $net setDoNotTouch 1
+    lappend held $net
   }
   puts "tx lane $port: [$flop getName] [lreverse [lmap stage $stages {$stage getName}]], held"
 }
+# supplies first, since global_connect passes over cells that are held
 global_connect
+foreach object $held {
+  $object setDoNotTouch 1
+}

@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 set started [clock seconds]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 20 -max_passes 50
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $grt_buffer_percent
+repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent $grt_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_repair.rpt
 estimate_parasitics -global_routing

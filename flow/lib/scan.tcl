@@ -108,7 +108,7 @@ proc insert_lockup {from} {
 }
 
 proc port_net {port index} {
-  set bterm [[ord::get_db_block] findBTerm "$port\\\[$index\\\]"]
+  set bterm [[ord::get_db_block] findBTerm "$port\[$index\]"]
   if {$bterm eq "NULL"} {
     error "no port $port\[$index\]"
   }

@@ -53,7 +53,6 @@ foreach lib [corner_libs SS RVT] {
 abc -D $synth_period_ps {*}$liberty_args {*}$dont_use_args
 
 # netlist
-splitnets -ports
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf BUFx2_ASAP7_75t_R A Y
