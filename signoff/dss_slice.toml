@@ -73,3 +73,36 @@ reason = "TX launch and RX capture flip-flops are clocked from early taps for th
 [power]
 sources.VDD = [["M9", 387.500, 12.500], ["M9", 387.500, 62.500], ["M9", 387.500, 112.500], ["M9", 387.500, 162.500], ["M9", 387.500, 212.500], ["M9", 387.500, 262.500], ["M9", 337.500, 12.500], ["M9", 337.500, 62.500], ["M9", 337.500, 112.500], ["M9", 337.500, 162.500], ["M9", 337.500, 212.500], ["M9", 337.500, 262.500], ["M9", 287.500, 12.500], ["M9", 287.500, 62.500], ["M9", 287.500, 112.500], ["M9", 287.500, 162.500], ["M9", 287.500, 212.500], ["M9", 287.500, 262.500], ["M9", 237.500, 12.500], ["M9", 237.500, 62.500], ["M9", 237.500, 112.500], ["M9", 237.500, 162.500], ["M9", 237.500, 212.500], ["M9", 237.500, 262.500], ["M9", 187.500, 162.500], ["M9", 187.500, 212.500], ["M9", 187.500, 262.500], ["M9", 137.500, 162.500], ["M9", 137.500, 212.500], ["M9", 137.500, 262.500], ["M9", 87.500, 162.500], ["M9", 87.500, 212.500], ["M9", 87.500, 262.500], ["M9", 37.500, 162.500], ["M9", 37.500, 212.500], ["M9", 37.500, 262.500]]
 sources.VSS = [["M9", 362.500, 37.500], ["M9", 362.500, 87.500], ["M9", 362.500, 137.500], ["M9", 362.500, 187.500], ["M9", 362.500, 237.500], ["M9", 312.500, 37.500], ["M9", 312.500, 87.500], ["M9", 312.500, 137.500], ["M9", 312.500, 187.500], ["M9", 312.500, 237.500], ["M9", 262.500, 37.500], ["M9", 262.500, 87.500], ["M9", 262.500, 137.500], ["M9", 262.500, 187.500], ["M9", 262.500, 237.500], ["M9", 212.500, 37.500], ["M9", 212.500, 87.500], ["M9", 212.500, 137.500], ["M9", 212.500, 187.500], ["M9", 212.500, 237.500], ["M9", 162.500, 187.500], ["M9", 162.500, 237.500], ["M9", 112.500, 187.500], ["M9", 112.500, 237.500], ["M9", 62.500, 187.500], ["M9", 62.500, 237.500], ["M9", 12.500, 187.500], ["M9", 12.500, 237.500]]
+
+# clock-domain crossings (specification, Lane crossing and Resets)
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_last", "u_rx_reset_sync.stage_first", "u_rx_reset_sync.stage_last"]
+modes = ["func"]
+reason = "core_rst_n asserts both domains' resets asynchronously and each is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.stage_first", "u_rx_reset_sync.stage_last"]
+modes = ["func"]
+reason = "rx_rst_n from the PHY resets the rx_fclk domain through its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_cdc.flush", "u_lane_cdc.wr_gray", "u_lane_cdc.wr_ptr[2]", "u_lane_rx.aligned", "u_rx_reset_sync.stage_last"]
+reason = "the FIFO's Gray write pointer (its top bit is the binary pointer's, which synthesis merged), the flush state, the aligned flag and the rx-side reset state each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_cdc.entry_data", "u_lane_cdc.entry_ctrl"]
+to = ["u_lane_cdc.rd_data", "u_lane_cdc.rd_ctrl"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "other"
+from = ["u_lane_cdc.entry_data"]
+to = ["scan_out"]
+reason = "the rx_fclk chain ends on a FIFO entry, and scan_out carries it only while the chains shift; in func mode nothing samples scan_out"
+
