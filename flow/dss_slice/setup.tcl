@@ -136,6 +136,7 @@ set hold_margin_ps 5
 set grt_hold_margin_ps 20
 set hold_buffer_percent 20
 set eco_rounds 6
+set tx_clock_port tx_fclk
 set eco_path_count 500
 set eco_setup_reserve_ps 40
 set grt_buffer_percent 5

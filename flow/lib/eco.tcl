@@ -62,6 +62,25 @@ proc path_cells {path} {
   return $cells
 }
 
+# tx_fclk's inverter and port buffer one flavour slower than the lanes', which puts tx_fclk some 10 ps after
+# the data and centres the lanes in their window (specification, TX window and tx_fclk insertion)
+set net [[$block findBTerm $tx_clock_port] getNet]
+foreach step {buffer inverter} {
+  set inst [[$net getFirstOutput] getInst]
+  set twin [flavour_twin [[$inst getMaster] getName] -1]
+  if {$twin eq "" || ![$inst isDoNotTouch]} {
+    error "$tx_clock_port: [$inst getName] is not a held lane stage with a slower flavour"
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster [$db findMaster $twin]
+  $inst setDoNotTouch 1
+  puts "eco: $tx_clock_port $step [$inst getName] to $twin"
+  set net [[lindex [lmap term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+    set term
+  }] 0] getNet]
+}
+
 puts [format "eco start: setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
 set swaps 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
