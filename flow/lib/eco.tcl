@@ -86,23 +86,29 @@ set swaps 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set changed 0
 
-  # setup: cells on failing paths one flavour faster
+  # the paths are read in full before any swap, since a swap invalidates them
+  set faster {}
   foreach path [failing_paths max] {
     foreach inst [path_cells $path] {
-      set twin [flavour_twin [[$inst getMaster] getName] 1]
-      if {$twin eq ""} continue
-      $inst swapMaster [$db findMaster $twin]
-      incr changed
+      dict set faster [$inst getName] 1
+    }
+  }
+  set slower {}
+  foreach path [failing_paths min] {
+    foreach inst [path_cells $path] {
+      set pin [lindex [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] 0]
+      if {[get_property $pin slack_max] >= $eco_setup_reserve_ps && ![dict exists $faster [$inst getName]]} {
+        dict set slower [$inst getName] 1
+      }
     }
   }
 
-  # hold: cells on failing paths one flavour slower, where their setup slack can spare it
-  foreach path [failing_paths min] {
-    foreach inst [path_cells $path] {
-      set twin [flavour_twin [[$inst getMaster] getName] -1]
+  # setup: one flavour faster; hold: one flavour slower where setup can spare it
+  foreach {cells step} [list [dict keys $faster] 1 [dict keys $slower] -1] {
+    foreach name $cells {
+      set inst [$block findInst $name]
+      set twin [flavour_twin [[$inst getMaster] getName] $step]
       if {$twin eq ""} continue
-      set pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"]
-      if {[get_property [lindex $pin 0] slack_max] < $eco_setup_reserve_ps} continue
       $inst swapMaster [$db findMaster $twin]
       incr changed
     }
