@@ -57,7 +57,7 @@ proc path_cells {path} {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst isDoNotTouch] || [string match *DFF* [$master getName]] ||
         [regexp {^(SDF|ICG|DLL)} [$master getName]]} continue
-    lappend cells $inst
+    lappend cells [list $inst $pin]
   }
   return $cells
 }
@@ -89,14 +89,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # the paths are read in full before any swap, since a swap invalidates them
   set faster {}
   foreach path [failing_paths max] {
-    foreach inst [path_cells $path] {
-      dict set faster [$inst getName] 1
+    foreach cell [path_cells $path] {
+      dict set faster [[lindex $cell 0] getName] 1
     }
   }
   set slower {}
   foreach path [failing_paths min] {
-    foreach inst [path_cells $path] {
-      set pin [lindex [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] 0]
+    foreach cell [path_cells $path] {
+      lassign $cell inst pin
       if {[get_property $pin slack_max] >= $eco_setup_reserve_ps && ![dict exists $faster [$inst getName]]} {
         dict set slower [$inst getName] 1
       }
