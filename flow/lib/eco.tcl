@@ -93,13 +93,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       dict set faster [[lindex $cell 0] getName] 1
     }
   }
-  set slower {}
+  set candidates {}
   foreach path [failing_paths min] {
-    foreach cell [path_cells $path] {
-      lassign $cell inst pin
-      if {[get_property $pin slack_max] >= $eco_setup_reserve_ps && ![dict exists $faster [$inst getName]]} {
-        dict set slower [$inst getName] 1
-      }
+    lappend candidates {*}[path_cells $path]
+  }
+  set slower {}
+  foreach cell $candidates {
+    lassign $cell inst pin
+    if {[get_property $pin slack_max] >= $eco_setup_reserve_ps && ![dict exists $faster [$inst getName]]} {
+      dict set slower [$inst getName] 1
     }
   }
 
