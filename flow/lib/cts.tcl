@@ -18,6 +18,9 @@ report_clock_latency -clocks [get_clocks {core_clk rx_fclk}] > $build_dir/4_1_tr
 report_checks -path_delay max -group_path_count 5 -format end > $build_dir/4_1_tree_paths.rpt
 
 # repair
+# the gate clones and the moved lane cells come after placement's repair, and a clone's enable net can span
+# the die, so slew and capacitance are repaired again first
+repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 20 -max_passes 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 
