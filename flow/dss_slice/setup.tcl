@@ -138,7 +138,6 @@ set hold_buffer_percent 20
 set eco_rounds 6
 set tx_clock_port tx_fclk
 set eco_path_count 500
-set eco_setup_reserve_ps 40
 set grt_buffer_percent 5
 
 # routing

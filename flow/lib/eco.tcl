@@ -86,34 +86,22 @@ set swaps 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set changed 0
 
-  # the paths are read in full before any swap, since a swap invalidates them
+  # setup: cells on failing paths, read in full before any swap, since a swap invalidates the paths
   set faster {}
   foreach path [failing_paths max] {
     foreach cell [path_cells $path] {
       dict set faster [[lindex $cell 0] getName] 1
     }
   }
-  set candidates {}
-  foreach path [failing_paths min] {
-    lappend candidates {*}[path_cells $path]
-  }
-  set slower {}
-  foreach cell $candidates {
-    lassign $cell inst pin
-    if {[get_property $pin slack_max] >= $eco_setup_reserve_ps && ![dict exists $faster [$inst getName]]} {
-      dict set slower [$inst getName] 1
-    }
-  }
 
-  # setup: one flavour faster; hold: one flavour slower where setup can spare it
-  foreach {cells step} [list [dict keys $faster] 1 [dict keys $slower] -1] {
-    foreach name $cells {
-      set inst [$block findInst $name]
-      set twin [flavour_twin [[$inst getMaster] getName] $step]
-      if {$twin eq ""} continue
-      $inst swapMaster [$db findMaster $twin]
-      incr changed
-    }
+  # one flavour faster; hold is left to the margins of the earlier stages, since reading the hold paths
+  # here stopped the timer (a segmentation fault)
+  foreach name [dict keys $faster] {
+    set inst [$block findInst $name]
+    set twin [flavour_twin [[$inst getMaster] getName] 1]
+    if {$twin eq ""} continue
+    $inst swapMaster [$db findMaster $twin]
+    incr changed
   }
   incr swaps $changed
   puts [format "eco round %d: %d cells swapped, setup %.1f ps, hold %.1f ps" $round $changed [worst max] [worst min]]
