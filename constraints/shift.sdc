@@ -27,6 +27,12 @@ set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 3000 [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 
+# the lanes, timebase and resets are held static while the chains shift, so their hold bound allows the
+# capture tap's lead over the tree
+set held_inputs [get_ports {rx_data* rx_ctrl time_* core_rst_n rx_rst_n}]
+set_input_delay {*}$scan_outside -max 3000 $held_inputs
+set_input_delay {*}$scan_outside -min 500 $held_inputs
+
 # every output is sampled like a scan output while the chains shift
 set_output_delay {*}$scan_outside -max 3000 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
