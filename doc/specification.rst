@@ -467,7 +467,7 @@ All other pins are on the top edge, with ``core_clk`` and ``core_rst_n`` above t
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-core_clk enters at the top edge above the bend. The functional/scan clock mux and a BUFx16f trunk driver stand beside the pin, and the trunk runs from there to a balanced LVT tree over the arm, the buffer row and the leg. Each clock gate drives its registers directly, without a subtree of its own. A gate with more than 20 registers, or whose registers span more than 40 µm, is cloned, and each clone stands among its part of the registers. The SRAM clock pins are taken off the net before the tree is built and each is joined to the nearest leaf of its own branch afterwards through a buffer of its own. The tx_fclk divider and the TX launch flip-flops hang on an early tap off the mux output and are declared as registers clocked apart for pin timing. Because the rest of the core is clocked later, the framer feeds these flip-flops directly from registers. Each TX lane and tx_fclk leave their flip-flop through the same inverter and port buffer, and every other load of the flip-flop sits behind one small buffer, so that the three paths are alike.
+core_clk enters at the top edge above the bend. The functional/scan clock mux and a BUFx16f trunk driver stand beside the pin, and the trunk runs from there to a balanced LVT tree over the arm, the buffer row and the leg. Each clock gate drives its registers directly, without a subtree of its own. A gate with more than 20 registers, or whose registers span more than 40 µm, is cloned, and each clone stands among its part of the registers. The SRAM clock pins are taken off the net before the tree is built and each is joined to the nearest leaf of its own branch afterwards through a buffer of its own. The tx_fclk divider and the TX launch flip-flops hang on an early tap off the mux output and are declared as registers clocked apart for pin timing. Because the rest of the core is clocked later, the framer feeds these flip-flops directly from registers. Each TX lane and tx_fclk leave their flip-flop through the same inverter and port buffer, and every other load of the flip-flop sits behind one small buffer, so that the three paths are alike. The tx_fclk inverter and buffer are RVT where the lanes' are LVT, which puts tx_fclk about 10 ps after the data and centres the window (TX window and tx_fclk insertion).
 
 rx_fclk drives only the rx_fclk domain beside the notch edge. The ten capture flip-flops stand beside their pins on an early tap off the rx_fclk mux. Each lane reaches its capture pair through its input buffer and one more buffer of the same kind, which brings the data delay up to the tap's insertion, so that data delay minus clock insertion stays within ±50 ps for each lane at both corners.
 
@@ -624,6 +624,6 @@ Each TX lane must be within ±50 ps of tx_fclk at the pins. After uncertainty, d
      - 12
      - 12
 
-The data and tx_fclk paths therefore use identical cells on one leaf clock net, and the tx_fclk path is made about 11 ps later than the data to centre the window. The check is made at SS and at FF, one corner at a time.
+The data and tx_fclk paths therefore use the same cells on one leaf clock net, and the tx_fclk path is made about 11 ps later than the data to centre the window, by the slower flavour of the same cells. The check is made at SS and at FF, one corner at a time.
 
 On a balanced tree the divider would see up to 350 ps of core_clk insertion, and with about 150 ps of clock-to-output and pin driver at SS (estimate) tx_fclk would arrive about 500 ps after core_clk, against the limit of 420 ps. On the early tap the core_clk arrival at the divider is at most about 265 ps, which gives 265 + 150 = 415 ps and leaves 5 ps. The insertion and the per-lane skew are measured on the routed design at SS and FF.
