@@ -575,7 +575,7 @@ The reset-done flag and the flush state change only at resets, and their synchro
 RX capture
 ~~~~~~~~~~
 
-The RX lanes are valid from 190 ps before to 190 ps after each rx_fclk edge. Because data and clock enter on different pins, OCV applies to both whole paths. With a capture tree of 350 ps and data delay at most 50 ps above it, 5% of 750 ps is 37.5 ps.
+The RX lanes are valid from 190 ps before to 190 ps after each rx_fclk edge. Because data and clock enter on different pins, OCV applies to both whole paths. The capture tap reaches the capture flip-flops in about 70 ps at SS, and the lane buffers are matched to it, so 5% of both paths is about 7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -594,16 +594,16 @@ The RX lanes are valid from 190 ps before to 190 ps after each rx_fclk edge. Bec
      - -30
      - -8
    * - OCV on both paths
-     - -37.5
-     - -37.5
+     - -7
+     - -7
    * - setup time of the capture flip-flop (estimate)
      - -25
      -
    * - left, before the hold time of the flip-flop
-     - 47.5
-     - 94.5
+     - 78
+     - 125
 
-About 47 ps of setup slack remains. Each 100 ps taken off the capture tree and its matched data delay returns 10 ps. The rx_fclk tree is kept short for this reason.
+About 78 ps of setup slack remains. A balanced rx_fclk tree of 350 ps would have cost 30 ps more in OCV, which is why the capture flip-flops have a tap of their own.
 
 TX window and tx_fclk insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
