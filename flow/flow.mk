@@ -6,7 +6,7 @@ ROUTE_ITERATIONS ?= 64
 FLOW_ENV  := DESIGN=$(DESIGN) NUM_CORES=$(NUM_CORES) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 FLOW_LIB  := flow/lib/common.tcl flow/$(DESIGN)/setup.tcl
 
-.PHONY: synth floorplan place cts global-route route eco final gds flow-ci check-floorplan early layout-image clean-flow
+.PHONY: synth floorplan place cts global-route route eco final gds flow-ci check-floorplan early layout-image routed-image clean-flow
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -73,6 +73,9 @@ IMAGE_STAGE ?= 3_place
 layout-image: $(FLOW_DIR)/$(IMAGE_STAGE).odb
 	$(FLOW_ENV) IMAGE_STAGE=$(IMAGE_STAGE) $(OPENROAD) flow/lib/image.tcl > $(FLOW_LOGS)/image.log 2>&1
 	python3 flow/lib/image.py $(FLOW_DIR)/$(IMAGE_STAGE).boxes $(FLOW_DIR)/$(IMAGE_STAGE).png
+
+routed-image: $(FLOW_DIR)/6_final.gds flow/lib/gds_image.py
+	$$PYTHON_EXE flow/lib/gds_image.py $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final_routing.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
