@@ -75,7 +75,7 @@ layout-image: $(FLOW_DIR)/$(IMAGE_STAGE).odb
 	python3 flow/lib/image.py $(FLOW_DIR)/$(IMAGE_STAGE).boxes $(FLOW_DIR)/$(IMAGE_STAGE).png
 
 routed-image: $(FLOW_DIR)/6_final.gds flow/lib/gds_image.py
-	$$PYTHON_EXE flow/lib/gds_image.py $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final_routing.png
+	$${PYTHON_EXE:-python3} flow/lib/gds_image.py $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final_routing.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
