@@ -132,8 +132,10 @@ set tx_lane_inverter INVx2_ASAP7_75t_L
 set tx_lane_buffer BUFx4f_ASAP7_75t_L
 set tx_lane_side_buffer BUFx2_ASAP7_75t_L
 set hold_margin_ps 5
-# the routed and extracted database read about 15 ps less hold slack than global routing, in both modes
-set grt_hold_margin_ps 20
+# the routed and extracted database read about 15 ps less hold slack than global routing, in both modes;
+# at global route a 20 ps margin kept the single-threaded hold repair busy for over 15 minutes
+set shift_hold_margin_ps 20
+set grt_hold_margin_ps 10
 set hold_buffer_percent 20
 set eco_rounds 6
 set tx_clock_port tx_fclk

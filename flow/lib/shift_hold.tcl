@@ -8,7 +8,7 @@ read_constraints shift
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 report_worst_slack -min
-repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $shift_hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
