@@ -12,3 +12,8 @@ grt-2,2e5812a,global route,"90,846","14,115 cells + 34,596 macros",-54.1 (core_c
 route-2,2e5812a,detailed route,"90,846",,,,,0,0,clock_tree_second_pass.rst
 cts-3,08ffc4d,clock tree and repair (tree without obstruction awareness; clones split by span; two RX lane buffers),"91,375","14,167 cells + 34,596 macros",-17.8 (core_clk),,,,,clock_tree_second_pass.rst
 grt-3,08ffc4d,global route with repair on its parasitics,"92,344","14,240 cells + 34,596 macros",-1.0 (core_clk),,-4.1 (core_clk),0,,clock_tree_second_pass.rst
+route-1b,b948db0 (final and GDS at 3da8641),detailed route of grt-1 to GDS; sign-off without the function checks,"96,259",,-86.1 (sign-off SS),,-25.8 (sign-off FF),0,1,full_signoff.rst
+signoff-2,2e5812a,sign-off of route-2 without the function checks,"90,846",,-41.8 (SS),,-16.7 (FF; shift -23.3),0,0,full_signoff.rst
+place-4,53254bb,detailed placement (bus ports; TX lanes with side buffers),"83,613","13,447 cells + 34,596 macros",-105.7 (TX ports on ideal clocks),-381.4,+13.5,,,full_signoff.rst
+cts-4,9835f23,clock tree and repair (slew repair after the gate clones),"90,655","14,117 cells + 34,596 macros",-3.0 (core_clk),,+1.0 (core_clk),,,full_signoff.rst
+grt-5,efd57b6,shift-mode hold (20 ps margin) and global route with repair (10 ps hold margin),"94,633",,-7.7 (core_clk),,+9.3 (core_clk),0,,full_signoff.rst
