@@ -15,13 +15,16 @@ foreach corner {slow fast} {
 
 # with both corners loaded the divided clock gets the slow latency at the fast corner too, so the tx lanes,
 # which are held and judged one corner at a time, are left out
-proc failing_paths {delay} {
-  set paths {}
+# a later path search frees the paths of an earlier one, so each group's cells are read at once
+proc failing_cells {delay} {
+  set cells {}
   foreach group {core_clk rx_fclk} {
-    lappend paths {*}[find_timing_paths -path_delay $delay -path_group $group -group_path_count $::eco_path_count \
-      -slack_max 0]
+    foreach path [find_timing_paths -path_delay $delay -path_group $group -group_path_count $::eco_path_count \
+      -slack_max 0] {
+      lappend cells {*}[path_cells $path]
+    }
   }
-  return $paths
+  return $cells
 }
 
 proc worst {delay} {
@@ -86,16 +89,13 @@ set swaps 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set changed 0
 
-  # setup: cells on failing paths, read in full before any swap, since a swap invalidates the paths
+  # setup: cells on failing paths, read in full before any swap
   set faster {}
-  foreach path [failing_paths max] {
-    foreach cell [path_cells $path] {
-      dict set faster [[lindex $cell 0] getName] 1
-    }
+  foreach cell [failing_cells max] {
+    dict set faster [[lindex $cell 0] getName] 1
   }
 
-  # one flavour faster; hold is left to the margins of the earlier stages, since reading the hold paths
-  # here stopped the timer (a segmentation fault)
+  # one flavour faster; hold is left to the margins of the earlier stages
   foreach name [dict keys $faster] {
     set inst [$block findInst $name]
     set twin [flavour_twin [[$inst getMaster] getName] 1]
