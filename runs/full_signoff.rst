@@ -29,4 +29,4 @@ The second (route-2, from cts-2 and grt-2) ran through the same checks. Equivale
 - 38 inputs had no input delay in shift mode. They now have one.
 - Two registers that drive scan_out were 50 ps from the mean core_clk arrival, against 45 ps.
 
-Detailed routing with the router's incremental mode could not serve as the ECO on this database: its guides no longer reached the pins after a repair (DRT "pin not visited"), and the resizer stopped on RSZ-0074 when it rebuilt nets from them. The ECO stage therefore swaps cells between flavours, which keeps every wire. On the route-3 database it took setup from -0.2 to +0.9 ps with 12 swaps. Reading the hold paths in the same session stopped the timer with a segmentation fault, so hold is left to the margins of the earlier stages.
+Detailed routing with the router's incremental mode could not serve as the ECO on this database: its guides no longer reached the pins after a repair (DRT "pin not visited"), and the resizer stopped on RSZ-0074 when it rebuilt nets from them. The ECO stage therefore swaps cells between flavours, which keeps every wire. On the route-3 database it took setup from -0.2 to +0.9 ps with 12 swaps. The first versions stopped the timer with a segmentation fault, which came from reading the paths of one path group after the search for the next group had freed them; the stage now reads each group's cells at once. Hold swaps were not tried again after that fix, so hold is left to the margins of the earlier stages (20 ps in shift mode before global routing, 10 ps at global routing).

@@ -17,3 +17,5 @@ signoff-2,2e5812a,sign-off of route-2 without the function checks,"90,846",,-41.
 place-4,53254bb,detailed placement (bus ports; TX lanes with side buffers),"83,613","13,447 cells + 34,596 macros",-105.7 (TX ports on ideal clocks),-381.4,+13.5,,,full_signoff.rst
 cts-4,9835f23,clock tree and repair (slew repair after the gate clones),"90,655","14,117 cells + 34,596 macros",-3.0 (core_clk),,+1.0 (core_clk),,,full_signoff.rst
 grt-5,efd57b6,shift-mode hold (20 ps margin) and global route with repair (10 ps hold margin),"94,633",,-7.7 (core_clk),,+9.3 (core_clk),0,,full_signoff.rst
+route-5,efd57b6,detailed route (14 threads),"94,633",,,,,0,0,full_signoff.rst
+eco-5,75e0713,ECO by flavour swaps: tx_fclk lane to RVT; 4 swaps for setup,"94,633","14,409 cells + 34,596 macros",+0.4 (core_clk and rx_fclk; extracted),,-2.9 (extracted),,,full_signoff.rst
