@@ -30,3 +30,95 @@ The second (route-2, from cts-2 and grt-2) ran through the same checks. Equivale
 - Two registers that drive scan_out were 50 ps from the mean core_clk arrival, against 45 ps.
 
 Detailed routing with the router's incremental mode could not serve as the ECO on this database: its guides no longer reached the pins after a repair (DRT "pin not visited"), and the resizer stopped on RSZ-0074 when it rebuilt nets from them. The ECO stage therefore swaps cells between flavours, which keeps every wire. On the route-3 database it took setup from -0.2 to +0.9 ps with 12 swaps. The first versions stopped the timer with a segmentation fault, which came from reading the paths of one path group after the search for the next group had freed them; the stage now reads each group's cells at once. Hold swaps were not tried again after that fix, so hold is left to the margins of the earlier stages (20 ps in shift mode before global routing, 10 ps at global routing).
+
+The recorded run
+----------------
+
+The recorded chain is place-4 (commit 53254bb), cts-4 (9835f23), grt-5 and route-5 (efd57b6), and eco-5 with final and GDS (75e0713). Every stage's scripts are those of the last commit: the later commits changed only records, the ECO and the pending list. The stages ran from the committed files, with 8 threads up to the tree and 14 from global routing on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - core_clk setup
+     - core_clk hold
+     - note
+   * - place-4
+     - 83,613
+     - (ideal clocks)
+     - +13.5 ps
+     - utilization over the L 55.7%
+   * - cts-4
+     - 90,655
+     - -3.0 ps
+     - +1.0 ps
+     - 5,992 hold buffers; 92 buffers for slew after the gate clones
+   * - shift hold
+     - 
+     - 
+     - 
+     - 2,561 hold buffers at a 20 ps margin in shift mode
+   * - grt-5
+     - 94,633
+     - -7.7 ps
+     - +9.3 ps
+     - no overflow; 1,283 hold buffers at a 10 ps margin
+   * - route-5
+     - 94,633
+     - 
+     - 
+     - 0 violations after 6 iterations (785 s)
+   * - eco-5
+     - 94,633
+     - +0.4 ps
+     - -2.9 ps
+     - extracted, both corners in one session; 4 flavour swaps for setup
+
+A first try of the global-route repair at a 20 ps hold margin (grt-4) kept the single-threaded hold repair busy for 37 minutes, inserted 4,914 hold buffers and left setup at -29.5 ps, so it was not routed.
+
+The project's own checks on the final database, each corner in a session of its own with the extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - limit
+   * - core_clk insertion, latest register
+     - 393.5 ps (miss)
+     - 260.8 ps
+     - 350 ps
+   * - core_clk skew
+     - 76.6 ps
+     - 68.8 ps
+     - 80 ps
+   * - rx_fclk insertion and skew at the capture flip-flops
+     - 69.1 ps, 1.4 ps
+     - 38.5 ps, 1.5 ps
+     - 350 ps, 80 ps
+   * - RX data minus capture clock, worst lane
+     - -20.6 ps
+     - -14.0 ps
+     - within ±50 ps
+   * - tx_fclk insertion at its pin
+     - 303.1 ps
+     - 166.4 ps
+     - 420 ps
+   * - TX lanes against tx_fclk at the pins, worst lane
+     - 40.1 ps (tx_fclk later)
+     - 17.2 ps (tx_fclk later)
+     - within ±50 ps
+   * - SLVT share
+     - 2.8% of 94,633 cells
+     -
+     - 25%
+   * - utilization over the L, fill left out
+     - 56.8%
+     -
+     - 53% at the start, 70% at most
+
+The scan shift through all eight chains of the final netlist passed (scripts/scan_check.sh), as did the four-state reset check on the synthesized netlist (scripts/xcheck.sh) and the floorplan check on the final database (scripts/check_floorplan.tcl).
+
+The RVT swap of the tx_fclk inverter and buffer put tx_fclk 40 ps after the data on its falling transition at SS, well past the 11 ps that the window's centre asks for. The divider flip-flop's output also has the more load. Swapping the inverter alone is the next step.
