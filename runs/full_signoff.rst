@@ -68,7 +68,7 @@ The recorded chain is place-4 (commit 53254bb), cts-4 (9835f23), grt-5 and route
      - 94,633
      - 
      - 
-     - 0 violations after 6 iterations (785 s)
+     - 0 violations after seven iterations (785 s)
    * - eco-5
      - 94,633
      - +0.4 ps
