@@ -49,8 +49,9 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/lib/route.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/lib/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_route.log; exit 1)
 	grep "violations" $(FLOW_LOGS)/5_route.log | tail -1
 
-$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_route.odb flow/lib/eco.tcl
+$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_route.odb flow/lib/eco.tcl flow/lib/eco_apply.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/lib/eco.tcl > $(FLOW_LOGS)/5_2_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_eco.log; exit 1)
+	$(FLOW_ENV) $(OPENROAD) flow/lib/eco_apply.tcl >> $(FLOW_LOGS)/5_2_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_eco.log; exit 1)
 	grep "^eco" $(FLOW_LOGS)/5_2_eco.log
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_eco.odb flow/lib/final.tcl

@@ -4,6 +4,10 @@ set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]
 set db [ord::get_db]
+set ::route_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set ::route_masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # extracted parasitics, one file for both corners
 define_process_corner -ext_model_index 0 X
@@ -111,4 +115,13 @@ puts "eco: $swaps flavour swaps"
 
 report_checks -path_delay max -group_path_count 5 -format end > $build_dir/5_2_eco_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $build_dir/5_2_eco_paths.rpt
-save_stage 5_2_eco
+
+# extraction drops the router's patch wires from this session's database, so the swaps are written out and
+# applied to the routed database in a session of their own (flow/lib/eco_apply.tcl)
+set swap_file [open $build_dir/5_2_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  if {[dict get $::route_masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    puts $swap_file "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $swap_file
