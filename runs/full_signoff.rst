@@ -122,3 +122,46 @@ The project's own checks on the final database, each corner in a session of its 
 The scan shift through all eight chains of the final netlist passed (scripts/scan_check.sh), as did the four-state reset check on the synthesized netlist (scripts/xcheck.sh) and the floorplan check on the final database (scripts/check_floorplan.tcl).
 
 The RVT swap of the tx_fclk inverter and buffer put tx_fclk 40 ps after the data on its falling transition at SS, well past the 11 ps that the window's centre asks for. The divider flip-flop's output also has the more load. Swapping the inverter alone is the next step.
+
+Sign-off results
+----------------
+
+Run signoff-5 was the full ``signoff run signoff/dss_slice.toml --record`` on the final database of eco-5, at 12 parallel jobs (74 minutes). Its verdict was SIGNOFF FAIL: 18 checks passed, and gatesim and power failed only because the pending list still named them. Its figures stand in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, mutants
+     - pass: 16 of 16 bench items, 98.1% lines and 96.5% branches, 26 of 30 mutants and 19 of 20 in control logic
+   * - gatesim
+     - pass: every bench run on the synthesized and the final netlist, from random starts and from all ones
+   * - size, structure, equiv, rtl, crossings
+     - pass
+   * - placement, grid, macros, parasitics, corners, constrained, exceptions
+     - pass
+   * - antenna
+     - not applicable: the kit has no antenna rules
+   * - slack
+     - setup met in every mode and corner; hold -2.9 ps at FF in func (1 endpoint), -28.0 ps at SS in shift from ``scan_in[3]`` (2 endpoints); TX output hold -20.5 ps at SS
+   * - clocks
+     - port skew met; clock-pin slew 65.3 ps at TT on 23 of 14,778 pins, against 60 ps
+   * - electrical
+     - 52 pins over the 320 ps slew limit at SS, up to 566 ps, on scan inputs and on the scan enables of clock-gate clones
+   * - sdc
+     - failed: the shift-mode input delays that this run's constraints added had no port entry in the configuration; the entries were added, and CI runs the check
+   * - drc, lvs
+     - failed on 11 M2 patch wires missing from the GDS, with 48,457 V1 enclosure and about 2,900 corner-spacing markers at the same places: the ECO saved its session's database after extraction, which drops the router's patches
+   * - power
+     - pass: 150.7 mW on the workload (122.0 mW in the macros, 8.3 mW in the clock network)
+   * - ir
+     - 7.25% on VDD and 15.6% on VSS (50.8 mV and 109 mV) at the engine row's regfile macro at (136.3, 272.1) µm, against 3%
+   * - routing
+     - failed on the same missing patches: 5,632 corner-spacing markers on M2 to M7 and a few end-of-line and spacing markers
+
+The ECO now writes its swaps to a file and applies them to the routed database in a session of its own (flow/lib/eco_apply.tcl). On that database (run decks-6, ``signoff run --only lvs,drc``) LVS passed. DRC and the routing check on it had not finished when this record was written. The other checks were not run again on it: the swaps are the same, so its timing is that of signoff-5.
+
+The IR drop miss is the largest. The engine row's macros along the top of the arm are fed through few M5 straps far from the M9 feed points, and VSS has 28 feed points against 36 for VDD. The grid over the arm needs work before the next run.
+
+The hold misses are small and sit where the repair could not reach: a scan input's path in shift mode, one scan path at FF, and the TX lanes, which are held from repair. The slew misses come from the scan enable, which case analysis holds in both modes, so the clock-tree stage's repair passed over the enables of the gate clones that it had just added. The clock-pin slew misses are the gate clones and rx_fclk leaves in the channels between the SRAMs.

@@ -56,6 +56,32 @@ name = "status_*"
 modes = ["shift"]
 output_ns = [0.0, 3.0]
 
+# the lanes, timebase and resets are held static while the chains shift (constraints/shift.sdc)
+[[timing.port]]
+name = "rx_data*"
+modes = ["shift"]
+input_ns = [0.5, 3.0]
+
+[[timing.port]]
+name = "rx_ctrl"
+modes = ["shift"]
+input_ns = [0.5, 3.0]
+
+[[timing.port]]
+name = "rx_rst_n"
+modes = ["shift"]
+input_ns = [0.5, 3.0]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.5, 3.0]
+
+[[timing.port]]
+name = "time_*"
+modes = ["shift"]
+input_ns = [0.5, 3.0]
+
 # nothing samples the tx lanes while the chains shift, and their launch flops run on the early tap, about
 # 240 ps ahead of the tree's mean, so their hold bound in this mode allows that lead
 [[timing.port]]

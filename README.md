@@ -6,7 +6,31 @@ TARWEED-DSS is one slice of a fronthaul test instrument ASIC: an LTE/NR dynamic 
 
 The design is **not signed off**. The table gives each target of the specification against the figure of the last full run (run signoff-5, recorded in runs/signoff.csv), unless another run is named.
 
-@@TABLE@@
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| setup at SS and FF, 5% OCV, 30 ps uncertainty | slack >= 0 at 904.2 ps | met in func and shift at SS, TT and FF (+0.4 ps at SS in func) | signoff-5 |
+| hold at SS and FF | slack >= 0 | -2.9 ps at FF in func (1 endpoint); -28.0 ps at SS in shift from `scan_in[3]` (2 endpoints) | signoff-5 |
+| TX lanes against tx_fclk at the pins | within 50 ps | 40.1 ps at SS, 17.2 ps at FF (tx_fclk later); sign-off output hold -20.5 ps at SS | route-5, signoff-5 |
+| RX lanes, data delay to capture minus capture clock | within 50 ps | 20.6 ps at SS, 14.0 ps at FF; sign-off input setup and hold met | route-5, signoff-5 |
+| core_clk insertion and skew | 350 ps, 80 ps | 393.5 ps (miss) and 76.6 ps at SS; 260.8 ps and 68.8 ps at FF | route-5 |
+| rx_fclk insertion and skew at the capture flip-flops | 350 ps, 80 ps | 69.1 ps and 1.4 ps at SS | route-5 |
+| tx_fclk insertion | 420 ps | 303.1 ps at SS, 166.4 ps at FF | route-5 |
+| clock-pin slew at TT (sign-off) | 60 ps | 65.3 ps on 23 of 14,778 pins | signoff-5 |
+| slew at every pin (sign-off) | 320 ps | 566 ps on 52 pins (scan inputs, clone scan enables) | signoff-5 |
+| routing | no overflow, no violation | global route overflow 0; detailed route 0 violations | grt-5, route-5 |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | failed in signoff-5 on 11 M2 patch wires that the ECO session's extraction had dropped; LVS passes on the corrected database (decks-6); DRC and the routing check on it had not finished when this table was written | signoff-5, decks-6 |
+| equivalence, RTL match, structure, crossings | pass | pass | signoff-5 |
+| gate-level simulation | bench on the synthesized and final netlists | 22 runs pass | signoff-5 |
+| static IR drop per rail, 3 mW a macro | 3% | 7.25% on VDD, 15.6% on VSS at the engine row's regfile macro (miss) | signoff-5 |
+| timebase input and status output delays | 450 ps, 400 ps | met | signoff-5 |
+| latency from a sample's last lane bit to its buffer write | 12 core_clk cycles | presented within 8 cycles on every subframe marker (bench timestamp check), written within 4 more (RTL assertion) | bench, all runs |
+| throughput, symbols classified a millisecond, lowest AxC | at least 42 | 42 | signoff-5, bench `workload` |
+| SLVT share | at most 25% of cells | 2.8% | route-5 (scripts/check_floorplan.tcl) |
+| utilization | 53% at the start | 55.7% over the L after placement, 56.8% final (fill left out) | place-4, route-5 |
+| cells | about 50,000 (limit 100,000) | 75,258 synthesized, 94,633 final | signoff-5 |
+| bench coverage | 90% of lines and branches | 98.1% lines, 96.5% branches | signoff-5 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | signoff-5 |
+| power on the workload | (reported) | 150.7 mW, of which 122.0 mW in the macros | signoff-5 |
 
 ## Documents
 
@@ -62,8 +86,10 @@ The design is one flat level, so the flat timing check across a hierarchy does n
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs the sign-off command and the project's own checks. The last full run and its misses are in runs/full_signoff.rst. Open, and listed in `signoff/pending` where the sign-off command judges them:
 
-@@OPEN@@
+- Hold misses by up to 28 ps in three places, the TX window is off centre, and 52 pins break the slew limit (signoff/pending gives the figures and causes). The next run needs the scan enable released from case analysis around the clock-tree stage's repair, hold swaps in the ECO, and only the tx_fclk inverter one flavour slower.
+- core_clk insertion is 393.5 ps at SS against 350 ps after three different trees (runs/clock_tree_second_pass.rst).
+- The full run signoff-5 was made before the ECO's swaps were applied in a session of their own. Its DRC and LVS failed on the patch wires that extraction had dropped; LVS and DRC were run again on the corrected database (decks-6), but the other checks were not.
 - The prefix trackers, implemented exactly as the specification states, seldom lock on DSS traffic where LTE and NR share a symbol at equal power (doc/design_review.rst, case S5). The test cases draw each symbol's data until the measured peaks fall on the symbol boundary, so the bench does not show this weakness. Cases S6 to S8 list a bench gap, an observability gap and a wording question found by the mutant work.
-- The slice is 75,277 cells after synthesis against the plan's 50,000, mostly in the FFT multipliers and the trackers.
+- The slice is 75,258 cells after synthesis against the plan's 50,000, mostly in the FFT multipliers and the trackers.
 - The bench runs take about 114 s of CPU together, above the 40 s the sign-off command recommends.
 - The synchronizer MTBF rests on an assumed resolution time constant, since the kit gives none (doc/specification.rst).
