@@ -88,8 +88,9 @@ The design is one flat level, so the flat timing check across a hierarchy does n
 
 - Hold misses by up to 28 ps in three places, the TX window is off centre, and 52 pins break the slew limit (signoff/pending gives the figures and causes). The next run needs the scan enable released from case analysis around the clock-tree stage's repair, hold swaps in the ECO, and only the tx_fclk inverter one flavour slower.
 - core_clk insertion is 393.5 ps at SS against 350 ps after three different trees (runs/clock_tree_second_pass.rst).
-- The full run signoff-5 was made before the ECO's swaps were applied in a session of their own. Its DRC and LVS failed on the patch wires that extraction had dropped; LVS and DRC were run again on the corrected database (decks-6), but the other checks were not.
+- Static IR drop is 7.25% on VDD and 15.6% on VSS at the engine row's macros, against 3%: the grid over the arm needs more straps and feed points.
+- The full run signoff-5 was made before the ECO's swaps were applied in a session of their own. Its DRC, routing and LVS checks failed on the patch wires that extraction had dropped. LVS was run again on the corrected database and passed (decks-6); DRC and the routing check on it had not finished when this was written, and the other checks were not run again.
 - The prefix trackers, implemented exactly as the specification states, seldom lock on DSS traffic where LTE and NR share a symbol at equal power (doc/design_review.rst, case S5). The test cases draw each symbol's data until the measured peaks fall on the symbol boundary, so the bench does not show this weakness. Cases S6 to S8 list a bench gap, an observability gap and a wording question found by the mutant work.
 - The slice is 75,258 cells after synthesis against the plan's 50,000, mostly in the FFT multipliers and the trackers.
-- The bench runs take about 114 s of CPU together, above the 40 s the sign-off command recommends.
+- The bench runs take about 134 s together in signoff-5, above the 40 s the sign-off command recommends.
 - The synchronizer MTBF rests on an assumed resolution time constant, since the kit gives none (doc/specification.rst).
