@@ -150,7 +150,7 @@ Run signoff-5 was the full ``signoff run signoff/dss_slice.toml --record`` on th
    * - electrical
      - 52 pins over the 320 ps slew limit at SS, up to 566 ps, on scan inputs and on the scan enables of clock-gate clones
    * - sdc
-     - failed: the shift-mode input delays that this run's constraints added had no port entry in the configuration; the entries were added, and CI runs the check
+     - failed: the shift-mode input delays that this run's constraints added had no port entry in the configuration; the entries were added, and the check passes with them on the corrected database (24 of 24 items, run sdc-6)
    * - drc, lvs
      - failed on 11 M2 patch wires missing from the GDS, with 48,457 V1 enclosure and about 2,900 corner-spacing markers at the same places: the ECO saved its session's database after extraction, which drops the router's patches
    * - power
