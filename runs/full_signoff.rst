@@ -160,7 +160,7 @@ Run signoff-5 was the full ``signoff run signoff/dss_slice.toml --record`` on th
    * - routing
      - failed on the same missing patches: 5,632 corner-spacing markers on M2 to M7 and a few end-of-line and spacing markers
 
-The ECO now writes its swaps to a file and applies them to the routed database in a session of its own (flow/lib/eco_apply.tcl). On that database (run decks-6, ``signoff run --only lvs,drc``) LVS passed. DRC and the routing check on it had not finished when this record was written. The other checks were not run again on it: the swaps are the same, so its timing is that of signoff-5.
+The ECO now writes its swaps to a file and applies them to the routed database in a session of its own (flow/lib/eco_apply.tcl). On that database (run decks-6, ``signoff run --only lvs,drc``) LVS (7 of 7 items) and the routing check (6 of 6) passed. DRC on it had not finished when this record was written. The other checks were not run again on it: the swaps are the same, so its timing is that of signoff-5.
 
 The IR drop miss is the largest. The engine row's macros along the top of the arm are fed through few M5 straps far from the M9 feed points, and VSS has 28 feed points against 36 for VDD. The grid over the arm needs work before the next run.
 

@@ -20,4 +20,4 @@ grt-5,efd57b6,shift-mode hold (20 ps margin) and global route with repair (10 ps
 route-5,efd57b6,detailed route (14 threads),"94,633",,,,,0,0,full_signoff.rst
 eco-5,75e0713,ECO by flavour swaps: tx_fclk lane to RVT; 4 swaps for setup,"94,633","14,409 cells + 34,596 macros",+0.4 (core_clk and rx_fclk; extracted),,-2.9 (extracted),,,full_signoff.rst
 signoff-5,75e0713,full sign-off run of eco-5 (recorded in signoff.csv),"94,633","14,019 cells + 34,596 macros",+0.4 (SS),,-28.0 (shift SS); -2.9 (func FF),0,DRC failed (missing patches),full_signoff.rst
-decks-6,55f2f61,LVS and DRC on eco-5 with the swaps applied in their own session,"94,633",,,,,,LVS pass,full_signoff.rst
+decks-6,55f2f61,"LVS, routing and sdc checks on eco-5 with the swaps applied in their own session","94,633",,,,,0,"LVS, routing and sdc pass; DRC unfinished",full_signoff.rst

@@ -18,7 +18,7 @@ The design is **not signed off**. The table gives each target of the specificati
 | clock-pin slew at TT (sign-off) | 60 ps | 65.3 ps on 23 of 14,778 pins | signoff-5 |
 | slew at every pin (sign-off) | 320 ps | 566 ps on 52 pins (scan inputs, clone scan enables) | signoff-5 |
 | routing | no overflow, no violation | global route overflow 0; detailed route 0 violations | grt-5, route-5 |
-| DRC and LVS | no marker beyond a stock block's; every pin on its net | failed in signoff-5 on 11 M2 patch wires that the ECO session's extraction had dropped; LVS passes on the corrected database (decks-6); DRC and the routing check on it had not finished when this table was written | signoff-5, decks-6 |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | failed in signoff-5 on 11 M2 patch wires that the ECO session's extraction had dropped; LVS and the routing check pass on the corrected database (decks-6); DRC on it had not finished when this table was written | signoff-5, decks-6 |
 | equivalence, RTL match, structure, crossings | pass | pass | signoff-5 |
 | gate-level simulation | bench on the synthesized and final netlists | 22 runs pass | signoff-5 |
 | static IR drop per rail, 3 mW a macro | 3% | 7.25% on VDD, 15.6% on VSS at the engine row's regfile macro (miss) | signoff-5 |
@@ -89,7 +89,7 @@ The design is one flat level, so the flat timing check across a hierarchy does n
 - Hold misses by up to 28 ps in three places, the TX window is off centre, and 52 pins break the slew limit (signoff/pending gives the figures and causes). The next run needs the scan enable released from case analysis around the clock-tree stage's repair, hold swaps in the ECO, and only the tx_fclk inverter one flavour slower.
 - core_clk insertion is 393.5 ps at SS against 350 ps after three different trees (runs/clock_tree_second_pass.rst).
 - Static IR drop is 7.25% on VDD and 15.6% on VSS at the engine row's macros, against 3%: the grid over the arm needs more straps and feed points.
-- The full run signoff-5 was made before the ECO's swaps were applied in a session of their own. Its DRC, routing and LVS checks failed on the patch wires that extraction had dropped. LVS was run again on the corrected database and passed (decks-6); DRC and the routing check on it had not finished when this was written, and the other checks were not run again.
+- The full run signoff-5 was made before the ECO's swaps were applied in a session of their own. Its DRC, routing and LVS checks failed on the patch wires that extraction had dropped. LVS and the routing check were run again on the corrected database and passed (decks-6); DRC on it had not finished when this was written, and the other checks were not run again.
 - The prefix trackers, implemented exactly as the specification states, seldom lock on DSS traffic where LTE and NR share a symbol at equal power (doc/design_review.rst, case S5). The test cases draw each symbol's data until the measured peaks fall on the symbol boundary, so the bench does not show this weakness. Cases S6 to S8 list a bench gap, an observability gap and a wording question found by the mutant work.
 - The slice is 75,258 cells after synthesis against the plan's 50,000, mostly in the FFT multipliers and the trackers.
 - The bench runs take about 134 s together in signoff-5, above the 40 s the sign-off command recommends.
