@@ -1,0 +1,86 @@
+# Reads a mode's constraints one statement at a time into the session and writes them back with every
+# variable and every measured clock reference spelled out, so that the view needs neither Tcl variables
+# nor the sign-off helpers that the project's own constraints source.
+proc write_sdc_view {source target stage} {
+  set file [open $source]
+  set text [read $file]
+  close $file
+
+  set out [open $target w]
+  puts $out "# $::design constraints for the chip, written by flow/lib/views.tcl from $source on $stage.odb"
+  puts $out "set sdc_version 2.1"
+  set values {}
+  set statement ""
+  foreach line [split [string trimright $text] \n] {
+    if {$statement eq "" && [regexp {^\s*(#.*)?$} $line]} {
+      puts $out $line
+      continue
+    }
+    append statement $line \n
+    if {![info complete $statement]} continue
+    set statement [string trim $statement]
+
+    # the helpers that measure the mean clock arrival are read, never written
+    if {[regexp {^source\s+(\S+)$} $statement -> helper]} {
+      if {$helper ne "/opt/signoff/sdc.tcl"} {
+        error "$source: sources $helper, which the view cannot carry"
+      }
+      uplevel #0 $statement
+      set statement ""
+      continue
+    }
+
+    foreach {match name} [regexp -all -inline {\$(\w+)} $statement] {
+      if {![dict exists $values $name]} {
+        error "$source: \$$name is not set by an earlier statement"
+      }
+    }
+    foreach name [lsort -decreasing [dict keys $values]] {
+      lassign [dict get $values $name] kind literal
+      set statement [string map [list "\{*\}\$$name" $literal "\$$name" $literal] $statement]
+    }
+
+    if {[regexp {^set\s+(\w+)\s+(.+)$} $statement -> name value]} {
+      uplevel #0 $statement
+      if {[regexp {at_mean_arrival} $value]} {
+        dict set values $name [list words [clock_reference [set ::$name]]]
+      } else {
+        dict set values $name [list text $value]
+      }
+      set statement ""
+      continue
+    }
+
+    uplevel #0 $statement
+    puts $out $statement
+    set statement ""
+  }
+  if {$statement ne ""} {
+    error "$source: incomplete statement at the end: $statement"
+  }
+  close $out
+}
+
+# -clock and -reference_pin from at_mean_arrival, with the pin by name
+proc clock_reference {words} {
+  set literal {}
+  foreach {option value} $words {
+    switch -- $option {
+      -clock {
+        lappend literal -clock $value
+      }
+      -reference_pin {
+        set name [get_full_name $value]
+        set found [get_pins -quiet $name]
+        if {[llength $found] != 1 || [get_full_name [lindex $found 0]] ne $name} {
+          error "reference pin $name does not name itself"
+        }
+        lappend literal -reference_pin "\[get_pins \{$name\}\]"
+      }
+      default {
+        error "unexpected $option in a clock reference"
+      }
+    }
+  }
+  return [join $literal]
+}
