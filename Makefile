@@ -36,6 +36,7 @@ check:
 	python3 -m model.selftest
 
 -include flow/flow.mk
+-include flow/views.mk
 
 signoff-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants

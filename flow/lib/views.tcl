@@ -1,5 +1,4 @@
 source flow/lib/common.tcl
-source flow/lib/views_sdc.tcl
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 if {[info exists ::env(BUILD_DIR)]} {
@@ -7,28 +6,10 @@ if {[info exists ::env(BUILD_DIR)]} {
 }
 set views_dir $build_dir/views
 file mkdir $views_dir
-open_stage $stage {slow fast}
+open_stage $stage
 
-# the tree exists from the clock-tree stage on, and the final database has its extracted parasitics
-set ::clock_tree_built [expr {[scan $stage %d] >= 4}]
-source $kit/setRC.tcl
-if {[file exists $build_dir/$stage.spef]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$stage.spef
-  }
-} elseif {$stage eq "6_final"} {
-  error "$build_dir/$stage.spef is missing"
-} else {
-  estimate_parasitics -placement
-  puts "views: placement estimates of the parasitics on $stage"
-}
-
-# constraints by mode
-foreach mode {func shift} {
-  set_mode $mode
-  write_sdc_view constraints/$mode.sdc $views_dir/${design}_$mode.sdc $stage
-}
-set_mode func
+# clock ports take USE CLOCK in the abstract
+read_constraints func
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {

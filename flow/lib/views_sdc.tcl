@@ -1,6 +1,30 @@
-# Reads a mode's constraints one statement at a time into the session and writes them back with every
-# variable and every measured clock reference spelled out, so that the view needs neither Tcl variables
-# nor the sign-off helpers that the project's own constraints source.
+source flow/lib/common.tcl
+
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+set mode $::env(MODE)
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+# one mode a session, since the mean clock arrival is measured on the session's only mode
+open_stage $stage {slow fast}
+set ::clock_tree_built [expr {[scan $stage %d] >= 4}]
+source $kit/setRC.tcl
+if {[file exists $build_dir/$stage.spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$stage.spef
+  }
+} elseif {$stage eq "6_final"} {
+  error "$build_dir/$stage.spef is missing"
+} else {
+  estimate_parasitics -placement
+  puts "views: placement estimates of the parasitics on $stage"
+}
+
+# the mode's constraints are read one statement at a time and written back with every variable and every
+# measured clock reference spelled out, so that the view needs neither Tcl variables nor the sign-off helpers
 proc write_sdc_view {source target stage} {
   set file [open $source]
   set text [read $file]
@@ -84,3 +108,6 @@ proc clock_reference {words} {
   }
   return [join $literal]
 }
+
+write_sdc_view constraints/$mode.sdc $views_dir/${design}_$mode.sdc $stage
+puts "views: $views_dir/${design}_$mode.sdc"
