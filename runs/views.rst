@@ -1,0 +1,139 @@
+Hand-off views
+==============
+
+The views and their checks were first run (run views-1) on a copy of the clock-tree database ``4_cts`` of a flow run, before any routed database existed. That database has 89,775 cells and, by its own report, -103.0 ps of setup and -120.0 ps of hold slack, so it serves to prove the scripts and shows how far the models follow the netlist. It has no extracted parasitics, so every session timed it on placement estimates. The closure run repeats everything on the final database and its SPEF.
+
+.. code-block:: text
+
+   make views VIEWS_STAGE=4_cts NUM_CORES=2
+
+The whole target took about 10 minutes on 2 threads.
+
+Results of views-1
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Check
+     - Result
+     - Note
+   * - LEF read back
+     - pass
+     - 82 pins, obstructions on M1 to M9, none in the notch
+   * - SDC, func
+     - pass
+     - the tx_fclk port, where the generated clock is defined, is left out as an endpoint
+   * - SDC, shift
+     - fail
+     - 7,716 unconstrained endpoints, which the project's own ``constraints/shift.sdc`` also leaves on this database (below)
+   * - Liberty at SS and FF
+     - fail
+     - setup and hold of every input agree, the early clock-to-output delays and the transmit window do not (below)
+
+Liberty models against the flat netlist
+---------------------------------------
+
+The check times the flat netlist and the model alike, with zero port delays, and takes the larger of 2 ps and 2% of the flat figure as its tolerance. The table gives the largest difference of each kind of figure, model less flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 16 10 16 14
+
+   * - Figure
+     - Count
+     - Largest difference at SS
+     - Over tolerance at SS
+     - Largest difference at FF
+     - Over tolerance at FF
+   * - setup of an input against its clock edge
+     - 46
+     - 0.00 ps
+     - 0
+     - 0.00 ps
+     - 0
+   * - hold of an input against its clock edge
+     - 43
+     - 0.00 ps
+     - 0
+     - 0.00 ps
+     - 0
+   * - late clock-to-output delay
+     - 27
+     - +11.99 ps (``status_running``)
+     - 1
+     - +6.07 ps (``status_ready``)
+     - 0
+   * - early clock-to-output delay
+     - 27
+     - +50.67 ps (``status_lte_locked[0]``)
+     - 27
+     - +31.22 ps (``status_lte_locked[0]``)
+     - 27
+   * - transmit lane less tx_fclk, late
+     - 2
+     - -6.09 ps
+     - 2
+     - -2.61 ps
+     - 2
+   * - transmit lane less tx_fclk, early
+     - 2
+     - +6.34 ps
+     - 2
+     - +2.65 ps
+     - 2
+
+Some of the figures, from ``build/dss_slice/views_check/liberty_SS.txt`` and ``liberty_FF.txt``:
+
+.. code-block:: text
+
+   port          figure           clock    edge      flat     model    diff  SS
+   rx_data[0]    setup            rx_fclk  rise     33.29     33.29    0.00  pass
+   rx_data[0]    hold             rx_fclk  fall     36.97     36.97    0.00  pass
+   time_strobe   setup            core_clk rise   -189.56   -189.56    0.00  pass
+   status_ready  clock_to_output  core_clk max     579.67    591.52   11.85  FAIL
+   status_ready  clock_to_output  core_clk min     536.15    580.40   44.25  FAIL
+   tx_data[0]    clock_to_output  core_clk max     292.74    292.78    0.04  pass
+   tx_data[0]    lane_minus_clock tx_fclk  max     -16.77    -22.86   -6.09  FAIL
+   port          figure           clock    edge      flat     model    diff  FF
+   status_ready  clock_to_output  core_clk min     373.82    401.26   27.44  FAIL
+   tx_data[0]    lane_minus_clock tx_fclk  min     -15.43    -12.78    2.65  FAIL
+
+The early clock-to-output delays fail because ``write_timing_model`` writes one delay table for each output arc, taken from the late arrival, and the timer uses it for minimum analysis as well. The flat netlist's early arrival is lower even without a derate, because minimum analysis takes the smaller pin capacitances and slews along the clock tree and the data path. On ``status_ready`` at SS the register's clock arrives at 400.2 ps late and 372.7 ps early. The transmit window fails for the same reason, since the model's tx_data and tx_fclk arcs give no spread between early and late. The model therefore reads hold at the chip's receivers of the outputs optimistic, by up to 51 ps at SS and 31 ps at FF on this database, and the transmit window narrower than it is by about 6 ps at SS and 3 ps at FF. No setting of the writer changes this, so it stays a listed miss. Until it is closed, output hold and the transmit window are to be timed on the flat netlist with its SPEF.
+
+The late clock-to-output delays of the status outputs are 8 ps to 12 ps higher in the model at SS, and 4 ps to 6 ps at FF, while the transmit outputs agree within 0.1 ps. The cause was not established. ``status_running`` at SS exceeds the tolerance by 0.4 ps.
+
+Shift-mode constraints on this database
+---------------------------------------
+
+On ``4_cts`` both the view and ``constraints/shift.sdc`` itself leave 7,716 endpoints unconstrained in shift mode. With ``scan_en`` held at 1 by case analysis, ``report_disabled_edges`` lists the CLK to GCLK arcs of 453 clock gates as constant, so the registers behind them launch no timed path. The scan inputs they feed and some data inputs are the unconstrained endpoints. Whether the final database shows the same is left to the closure run.
+
+Each check fails on a bad input
+-------------------------------
+
+The bad inputs were made from the views of views-1 in ``build/tmp/bad/`` and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scripts/check_lef.tcl``
+     - the leg's M1 obstruction widened to start at x = 150 µm, into the notch, and ``rx_fclk`` given ``DIRECTION OUTPUT``
+     - ``LEF CHECK FAIL: 2 items``, naming ``rx_fclk direction OUTPUT, database INPUT`` and 1 M1 obstruction in the notch
+   * - ``scripts/check_liberty.tcl``
+     - the SS model placed as the FF model, a fast view with the slow delays
+     - ``LIBERTY CHECK FAIL: 134 items``, for instance ``rx_data[0]`` setup against the rising edge 33.29 ps in the model and 11.52 ps in the flat netlist
+   * - ``scripts/check_sdc_views.tcl``
+     - the func view with ``time_*`` misspelt in one input delay and both output delays of ``status_*`` removed
+     - ``SDC CHECK FAIL func: 2 items``, with ``matches nothing: get_ports timebase_*`` and 16 unconstrained endpoints, the status outputs
+
+The first version of the SDC check passed the misspelt query. Its wrappers of the object queries called the timer's command with ``{*}``, and the timer's warning for an empty match reads the calling command as a list, which then failed with ``list element in braces followed by "$args"``. The error stopped ``read_sdc`` before the query was counted. The wrappers now build the call with ``eval``, and the bad input fails as the table shows.
+
+What was not run
+----------------
+
+Nothing was run on a routed or extracted database, and the GDS and SPEF views were not linked, since neither exists before the final stage. The views were not compared with the sign-off command's own extraction. No view is committed.
