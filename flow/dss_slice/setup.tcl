@@ -87,9 +87,10 @@ set lane_pin_pitch 4.8
 set lane_pin_top_gap 6.0
 set top_pin_pitch 1.44
 
-# power grid, bumps at the chip's pitch on each rail
+# power grid, bumps at the chip's pitch on each rail, the first site's centre and the pad's width
 set bump_pitch 50.0
-set bump_offset 12.5
+set bump_offset {13.164 18.370}
+set bump_pad 16.0
 
 # scan
 set scan_chain_count 8
