@@ -34,8 +34,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
-# double width and spacing on the trunk and the upper levels, whose nets drive only clock buffers and gates
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# double spacing on the trunk and the upper levels, whose nets drive only clock buffers and gates; the width
+# stays the default, since the kit's width tables allow no width between one and five times the minimum on M4
+# to M7 (a double-width rule left 282 rect-only violations on these nets on M4 and M5 after 60 routing iterations)
+create_ndr -name clock_trunk -width {M4:M7 *1} -spacing {M4:M7 *2}
 set trunk_nets 0
 foreach db_net [[ord::get_db_block] getNets] {
   if {[$db_net getSigType] ne "CLOCK"} continue
