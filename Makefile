@@ -6,7 +6,7 @@ BUILD    := build
 RTL      := rtl/dss_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) $(filter-out rtl/dss_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODELS   := $(sort $(wildcard tb/models/*.v))
 BENCH    := $(filter-out $(MODELS),$(sort $(wildcard tb/*.sv)))
-CASES    := workload rx_reset core_reset both_resets tables collision unlocked weak_interleaved offsets open_slot
+CASES    := workload rx_reset core_reset both_resets tables unlocked weak_interleaved offsets open_slot dss_traffic ecc_inject r12_collision
 SIGNOFF  := signoff/$(DESIGN).toml
 
 .PHONY: check-floorplan-final scan-check clock-report xcheck all lint unit cases bench check ci test test-function test-flow signoff signoff-function clean
@@ -27,10 +27,13 @@ $(BUILD)/bench/Vdss_slice_tb: $(RTL) $(MODELS) $(BENCH)
 	verilator --binary --timing -O3 -Wno-fatal --top-module dss_slice_tb -Mdir $(BUILD)/bench/obj -o ../Vdss_slice_tb $(RTL) $(MODELS) $(BENCH) > $(BUILD)/bench/build.log 2>&1 || (tail -40 $(BUILD)/bench/build.log; exit 1)
 
 bench: $(BUILD)/bench/Vdss_slice_tb
-	@set -e; for c in $(CASES); do \
+	@failed=""; for c in $(CASES); do \
 	  echo "== $$c"; \
-	  $(BUILD)/bench/Vdss_slice_tb +case=$$c +period_ns=0.9042 | tail -3; \
-	done
+	  $(BUILD)/bench/Vdss_slice_tb +case=$$c +period_ns=0.9042 > $(BUILD)/bench/$$c.log 2>&1; \
+	  grep -v "^- " $(BUILD)/bench/$$c.log | tail -3; \
+	  if ! grep -qx "BENCH PASS" $(BUILD)/bench/$$c.log || grep -q "BENCH FAIL" $(BUILD)/bench/$$c.log; then failed="$$failed $$c"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failing cases:$$failed"; exit 1; fi
 
 check:
 	python3 -m model.selftest

@@ -27,6 +27,7 @@ Port                         Dir    Width Function
 ``status_nr_locked``         out    4     NR prefix tracker locked, one bit an AxC
 ``status_packet_error``      out    1     sticky packet error
 ``status_ecc_error``         out    1     sticky uncorrectable symbol buffer error
+``status_ecc_corrected``     out    1     sticky corrected symbol buffer error
 ``scan_clk``                 in     1     scan clock, 100 MHz
 ``scan_en``                  in     1     scan shift enable
 ``test_mode``                in     1     selects scan_clk for every domain and holds resets released
@@ -73,7 +74,7 @@ Type Name             L     Payload
 ==== ================ ===== ========================================================================
 1    register write   2     register address, then value
 2    table load       512   256 entries of cosine then sine halfword; the target selects the table
-3    command          1     1: send a frame now; 2: clear the sticky error flags
+3    command          1     1: send a frame now; 2: clear the three sticky error flags
 ==== ================ ===== ========================================================================
 
 Twiddle tables
@@ -104,7 +105,7 @@ Address Name                 Reset    Fields
 0x02    NR_CELL_ID           0x0000   bits 9:0, DMRS scrambling identity 0 to 1007
 0x03    ENERGY_THRESHOLD     0x0100   RB energy threshold an antenna, in units of 256
 0x04    CORR_THRESHOLD       0x0100   RB reference correlation threshold an antenna
-0x05    TRACK_THRESHOLD      0x0100   prefix correlation threshold, in units of 65,536
+0x05    TRACK_THRESHOLD      0x0100   prefix correlation floor, in units of 65,536
 0x06    READOUT_PERIOD       0x0001   subframes a frame; 0 sends frames on command only
 ======= ==================== ======== =========================================================
 
@@ -124,13 +125,45 @@ Each AxC has an LTE and an NR tracker, enabled while RUN, the AxC's AXC_ENABLE b
 
 ``S(n) = S(n-1) + x(n) x*(n-N) - x(n-L) x*(n-L-N)``
 
-with L = 144 (LTE) or 72 (NR), as a 42-bit wrap-around sum of the full-precision products. After the tracker is enabled, S starts from 0 and the subtracted term is taken only once L products have been added. The peak metric is ``|Re S(n)| + |Im S(n)|``.
+with L = 144 (LTE) or 72 (NR), as a 42-bit wrap-around sum of the full-precision products, and the energy of the newest L samples
 
-For every symbol whose prefix is short, and whose search range starts at least N + L samples after the tracker was enabled, the tracker searches samples ``e - 64`` to ``e + 64`` around the nominal end e. The earliest sample with the largest metric is the peak, and the measurement is valid when the metric there is at least TRACK_THRESHOLD times 65,536. The measured offset is the peak's position minus e.
+``P(n) = P(n-1) + |x(n)|^2 - |x(n-L)|^2``
 
-An unlocked tracker locks after three consecutive valid measurements whose offsets differ by at most 1 from the previous one, and takes the last offset. A locked tracker replaces its offset with each valid measurement that lies within 4 of it, and unlocks after four consecutive measurements that are invalid or further away. Symbols with a long prefix are never measured.
+After the tracker is enabled, S and P start from 0 and their subtracted terms are taken only once L samples have been added. With a = ``|Re S(n)|`` and b = ``|Im S(n)|``, the peak metric is ``max(a, b) + floor(min(a, b) / 2)``.
 
-A locked tracker requests a window for every symbol k of its technology, long prefixes included, when the sample at ``e_k + offset`` is written. The window is the N samples that end there. The request is tagged with k and the subframe number of k, so a window steered up to 64 samples past a symbol boundary keeps its own symbol's number.
+Measurement
+~~~~~~~~~~~
+
+For every symbol whose prefix is short, and whose search range starts at least N + L samples after the tracker was enabled, the tracker searches samples ``e - 64`` to ``e + 64`` around the nominal end e. The earliest sample with the largest metric is the peak. The measurement is valid when the metric at the peak is at least TRACK_THRESHOLD times 65,536 and at least ``P / 4`` of the same sample, that is when ``4 x metric >= P``. The measured offset m (-64 to 64) is the peak's position minus e. Symbols with a long prefix are never measured.
+
+The energy test scales with the received level. At a true peak the metric is close to L times the mean sample energy of the tracker's own technology, so the ratio is about 1 when that technology is alone and about 1/2 on equal-power DSS traffic. When the technology is absent, the ratio is the residual correlation of the other one at the tracker's lag. Because a true peak's ratio is close to the tracker's technology's share of the received energy, a technology received more than about 5 dB below the other one (a share below a quarter) gives no valid measurement and is not tracked. TRACK_THRESHOLD is only a floor for a stream without signal and for a newest L samples that hold almost no energy, where the ratio alone means nothing. It is set to at most a quarter of L E / 65,536, with E the lowest mean energy a sample expected for the weaker technology alone.
+
+Offset estimate and lock
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker filters the measured offsets into an estimate E, in units of 1/64 sample. For each measurement the error is ``d = 64 m - E`` and the step is d limited to the range -1,024 to 1,024 (16 samples), then shifted right arithmetically by the gain shift g, which rounds towards minus infinity. A count A of agreeing measurements (0 to 3) and a miss count M (0 to 5) go with the estimate. An agreeing measurement has ``|d|`` of at most 1,024 and a far one has ``|d|`` above 1,536 (24 samples). Each measurement is applied as follows:
+
+=========== =============================== ================================================================
+State       Measurement                     Action
+=========== =============================== ================================================================
+unlocked    invalid                         A = 0
+unlocked    valid, A = 0 or not agreeing    E = 64 m, A = 1
+unlocked    valid and agreeing, A = 1 to 3  E = E + step with g = A, then A = A + 1. The tracker locks when A reaches 4, and M = 0.
+locked      valid, not far                  E = E + step with g = 4, M = 0
+locked      valid and far                   E = E + step with g = 4, M = M + 1
+locked      invalid                         M = M + 1
+=========== =============================== ================================================================
+
+A locked tracker unlocks when M reaches 6, and A is then 0. When the enable falls, the tracker unlocks and E, A, M, S and P are cleared. A marker that restarts the timeline while the tracker is enabled has the same effect, because E refers to the old timeline, and the tracker then starts again from the marker's sample as after an enable. A request made before the restart stays queued. E stays within -4,096 to 4,096.
+
+For example, valid offsets 10, 30, 31, 29 and 30 after the enable give E = 640, 1,920 (not agreeing, so a new start), 1,952, 1,928 and 1,927, and the tracker locks on the fifth. Six consecutive measurements that are each invalid or far then unlock it.
+
+A step of the stream's timing by more than 24 samples is followed by misses until the tracker unlocks, and the windows requested in that time keep the old target. After a step towards earlier times (or one towards later times by more than L - 24 samples) these windows reach outside their symbol. There are at most seven of them, the six measured symbols before the unlock and a long-prefix symbol among them, and each is tagged with its own symbol number. The tracker then acquires the new timing as after an enable.
+
+Windows
+~~~~~~~
+
+The window target is ``t = floor((E + 32) / 64) - 24``, the estimate rounded to the nearest sample, halves upwards, and backed off 24 samples into the cyclic prefix. It lies between -88 and 40. A locked tracker requests a window for every symbol k of its technology, long prefixes included, when the sample at ``e_k + t`` is written, with t as it stands at that moment. Because t is below 64, the request for symbol k always comes before the measurement of symbol k, and after that of the symbol before it. The window is the N samples that end there. The request is tagged with k and the subframe number of k, so a window steered past a symbol boundary keeps its own symbol's number.
 
 Transform and classification
 ----------------------------
@@ -153,7 +186,9 @@ A symbol's sums are taken across the AxCs whose windows for it arrived. With n s
 
 Each technology has one open symbol. A window for a different symbol of the same technology closes it, and so does a deadline 16,384 cycles after its first window reached the classifier. Windows of the other technology never close it. A link loss discards the open symbols and every window requested before the loss, so a symbol is counted for all AxCs or for none.
 
-A slot's decision is made when its last symbol closes, or when a symbol of a later slot opens. A resource block is present for a technology in a slot when its reference flag was set in any reference symbol of that slot. The occupancy count of symbol l and block r is then incremented when the energy flag of (l, r) is set and r is present in l's slot. An LTE count therefore needs the cell reference signal in the same block and slot, and an NR count the demodulation reference signal.
+Closed symbols are collected by slot, the slot being given by the subframe number and the symbol number of the tag. A resource block is present for a technology in a slot when its reference flag was set in any reference symbol of that slot. The occupancy count of symbol l and block r is incremented when the slot is decided, if the energy flag of (l, r) is set and r is present in l's slot. An LTE count therefore needs the cell reference signal in the same block and slot, and an NR count the demodulation reference signal.
+
+Each technology collects one slot at a time. It is decided when its last symbol closes, or when a symbol of any other slot of that technology opens. The order of two slots cannot be told from their numbers, because the subframe number wraps from 9 to 0 and a marker can restart the timeline at any number, so a symbol of a lower-numbered slot decides the collected slot just as one of a higher-numbered slot does. A link loss keeps the symbols that had already closed, and they are decided by the same rule. A symbol that closes a second time in the collected slot (a window that arrives after the symbol's deadline, or a restart at the same subframe number) replaces the energy flags of its first close, and its reference flags are added to the slot's. A symbol of a slot that has already been decided starts a new decision of that slot, which holds only the symbols that close from then on.
 
 Counters are 16 bits and saturate. The LTE map holds word ``13 l + r / 8`` (l 0 to 13) and the NR map word ``7 m + q / 8`` (m 0 to 27). Counter ``r mod 8`` sits in bits ``16 (r mod 8) + 15`` to ``16 (r mod 8)``. Counters beyond the last block are always 0.
 
@@ -178,9 +213,27 @@ Word                  Contents
 1,517                 CRC-32 (polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection, no final inversion) over words 1 to 1,516
 ===================== ================================================================================
 
-Status bits in word 3: bit 14 link up, bit 13 running, bits 12:10 table valid, bits 9:6 NR locked, bits 5:2 LTE locked, bit 1 packet error, bit 0 ECC error, bit 15 zero.
+Status bits in word 3: bit 15 ECC corrected, bit 14 link up, bit 13 running, bits 12:10 table valid, bits 9:6 NR locked, bits 5:2 LTE locked, bit 1 packet error, bit 0 ECC error. Each is the value of the status output of that name.
 
 Each map word is read and cleared as it is sent. With READOUT_PERIOD = P above 0, a frame starts when the timeline reaches sample 2,048 of a subframe and P subframes have started since the last frame. A send command starts a frame at once unless one is in progress. No frame is sent before the reset sweep ends.
+
+Symbol buffer errors
+--------------------
+
+Every sample is stored as a 39-bit word with its 32 data bits in bits 31:0 and the 7 check bits of a Hsiao (39,32) code in bits 38:32. The check bits are computed on the rx_fclk side, before the lane crossing. Each column of the code's check matrix has odd weight, and the check bits' own columns are the unit vectors. A word is decoded when the transform reads it and, once, as the sample just written, from the write data rather than from the macro. The syndrome is the stored check bits XOR the check bits recomputed from the stored data.
+
+===================== ======================================================================= ==========================
+Syndrome              Data delivered                                                          Flag set
+===================== ======================================================================= ==========================
+zero                  as stored                                                               none
+odd weight            corrected: the data bit whose column equals the syndrome is inverted,   ``status_ecc_corrected``
+                      and a check bit error leaves the data as stored
+even weight, not zero as stored, uncorrected                                                  ``status_ecc_error``
+===================== ======================================================================= ==========================
+
+An odd-weight syndrome is a single error in any of the 39 bits, and a nonzero even-weight syndrome is a double error. Errors of three or more bits are outside the code's guarantee, and their data and flags are not specified. Reads for the prefix trackers are corrected in the same way but never set a flag, because after a reset they read words that were never written. A word stays in the buffer for 4,096 samples, and every transform read of a faulty word in that time reports it again.
+
+Both flags are sticky. They are cleared by ``core_rst_n`` and by the command that clears the error flags, and a report in the cycle in which that command takes effect leaves its flag set. A flag rises within 6 core_clk cycles of the transform read or of the write that reports it.
 
 Requests that meet on one resource
 ----------------------------------
@@ -194,6 +247,7 @@ Window requests in the same cycle            Served in the fixed order AxC 0 LTE
 Table load against the transform             A load is refused while RUN is 1, and RUN is refused while a table is invalid.
 Increment against read-and-clear of one word An increment that reaches the word before its read is sent in this frame, one that reaches it after is sent in the next. None is lost or counted twice.
 Register writes during analysis              Refused except CONTROL. AXC_ENABLE acts at once. Clearing RUN discards queued windows and finishes the one being read.
+ECC report against the clear command         A report in the cycle in which the clear takes effect leaves its flag set.
 ============================================ ======================================================================================
 
 Resets

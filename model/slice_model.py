@@ -14,6 +14,18 @@ from model.numerology import (
 
 AXC_COUNT = 4
 
+# prefix tracker
+SUM_BITS = 42
+TRACK_FRACTION = 6
+TRACK_GAIN = 4
+TRACK_CLAMP = 16
+TRACK_AGREE = 16
+TRACK_LOCK_COUNT = 4
+TRACK_FAR = 24
+TRACK_MISSES = 6
+TRACK_RATIO_SHIFT = 2
+WINDOW_BACKOFF = 24
+
 # timing assumptions, in core_clk cycles
 # The transform latency is not specified, so every decision that lands within TIMING_MARGIN
 # of a frame's read of it is masked and the value below only needs to be roughly right.
@@ -38,7 +50,9 @@ EVENT_CORE_RESET = 0x02
 EVENT_BOTH_RESETS = 0x03
 EVENT_RX_STOP = 0x04
 
-STATUS_FIELDS = ("link", "running", "tables", "nr_locked", "lte_locked", "packet_error", "ecc_error")
+STATUS_FIELDS = ("link", "running", "tables", "nr_locked", "lte_locked", "packet_error", "ecc_error",
+                 "ecc_corrected")
+ECC_FIELDS = ("ecc_error", "ecc_corrected")
 
 
 @dataclass
@@ -97,6 +111,14 @@ class Frame:
     uncertain_status: set = field(default_factory=set)
     uncertain_subframes: bool = False
     uncertain_symbols: set = field(default_factory=set)
+
+
+# bits flipped in the stored word of one sample, after its write and before the next sample's
+@dataclass
+class EccFault:
+    axc: int
+    period: int
+    bits: int
 
 
 # a stopped rx_fclk delays the rest of the stream in core_clk time
@@ -293,6 +315,52 @@ class ControlModel:
                 self.log.append((period, "run_clear", None))
 
 
+# The offset estimate carries TRACK_FRACTION fractional bits. A measurement moves it by its clamped
+# error times a gain of 1/2, 1/4 and 1/8 while the tracker acquires, then 1/16.
+class OffsetFilter:
+    def __init__(self):
+        self.locked = False
+        self.estimate = 0
+        self.agreed = 0
+        self.misses = 0
+
+    def target(self):
+        return ((self.estimate + (1 << (TRACK_FRACTION - 1))) >> TRACK_FRACTION) - WINDOW_BACKOFF
+
+    # returns True when the lock state changes
+    def measure(self, valid, offset):
+        error = (offset << TRACK_FRACTION) - self.estimate
+        limit = TRACK_CLAMP << TRACK_FRACTION
+        clamped = max(-limit, min(limit, error))
+        if not self.locked:
+            if not valid:
+                self.agreed = 0
+            elif self.agreed == 0 or abs(error) > TRACK_AGREE << TRACK_FRACTION:
+                self.estimate = offset << TRACK_FRACTION
+                self.agreed = 1
+            else:
+                self.estimate += clamped >> min(self.agreed, TRACK_GAIN)
+                self.agreed += 1
+                if self.agreed == TRACK_LOCK_COUNT:
+                    self.locked = True
+                    self.misses = 0
+                    return True
+            return False
+
+        far = abs(error) > TRACK_FAR << TRACK_FRACTION
+        if valid:
+            self.estimate += clamped >> TRACK_GAIN
+        if valid and not far:
+            self.misses = 0
+            return False
+        self.misses += 1
+        if self.misses < TRACK_MISSES:
+            return False
+        self.locked = False
+        self.agreed = 0
+        return True
+
+
 class Tracker:
     def __init__(self, axc, tech):
         self.axc = axc
@@ -300,6 +368,38 @@ class Tracker:
         self.requests = []
         self.lock_changes = []
         self.measurements = []
+
+    # energy of the newest L samples, the scale of a true peak's metric
+    def energy(self, interval, samples):
+        t0, t1 = interval
+        length = TRACK_LENGTH[self.tech]
+        energy = np.zeros(t1 - t0, dtype=np.int64)
+        i_part, q_part = samples[0][t0:t1], samples[1][t0:t1]
+        total = np.concatenate([[0], np.cumsum(i_part * i_part + q_part * q_part)])
+        if t1 - t0 >= length:
+            energy[length - 1:] = total[length:] - total[:-length]
+        return energy
+
+    def metric(self, interval, samples):
+        t0, t1 = interval
+        size = FFT_SIZE[self.tech]
+        length = TRACK_LENGTH[self.tech]
+        metric = np.zeros(t1 - t0, dtype=np.int64)
+        if t1 - t0 <= size + length:
+            return metric
+        i_now, q_now = samples[0][t0 + size:t1], samples[1][t0 + size:t1]
+        i_old, q_old = samples[0][t0:t1 - size], samples[1][t0:t1 - size]
+        real = np.concatenate([[0], np.cumsum(i_now * i_old + q_now * q_old)])
+        imag = np.concatenate([[0], np.cumsum(q_now * i_old - i_now * q_old)])
+        sum_real = real[length:] - real[:-length]
+        sum_imag = imag[length:] - imag[:-length]
+        wrap = 1 << SUM_BITS
+        sum_real = np.abs((sum_real + (wrap >> 1)) % wrap - (wrap >> 1))
+        sum_imag = np.abs((sum_imag + (wrap >> 1)) % wrap - (wrap >> 1))
+        major = np.maximum(sum_real, sum_imag)
+        minor = np.minimum(sum_real, sum_imag)
+        metric[size + length - 1:] = major + (minor >> 1)
+        return metric
 
     def process(self, interval, samples, control_model):
         t0, t1 = interval
@@ -315,77 +415,38 @@ class Tracker:
         position = np.arange(t0, t1) - t0 + base_index
         assert (position % SAMPLES_PER_SUBFRAME == control_model.index[t0:t1]).all(), "timeline restart while tracking"
 
-        ends = {}
-        measures = {}
+        ends = []
         first_subframe = (base_index - 128) // SAMPLES_PER_SUBFRAME
         last_subframe = (base_index + (t1 - t0) + 128) // SAMPLES_PER_SUBFRAME
         for count in range(first_subframe, last_subframe + 1):
             number = (base_subframe + count) % 10
             for symbol in range(SYMBOLS[tech]):
                 end = t0 + count * SAMPLES_PER_SUBFRAME + int(SYMBOL_END[tech][symbol]) - base_index
-                ends[end] = (number, symbol)
-                if long_prefix(tech, symbol):
-                    continue
-                if end - 64 < t0 + size + length or end + 64 >= t1:
-                    continue
-                measures[end + 64] = (number, symbol, end)
+                measured = not long_prefix(tech, symbol) and end - 64 >= t0 + size + length and end + 64 < t1
+                ends.append((end, number, symbol, measured))
 
-        # moving correlation over the interval
-        metric = np.zeros(t1 - t0, dtype=np.int64)
-        if t1 - t0 > size + length:
-            i_now, q_now = samples[0][t0 + size:t1], samples[1][t0 + size:t1]
-            i_old, q_old = samples[0][t0:t1 - size], samples[1][t0:t1 - size]
-            real = np.cumsum(i_now * i_old + q_now * q_old)
-            imag = np.cumsum(q_now * i_old - i_now * q_old)
-            real = np.concatenate([[0], real])
-            imag = np.concatenate([[0], imag])
-            sum_real = real[length:] - real[:-length]
-            sum_imag = imag[length:] - imag[:-length]
-            wrap = 1 << 42
-            sum_real = (sum_real + (wrap >> 1)) % wrap - (wrap >> 1)
-            sum_imag = (sum_imag + (wrap >> 1)) % wrap - (wrap >> 1)
-            metric[size + length - 1:] = np.abs(sum_real) + np.abs(sum_imag)
+        metric = self.metric(interval, samples)
+        energy = self.energy(interval, samples)
+        state = OffsetFilter()
+        for end, number, symbol, measured in ends:
+            # window request, before this symbol's own measurement
+            target = state.target()
+            if state.locked and t0 <= end + target < t1:
+                self.requests.append((end + target, number, symbol, target))
+            if not measured:
+                continue
 
-        locked = False
-        offset = 0
-        run = 0
-        last = 0
-        misses = 0
-        for period in range(t0, t1):
-            if period in measures:
-                number, symbol, end = measures[period]
-                search = metric[end - 64 - t0:end + 65 - t0]
-                peak = int(np.argmax(search))
-                value = int(search[peak])
-                measured = peak - 64
-                valid = value >= threshold
-                self.measurements.append((period, number, symbol, valid, measured, value))
-                if not locked:
-                    if valid:
-                        run = run + 1 if run > 0 and abs(measured - last) <= 1 else 1
-                        last = measured
-                        if run >= 3:
-                            locked = True
-                            offset = measured
-                            misses = 0
-                            run = 0
-                            self.lock_changes.append((period, True))
-                    else:
-                        run = 0
-                elif valid and abs(measured - offset) <= 4:
-                    offset = measured
-                    misses = 0
-                else:
-                    misses += 1
-                    if misses == 4:
-                        locked = False
-                        run = 0
-                        self.lock_changes.append((period, False))
-            if locked and period - offset in ends:
-                assert abs(offset) < 64
-                number, symbol = ends[period - offset]
-                self.requests.append((period, number, symbol, offset))
-        if locked:
+            # peak search
+            period = end + 64
+            search = metric[end - 64 - t0:end + 65 - t0]
+            peak = int(np.argmax(search))
+            value = int(search[peak])
+            level = int(energy[end - 64 + peak - t0])
+            valid = value >= threshold and value << TRACK_RATIO_SHIFT >= level
+            self.measurements.append((period, number, symbol, valid, peak - 64, value, state.estimate, level))
+            if state.measure(valid, peak - 64):
+                self.lock_changes.append((period, state.locked))
+        if state.locked:
             self.lock_changes.append((t1, False))
 
 
@@ -394,11 +455,22 @@ def enable_intervals(enable):
     return [(int(first), int(last)) for first, last in zip(np.nonzero(edges == 1)[0], np.nonzero(edges == -1)[0])]
 
 
+# a timeline restart clears the trackers like a fall of the enable, and they start again at the marker
+def split_intervals(intervals, restarts):
+    pieces = []
+    for first, last in intervals:
+        cuts = [period for period in restarts if first < period < last]
+        bounds = [first, *cuts, last]
+        pieces.extend(zip(bounds[:-1], bounds[1:]))
+    return pieces
+
+
 class SliceModel:
-    def __init__(self, ctrl, samples, events):
+    def __init__(self, ctrl, samples, events, ecc_faults=()):
         self.ctrl = ctrl
         self.samples = samples
         self.events = [event if isinstance(event, ResetEvent) else ResetEvent(*event) for event in events]
+        self.ecc_faults = [fault if isinstance(fault, EccFault) else EccFault(*fault) for fault in ecc_faults]
         self.clock = Timeline(self.events)
         self.notes = []
 
@@ -409,18 +481,21 @@ class SliceModel:
         self.run_trackers()
         self.transform_windows()
         self.simulate()
+        self.report_ecc_faults()
         self.build_frames()
         return self
 
     def run_trackers(self):
         control_model = self.control
         self.trackers = []
+        restarts = [period for period, kind, data in control_model.log
+                    if kind == "timeline_start" and period > 0 and control_model.timeline_valid[period - 1]]
         for axc in range(AXC_COUNT):
             enable = (control_model.delivered & control_model.timeline_valid & control_model.running
                       & (((control_model.axc_enable >> axc) & 1) == 1))
             for tech in (LTE, NR):
                 tracker = Tracker(axc, tech)
-                for interval in enable_intervals(enable):
+                for interval in split_intervals(enable_intervals(enable), restarts):
                     tracker.process(interval, self.samples[axc], control_model)
                 self.trackers.append(tracker)
 
@@ -586,20 +661,19 @@ class SliceModel:
             self.close_symbol(time, tech)
             current = None
         if current is None:
+            # a symbol of any other slot decides the pending one, since subframe numbers wrap and restart
             key = (window.subframe, slot_of(tech, window.symbol))
             pending = state["pending"][tech]
             if pending is not None and pending["key"] != key and not pending["decided"]:
                 self.decide_slot(time, tech)
             pending = state["pending"][tech]
             if pending is None or pending["key"] != key or pending["decided"]:
-                assert pending is None or pending["key"] != key, f"slot {key} reopened"
                 state["pending"][tech] = {"key": key, "symbols": {}, "decided": False}
             state["symbol_id"] += 1
             current = {"id": state["symbol_id"], "tag": tag, "first": time, "windows": []}
             state["open"][tech] = current
             push(time + DEADLINE, 8, "deadline", (tech, current["id"]))
         assert window.axc not in [w.axc for w in current["windows"]], f"two windows of one AxC in {tag}"
-        assert tag not in state["pending"][tech]["symbols"], f"symbol {tag} opened twice"
         current["windows"].append(window)
 
     def close_symbol(self, time, tech):
@@ -627,6 +701,12 @@ class SliceModel:
             entry["reference_near"] = np.abs(correlation - corr_threshold) < THRESHOLD_MARGIN * corr_threshold
             entry["reference_ratio"] = correlation / corr_threshold
         subframe, symbol = current["tag"]
+
+        # a symbol seen again in its slot replaces its energy flags and adds to the slot's reference flags
+        previous = state["pending"][tech]["symbols"].get(symbol)
+        if previous is not None and "reference" in entry:
+            entry["reference"] = entry["reference"] | previous["reference"]
+            entry["reference_near"] = entry["reference_near"] | previous["reference_near"]
         state["pending"][tech]["symbols"][symbol] = entry
         for axc in entry["axcs"]:
             state["symbols"][axc] = min(255, state["symbols"][axc] + 1)
@@ -678,6 +758,49 @@ class SliceModel:
         state["symbols"] = [0] * AXC_COUNT
         self.frames.append(frame)
 
+    # sticky ecc flags
+    def report_ecc_faults(self):
+        # every transform read of a faulty word reports it, tracker reads never do
+        reports = []
+        for fault in self.ecc_faults:
+            assert fault.bits in (1, 2), f"ecc fault of {fault.bits} bits"
+            name = "ecc_corrected" if fault.bits == 1 else "ecc_error"
+            for window in self.windows:
+                size = FFT_SIZE[window.tech]
+                first = window.period - size + 1
+                if window.start is None or window.axc != fault.axc or not first <= fault.period <= window.period:
+                    continue
+                position = fault.period - first
+                read = window.start + int(format(position, f"0{size.bit_length() - 1}b")[::-1], 2)
+                if any(window.start <= clear <= read for clear in self.clears):
+                    continue
+                reports.append((read, 1, name))
+
+        # the clear command and core_rst_n clear both flags, and a report in the same cycle wins
+        clears = list(self.clears)
+        for period, kind, _ in self.control.log:
+            if kind == "clear_errors":
+                clears.append(self.clock.write_time(period))
+        self.ecc_reports = sorted(reports)
+        self.ecc_changes = {}
+        for name in ECC_FIELDS:
+            events = sorted([(time, value) for time, value, field_name in reports if field_name == name]
+                            + [(time, 0) for time in clears])
+            value = 0
+            changes = []
+            for time, new in events:
+                if new != value:
+                    changes.append((time, new))
+                    value = new
+            self.ecc_changes[name] = changes
+
+    def ecc_flag(self, name, time):
+        value = 0
+        for change_time, new in self.ecc_changes[name]:
+            if change_time <= time:
+                value = new
+        return value
+
     # frames
     def status_at(self, time):
         control_model = self.control
@@ -688,7 +811,8 @@ class SliceModel:
             "running": int(control_model.running[period]),
             "tables": int(control_model.tables[period]),
             "packet_error": int(control_model.errors[period]),
-            "ecc_error": 0,
+            "ecc_error": self.ecc_flag("ecc_error", time),
+            "ecc_corrected": self.ecc_flag("ecc_corrected", time),
         }
         lte = 0
         nr = 0
@@ -726,6 +850,8 @@ class SliceModel:
                 changes[name].append(self.clock.write_time(int(period)))
         for change_time, axc, tech, locked in self.lock_log:
             changes["lte_locked" if tech == LTE else "nr_locked"].append(change_time)
+        for name in ECC_FIELDS:
+            changes[name] = [change_time for change_time, _ in self.ecc_changes[name]]
         return changes
 
     def build_frames(self):
@@ -789,12 +915,12 @@ class SliceModel:
                 mask[1] &= 0xFFFF0000
             mask[2] = 0
             status = frame.status
-            status_word = ((status["link"] << 14) | (status["running"] << 13) | (status["tables"] << 10)
-                           | (status["nr_locked"] << 6) | (status["lte_locked"] << 2)
+            status_word = ((status["ecc_corrected"] << 15) | (status["link"] << 14) | (status["running"] << 13)
+                           | (status["tables"] << 10) | (status["nr_locked"] << 6) | (status["lte_locked"] << 2)
                            | (status["packet_error"] << 1) | status["ecc_error"])
             status_mask = 0xFFFF
-            field_bits = {"link": (14, 1), "running": (13, 1), "tables": (10, 3), "nr_locked": (6, 4),
-                          "lte_locked": (2, 4), "packet_error": (1, 1), "ecc_error": (0, 1)}
+            field_bits = {"ecc_corrected": (15, 1), "link": (14, 1), "running": (13, 1), "tables": (10, 3),
+                          "nr_locked": (6, 4), "lte_locked": (2, 4), "packet_error": (1, 1), "ecc_error": (0, 1)}
             for name in frame.uncertain_status:
                 low, width = field_bits[name]
                 status_mask &= ~(((1 << width) - 1) << low)
