@@ -31,13 +31,16 @@ proc write_sdc_view {source target stage} {
   close $file
 
   set out [open $target w]
-  puts $out "# $::design constraints for the chip, written by flow/lib/views.tcl from $source on $stage.odb"
+  puts $out "# $::design constraints for the chip, written by flow/lib/views_sdc.tcl from $source on $stage.odb"
   puts $out "set sdc_version 2.1"
   set values {}
   set statement ""
+  set pending {}
+  set released 0
+  set scan_budget {}
   foreach line [split [string trimright $text] \n] {
     if {$statement eq "" && [regexp {^\s*(#.*)?$} $line]} {
-      puts $out $line
+      lappend pending $line
       continue
     }
     append statement $line \n
@@ -75,15 +78,57 @@ proc write_sdc_view {source target stage} {
       continue
     }
 
+    # shift mode leaves the scan enable free, with its comment replaced
+    if {$::mode eq "shift" && [regexp "^set_case_analysis\\s+1\\s+\\\[get_ports\\s+\\{?$::scan_enable\\}?\\\]\$" $statement]} {
+      while {[llength $pending] && [string match #* [lindex $pending end]]} {
+        set pending [lrange $pending 0 end-1]
+      }
+      foreach line [concat $pending $::scan_enable_note] {
+        puts $out $line
+      }
+      set pending {}
+      set released 1
+      set statement ""
+      continue
+    }
+    if {[regexp {^set_input_delay\s.*\[get_ports\s+\{?scan_in\*\}?\]$} $statement]} {
+      lappend scan_budget [regsub {\[get_ports\s+\{?scan_in\*\}?\]$} $statement "\[get_ports $::scan_enable\]"]
+    }
+
     uplevel #0 $statement
+    foreach line $pending {
+      puts $out $line
+    }
+    set pending {}
     puts $out $statement
     set statement ""
   }
   if {$statement ne ""} {
     error "$source: incomplete statement at the end: $statement"
   }
+  foreach line $pending {
+    puts $out $line
+  }
+
+  if {$::mode eq "shift"} {
+    if {!$released || ![llength $scan_budget]} {
+      error "$source: no case analysis of $::scan_enable or no scan input budget to release it with"
+    }
+    puts $out ""
+    puts $out "# scan enable, with the scan inputs' budget"
+    foreach budget $scan_budget {
+      uplevel #0 $budget
+      puts $out $budget
+    }
+  }
   close $out
 }
+
+# the reason for the free scan enable, written into the shift view
+set scan_enable_note [list \
+  "# $scan_enable is left free, because OpenSTA passes no clock edge through a clock gate whose test enable is" \
+  "# held at 1, which leaves the registers behind the gates untimed. Shift and capture paths are then timed" \
+  "# together under scan_clk, a superset of the shift paths. test_mode stays held."]
 
 # -clock and -reference_pin from at_mean_arrival, with the pin by name
 proc clock_reference {words} {
