@@ -193,7 +193,8 @@ if {$side eq "flat"} {
 
 if {$side eq "model"} {
   set corner $::env(CORNER)
-  read_liberty $views_dir/${design}_$corner.lib
+  read_liberty -max $views_dir/${design}_${corner}_late.lib
+  read_liberty -min $views_dir/${design}_${corner}_early.lib
   read_verilog $work_dir/model_top.v
   link_design ${design}_model_top
   read_sdc $work_dir/check_func.sdc
@@ -202,12 +203,18 @@ if {$side eq "model"} {
   # on ideal clocks the timer takes its clock tree paths off them again
   set_propagated_clock [all_clocks]
 
-  # every arc of the model, to be matched by a figure; the clock insertion arcs have no from pin
+  # every arc of both models, to be matched by a figure; the clock insertion arcs have no from pin
   set arcs {}
-  foreach arc_set [[lindex [get_lib_cells */$design] 0] timing_arc_sets] {
-    if {[$arc_set from] eq "NULL"} continue
-    foreach arc [$arc_set timing_arcs] {
-      lappend arcs [list [[$arc_set from] name] [[$arc_set to] name] [$arc role] [$arc from_edge_name]]
+  set models [get_lib_cells */$design]
+  if {[llength $models] != 2} {
+    error "expected the late and the early model of $design, found [llength $models]"
+  }
+  foreach model $models {
+    foreach arc_set [$model timing_arc_sets] {
+      if {[$arc_set from] eq "NULL"} continue
+      foreach arc [$arc_set timing_arcs] {
+        lappend arcs [list [[$arc_set from] name] [[$arc_set to] name] [$arc role] [$arc from_edge_name]]
+      }
     }
   }
   set out [open $work_dir/liberty_arcs_$corner.txt w]

@@ -2,13 +2,41 @@ source flow/lib/common.tcl
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 set corner $::env(CORNER)
+set edge $::env(EDGE)
 if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
 }
 set views_dir $build_dir/views
 
 # one corner a session: with both loaded, the fast model takes the slow clock-to-output and hides hold
-foreach lib [concat [corner_libs $corner $vt_list] $macro_libs] {
+set libs [concat [corner_libs $corner $vt_list] $macro_libs]
+
+# write_timing_model writes every delay arc from the late arrival and sets the derates aside while it
+# writes, so the early model is written from copies of the cell libraries whose pin capacitance ranges are
+# cut to their lower bound; the late analysis then takes the loads and slews of the early one
+if {$edge eq "early"} {
+  set copies $views_dir/early_libs_$corner
+  file mkdir $copies
+  set originals $libs
+  set libs {}
+  foreach lib $originals {
+    set file [open $lib rb]
+    if {[string match *.gz $lib]} {
+      zlib push gunzip $file
+    }
+    set text [read $file]
+    close $file
+    set text [regsub -all {(rise|fall)_capacitance_range\s*\(\s*([^,\s]+)\s*,\s*[^)\s]+\s*\)} $text {\1_capacitance_range (\2, \2)}]
+    set copy $copies/[file rootname [file tail [string map {.gz {}} $lib]]].lib
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    lappend libs $copy
+  }
+} elseif {$edge ne "late"} {
+  error "EDGE must be late or early, not $edge"
+}
+foreach lib $libs {
   read_liberty $lib
 }
 read_db $build_dir/$stage.odb
@@ -30,7 +58,7 @@ if {[file exists $build_dir/$stage.spef]} {
 set file [open $views_dir/${design}_func.sdc]
 set text [read $file]
 close $file
-set model_sdc $views_dir/${design}_func_model.sdc
+set model_sdc $views_dir/${design}_func_model_${corner}_$edge.sdc
 set file [open $model_sdc w]
 foreach line [split $text \n] {
   if {[string match set_driving_cell* $line] || [string match create_generated_clock* $line] ||
@@ -43,17 +71,70 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-set model $views_dir/${design}_${corner}_model.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $model
+set model $views_dir/${design}_${corner}_${edge}_model.lib
+write_timing_model -library_name ${design}_${corner}_$edge -cell_name $design $model
 
-# the generator's name ahead of the library
 set file [open $model]
 set text [read $file]
 close $file
 file delete $model
-set file [open $views_dir/${design}_$corner.lib w]
-puts $file "/* boundary timing model of $design in func mode at $corner, written by flow/lib/views_liberty.tcl"
-puts $file "   with OpenSTA write_timing_model from $stage.odb */"
+
+# pin groups of a written model by name, as first and last line
+proc pin_groups {lines} {
+  set groups {}
+  set count [llength $lines]
+  for {set index 0} {$index < $count} {incr index} {
+    if {![regexp {^(\s*)pin\("([^"]+)"\) \{$} [lindex $lines $index] -> indent name]} continue
+    set last [lsearch -exact -start $index $lines "$indent\}"]
+    if {$last < 0} {
+      error "pin $name has no end"
+    }
+    dict set groups $name [list $index $last]
+  }
+  return $groups
+}
+
+# the early model keeps its own output pins and takes the input pins' setup and hold arcs and the clock
+# tree paths from the late model, because the hold check of the early analysis is made against the late
+# clock, which the shortened capacitances would make early too
+if {$edge eq "early"} {
+  set file [open $views_dir/${design}_${corner}_late.lib]
+  set late_lines [split [read $file] \n]
+  close $file
+  set late_groups [pin_groups $late_lines]
+  set early_lines [split $text \n]
+  set early_groups [pin_groups $early_lines]
+  set merged {}
+  set taken 0
+  for {set index 0} {$index < [llength $early_lines]} {incr index} {
+    set line [lindex $early_lines $index]
+    if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> name] && [dict exists $early_groups $name]} {
+      lassign [dict get $early_groups $name] first last
+      set group [lrange $early_lines $first $last]
+      if {[lsearch -regexp $group {^\s*direction : input;$}] >= 0 && [dict exists $late_groups $name]} {
+        lassign [dict get $late_groups $name] late_first late_last
+        set capacitance [lsearch -inline -regexp $group {^\s*capacitance : }]
+        foreach late_line [lrange $late_lines $late_first $late_last] {
+          if {$capacitance ne "" && [regexp {^\s*capacitance : } $late_line]} {
+            set late_line $capacitance
+          }
+          lappend merged $late_line
+        }
+        incr taken
+        set index $last
+        continue
+      }
+    }
+    lappend merged $line
+  }
+  set text [join $merged \n]
+  puts "views: input pins of the late model taken into the early model: $taken"
+}
+
+# the generator's name ahead of the library
+set file [open $views_dir/${design}_${corner}_$edge.lib w]
+puts $file "/* $edge boundary timing model of $design in func mode at $corner, written by flow/lib/views_liberty.tcl"
+puts $file "   with OpenSTA write_timing_model from $stage.odb; read it with read_liberty -[dict get {late max early min} $edge] */"
 puts -nonewline $file $text
 close $file
-puts "views: $views_dir/${design}_$corner.lib"
+puts "views: $views_dir/${design}_${corner}_$edge.lib"
