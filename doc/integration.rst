@@ -761,7 +761,7 @@ Every budget is given at the slice's pins. The timebase, status and scan budgets
      - output delay 400 ps (max), 0 ps (min)
      - unused in func mode, constrained so that no endpoint is left open
 
-In shift mode the scan inputs have an input delay of 3,000 ps (max) and 0 ps (min) and every output an output delay of 3,000 ps and 0 ps, against the mean scan_clk arrival. The lanes, the timebase and the resets are held while the chains shift, with a minimum input delay of 500 ps, and the transmit outputs have a minimum output delay of 300 ps, because their launch flip-flops lead the tree by about 240 ps.
+In shift mode the scan inputs and, in the shift view, ``scan_en`` have an input delay of 3,000 ps (max) and 0 ps (min) and every output an output delay of 3,000 ps and 0 ps, against the mean scan_clk arrival. The lanes, the timebase and the resets are held while the chains shift, with a minimum input delay of 500 ps, and the transmit outputs have a minimum output delay of 300 ps, because their launch flip-flops lead the tree by about 240 ps.
 
 Resets
 ------
@@ -872,7 +872,7 @@ The constraints define no capture mode. The chains and their lengths are traced 
 Power
 -----
 
-The slice draws its grid up to the chip grid on M8 and M9. Its own grid has M1 and M2 rails, M5 and M6 straps at a 5.4 µm pitch and M7 straps at 10.8 µm. On M8 it carries straps 1.6 µm wide at a 25 µm pitch, and on M9 straps 1.6 µm wide at a 50 µm pitch for each rail, VDD and VSS 25 µm apart. The supply pins are the M9 straps, and the chip grid joins the slice there. The database also marks the ends of the M1, M2, M6 and M8 straps at the die edge as supply pins. The abstract leaves them out and covers them with obstructions, so the chip must not connect to them.
+The slice draws its grid up to the chip grid on M8 and M9. Its own grid has M1 and M2 rails, M5 straps at a 2.7 µm pitch, M6 straps at 5.4 µm and M7 straps at 10.8 µm for each rail. On M8 and M9 it carries straps 1.6 µm wide at 8.33 µm for each rail, a sixth of the 50 µm bump pitch, so that every 16 µm bump pad covers two straps of its own rail. The supply pins are the M9 straps, and the chip grid joins the slice there. The database also marks the ends of the M1, M2, M6 and M8 straps at the die edge as supply pins. The abstract leaves them out and covers them with obstructions, so the chip must not connect to them.
 
 .. table supply: written by flow/lib/views_tables.tcl from 4_cts.odb
 
@@ -968,7 +968,7 @@ The slice draws its grid up to the chip grid on M8 and M9. Its own grid has M1 a
 
 .. end of table supply
 
-The static IR analysis of the slice feeds each rail at bump sites on its M9 straps, at a 50 µm pitch along each strap, as listed in the sign-off configuration. They are the chip's bump map over the slice.
+The static IR analysis of the slice feeds the rails at bump sites 25 µm apart along rows 50 µm apart, alternating between VDD and VSS along each row and from row to row, as listed in the sign-off configuration. Each pad is fed on every M9 strap of its rail that it covers, at its centre and near its two ends. The sites are the chip's bump map over the slice.
 
 .. table feed: written by flow/lib/views_tables.tcl from signoff/dss_slice.toml
 
@@ -1069,7 +1069,7 @@ The specification limits the slice's static drop to 3% of the supply on each rai
 Views
 -----
 
-``make views`` writes the views of the final database into ``build/dss_slice/views/`` and checks them, and ``make signoff`` runs it too. The views are build products and are not kept in the repository.
+``make views`` writes the views of the final database and its SPEF into ``build/dss_slice/views/``, and ``make views-check`` checks them. ``make signoff`` runs both. The views are build products and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -1091,10 +1091,10 @@ Views
      - 
      - ``flow/lib/views.tcl`` from the database
    * - Liberty
-     - ``dss_slice_SS.lib``, ``dss_slice_FF.lib``
+     - ``dss_slice_SS_late.lib``, ``dss_slice_SS_early.lib``, ``dss_slice_FF_late.lib``, ``dss_slice_FF_early.lib``
      - SS (0.63 V, 100 °C), FF
      - func
-     - ``flow/lib/views_liberty.tcl``, OpenSTA ``write_timing_model``, one corner a session
+     - ``flow/lib/views_liberty.tcl``, OpenSTA ``write_timing_model``, one corner and one model a session
    * - netlist
      - ``dss_slice.v``
      - 
@@ -1111,7 +1111,7 @@ Views
      - func, shift
      - ``flow/lib/views_sdc.tcl`` from ``constraints/``, one mode a session
 
-The kit has one set of extraction rules, so one SPEF serves both corners. Each written view names its generator in its first line.
+The kit has one set of extraction rules, so one SPEF serves both corners. Each written view names its generator in its first line. Figures below that name route-7 come from the final database of route-7 (commit 1070373, an earlier RTL than the freeze) and are replaced by those of the closure run.
 
 LEF abstract
 ~~~~~~~~~~~~
@@ -1121,19 +1121,32 @@ The abstract gives the bounding box as its ``SIZE``, the L as an ``OVERLAP`` pol
 Liberty models
 ~~~~~~~~~~~~~~
 
-The models are written from the final database with its parasitics and the func constraints, one corner in a session of its own. With both corners loaded, the fast model would take the slow clock-to-output delay and hide hold at the top level. They hold setup and hold arcs for the receive lanes against both edges of rx_fclk, for the timebase against core_clk and for the resets against the synchronizers' clocks, clock-to-output arcs for the status, scan and transmit outputs and for tx_fclk from core_clk (``scan_out[0]`` from rx_fclk), and the clock tree paths (minimum and maximum insertion) of core_clk and rx_fclk. The generated tx_fclk is left out of the constraints that the model is written with, because a clock defined on the output port would give that port arcs from itself in place of its arc from core_clk.
+Each corner has a late and an early model, written from the final database with its parasitics and the func constraints, each in a session of its own with only that corner loaded. With both corners loaded, the fast model would take the slow clock-to-output delay and hide hold at the top level. The chip reads the two models of a corner into that corner:
 
-The models have no port delay, uncertainty, derate or driving cell. The constraints they are written from leave out ``set_driving_cell``, which the writer would count into every arc, including the clock port's. The chip applies its own OCV derate, uncertainty and drivers. The arcs include the slice's own clock insertion and hold for clocks propagated to the slice's pins. On ideal clocks the timer takes the clock tree paths off them again. Each output arc has one delay table, the late one, which also serves minimum analysis. The early clock-to-output delay of the flat netlist is smaller, so the model reads hold at the chip's receivers of the outputs optimistic and the transmit window narrower than it is. In run views-1 the differences reached 51 ps at SS and 31 ps at FF on the early delays and 6 ps on the transmit window (runs/views.rst). Output hold and the transmit window must therefore be timed on the flat netlist with its SPEF.
+.. code-block:: tcl
+
+   read_liberty -max dss_slice_SS_late.lib
+   read_liberty -min dss_slice_SS_early.lib
+
+The models hold setup and hold arcs for the receive lanes against both edges of rx_fclk, for the timebase against core_clk and for the resets against the synchronizers' clocks, clock-to-output arcs for the status, scan and transmit outputs and for tx_fclk from core_clk (``scan_out[0]`` from rx_fclk), and the clock tree paths (minimum and maximum insertion) of core_clk and rx_fclk. The generated tx_fclk is left out of the constraints that the models are written with, because a clock defined on the output port would give that port arcs from itself in place of its arc from core_clk.
+
+OpenSTA's ``write_timing_model`` writes one delay table for each output arc, taken from the late arrival, and the timer uses that table for minimum analysis as well. The early arrival in the flat netlist is lower even without a derate, because the kit's Liberty gives every input pin a capacitance range and minimum analysis takes its lower bound for each load along the clock tree and the data path. On route-7 at SS this puts the clock of ``status_ready``'s flip-flop 19 ps earlier and its output 36 ps earlier than the late analysis does. The writer also sets the constraints' derates aside while it writes, so no derate can turn its late analysis into the early one. The early model is therefore written from copies of the cell libraries in which every capacitance range is cut to its lower bound, so that the late analysis of that session sees the loads and slews of the early analysis. Its output arcs come from that session. Its input pins, with their setup and hold arcs, and its clock tree paths are taken from the late model, because minimum analysis checks hold against the late clock, which the cut ranges would make early as well. Only the input pins' capacitance is the early session's.
+
+The early clock-to-output delays are exact where an output has one register path and its clock one path from the pin. Where several paths met at an output, the early model would carry the latest of them and read hold at the chip optimistic by their spread. On route-7 the early delays of all 28 outputs agree with the flat netlist within 3.4 ps at SS and 0.9 ps at FF, and the setup and hold arcs exactly. A boundary model also cannot carry the clock reconvergence pessimism removal of the clock path that a transmit lane and tx_fclk share inside the slice, so the model gives the transmit window a spread larger than the flat netlist, by 5.2 ps at SS on route-7. The window is therefore to be signed off on the flat netlist with its SPEF, as the per-lane skew report does.
+
+The models have no port delay, uncertainty, derate or driving cell. The constraints they are written from leave out ``set_driving_cell``, which the writer would count into every arc, including the clock port's. The chip applies its own OCV derate, uncertainty and drivers. The arcs include the slice's own clock insertion and hold for clocks propagated to the slice's pins. On ideal clocks the timer takes the clock tree paths off them again.
 
 Constraints
 ~~~~~~~~~~~
 
 The view constraints are the project's constraints of each mode, read statement by statement on the final database and written back with every variable spelled out. Each mean clock reference becomes ``-clock CLOCK -reference_pin [get_pins {PIN}]`` on the register clock pin that the database gives. The comments, which give the reason for every exception, are kept. The view reads no other file. Clock propagation is left to the reader, which sets it after the chip's tree.
 
+The shift view holds ``test_mode`` at 1 and leaves ``scan_en`` free, with the scan inputs' budget. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so with ``scan_en`` held by case analysis the registers behind the clock gates would launch and capture nothing (7,910 endpoints unconstrained on route-7). With ``scan_en`` free the view times the shift paths and the capture paths together under scan_clk, which is a superset of the shift mode. The project's own shift constraints, which the sign-off command reads, still hold ``scan_en`` at 1, because that command times the registers behind the gates itself.
+
 Checks of the views
 -------------------
 
-``make views`` runs three checks after the views are written. Each has been seen to fail on a bad input, as runs/views.rst records.
+``make views-check`` runs three checks on the views as they stand and prints one summary line for each (``LEF CHECK``, ``LIBERTY CHECK``, ``SDC CHECK``). It fails when any check fails, and a check that ends without its summary line counts as failed. Each check has been seen to fail on a bad input, as runs/views.rst records.
 
 .. list-table::
    :header-rows: 1
@@ -1144,7 +1157,7 @@ Checks of the views
    * - ``scripts/check_lef.tcl``
      - The abstract is read into OpenROAD beside the database. Its class, size, ``OVERLAP`` outline, pin names, directions, layers, shapes and sides must agree with the database, the lane order with the agreed order, and on every routing layer the obstructions must cover the L except the pin openings, with none over a pin or in the notch.
    * - ``scripts/check_liberty.tcl``
-     - At SS and FF, the flat netlist with its parasitics and the model in a test bench of its own are timed alike, with zero port delays and the func constraints' clocks, case analysis, loads and exceptions. For each port and clock edge the model's setup, hold and clock-to-output figures must lie within 2 ps or 2% of the flat figures, whichever is larger, and every arc of the model must have its figure. The transmit lanes are also compared against tx_fclk generated at its pin.
+     - At SS and FF, the flat netlist with its parasitics and the late and early models, read with ``-max`` and ``-min`` into a test bench of their own, are timed alike, with zero port delays and the func constraints' clocks, case analysis, loads and exceptions. For each port and clock edge the model's setup, hold and clock-to-output figures must lie within 2 ps or 2% of the flat figures, whichever is larger, and every arc of the model must have its figure. The transmit lanes are also compared against tx_fclk generated at its pin.
    * - ``scripts/check_sdc_views.tcl``
      - Each mode's view is read by OpenSTA on the final netlist. It must read no other file, every object query must match, and with the clocks propagated no endpoint may be unconstrained and no register unclocked. The tx_fclk port, on which the generated clock is defined, is the reference of its lanes and is not counted as an endpoint.
 
@@ -1246,9 +1259,9 @@ These misses were open when this document was written. The closure run replaces 
      - 7.25% on VDD and 15.6% on VSS against 3% in run signoff-5, at the engine row's macros. The slice then uses more than its share of the chip's IR budget.
    * - hold and the transmit window
      - hold misses of up to 28 ps in shift mode and 2.9 ps in func mode, and a transmit window off centre, in run signoff-5.
-   * - the Liberty models' early clock-to-output delays and transmit window
-     - the late table also serves minimum analysis, so the models' early output delays exceed the flat netlist's by up to 51 ps at SS and the transmit window is 6 ps narrower, in run views-1 (runs/views.rst)
-   * - shift-mode constraints
-     - on the clock-tree database of run views-1, 7,716 endpoints behind clock gates are unconstrained in shift mode, with the view and with the project's own constraints alike (runs/views.rst)
+   * - the Liberty models' transmit window
+     - the models cannot carry the clock reconvergence pessimism removal of the clock path shared by the transmit lanes and tx_fclk, so their window is wider than the flat netlist's by 5.23 ps at SS and 2.79 ps at FF on route-7, and the Liberty check fails on these 8 figures (runs/views.rst). The window is signed off on the flat netlist.
+   * - pin, scan, supply and feed tables
+     - written from the clock-tree database of run views-1 and the sign-off configuration of that time, before the present power grid. ``make pin-table`` on the closure run's database rewrites them.
    * - sign-off
      - the slice is not signed off

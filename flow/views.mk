@@ -44,8 +44,8 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FLOW_DIR)/6_final.gds
 
 # the three checks on the views as they stand; a check without a verdict line counts as failed
 views-check:
-	mkdir -p $(VIEWS_LOGS)
-	status=0; \
+	@mkdir -p $(VIEWS_LOGS)
+	@status=0; \
 	$(VIEWS_ENV) $(OPENROAD) scripts/check_lef.tcl > $(VIEWS_LOGS)/check_lef.log 2>&1 || status=1; \
 	grep -h "^LEF CHECK" $(VIEWS_LOGS)/check_lef.log || { echo "LEF CHECK FAIL: no verdict in $(VIEWS_LOGS)/check_lef.log"; status=1; }; \
 	$(VIEWS_ENV) tclsh scripts/check_liberty.tcl > $(VIEWS_LOGS)/check_liberty.log 2>&1 || status=1; \

@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-The views and their checks were first run (run views-1) on a copy of the clock-tree database ``4_cts`` of a flow run, before any routed database existed. That database has 89,775 cells and, by its own report, -103.0 ps of setup and -120.0 ps of hold slack, so it serves to prove the scripts and shows how far the models follow the netlist. It has no extracted parasitics, so every session timed it on placement estimates. The closure run repeats everything on the final database and its SPEF.
+The views and their checks were run twice before the closure run. Run views-1 used a copy of the clock-tree database ``4_cts`` of a flow run, before any routed database existed. Run views-2 used the final database of route-7 with its SPEF (below). That database has 89,775 cells and, by its own report, -103.0 ps of setup and -120.0 ps of hold slack, so it serves to prove the scripts and shows how far the models follow the netlist. It has no extracted parasitics, so every session timed it on placement estimates. The closure run repeats everything on the final database and its SPEF.
 
 .. code-block:: text
 
@@ -137,3 +137,145 @@ What was not run
 ----------------
 
 Nothing was run on a routed or extracted database, and the GDS and SPEF views were not linked, since neither exists before the final stage. The views were not compared with the sign-off command's own extraction. No view is committed.
+
+Run views-2 on route-7
+======================
+
+Run views-2 built and checked the views on the final database of route-7 (commit 1070373, an earlier RTL than the freeze), copied with its SPEF and GDS into a build folder of its own. Every figure in this section is from route-7 and is marked as such in doc/integration.rst. The closure run's figures replace them. The database has 102,888 cells and, by its own report, -105.4 ps of setup and -97.1 ps of hold slack. Its power grid is the one before the grid of commit f5c8858.
+
+.. code-block:: text
+
+   make views views-check FLOW_DIR=build/final7 NUM_CORES=3
+
+Building the views took about 12 minutes on 3 threads and the checks about 15 minutes.
+
+Early Liberty model
+-------------------
+
+``write_timing_model`` writes one table for each output arc, from the late arrival, and the timer uses it for minimum analysis as well. The flat netlist's early arrival is lower with no derate at all, and the cause is the kit's pin capacitance ranges (for instance ``rise_capacitance_range (0.821329, 1.12356)``), whose lower bound minimum analysis takes for every load. On ``status_ready`` at SS:
+
+.. code-block:: text
+
+                       clock at the flip-flop   output
+   late analysis            261.62 ps          635.85 ps (fall)
+   early analysis           242.67 ps          599.50 ps (rise)
+
+A derate cannot close this, because the writer sets the constraints' derates aside while it writes (OpenSTA ``MakeTimingModel``, which swaps port delays, external loads, derates and clock insertions out of the constraints before it searches). Each corner now gets a late model and an early model, read with ``read_liberty -max`` and ``read_liberty -min``. The early one is written from copies of the cell libraries with every capacitance range cut to its lower bound, so its late analysis takes the early loads and slews. Its output pins come from that session, and its input pins, with the setup and hold arcs, from the late model.
+
+A first version took the whole early model from that session. Its hold arcs were then 4 ps to 20 ps lower than the flat netlist's (``time_strobe`` hold 92.79 ps against 113.05 ps at SS), because minimum analysis checks hold against the late clock, which the cut ranges had made early too. The hold arcs are now the late model's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 14 14
+
+   * - Figure, largest difference model less flat
+     - Count
+     - One model, SS
+     - Late and early, SS
+     - Late and early, FF
+     - Over tolerance
+   * - setup of an input against its clock edge
+     - 46
+     - 0.00 ps
+     - 0.00 ps
+     - 0.00 ps
+     - 0
+   * - hold of an input against its clock edge
+     - 43
+     - 0.00 ps
+     - 0.00 ps
+     - 0.00 ps
+     - 0
+   * - late clock-to-output delay
+     - 28
+     - -2.59 ps
+     - -2.59 ps (``status_link_up``)
+     - -2.12 ps (``status_link_up``)
+     - 0
+   * - early clock-to-output delay
+     - 28
+     - +33.51 ps (``status_lte_locked[0]``), 28 over
+     - +3.37 ps (``scan_out[1]``)
+     - -0.92 ps (``status_link_up``)
+     - 0
+   * - transmit lane less tx_fclk, late and early
+     - 4
+     - -6.93 ps
+     - ±5.23 ps
+     - ±2.79 ps
+     - 4 at SS, 4 at FF
+
+The column "one model" is the bad input of the Liberty check below, the late model read as the early one, which is what a single model a corner gives. The late clock-to-output delays of the status outputs, which were 8 ps to 12 ps high in views-1 on placement estimates, agree within 2.6 ps on the extracted parasitics.
+
+The transmit window still fails by 5.23 ps at SS and 2.79 ps at FF. The flat netlist removes the clock reconvergence pessimism of the clock path that a lane's flip-flop and the tx_fclk divider share, and a boundary model cannot, since its clock-to-output arcs of tx_data and tx_fclk are separate:
+
+.. code-block:: text
+
+   Startpoint: u_tx_framer.launch_data[0]$_SDFF_PN0_
+   Endpoint: tx_data[0] (output port clocked by tx_fclk)
+    223.18  223.18   clock network delay (propagated)
+      8.55  231.73   clock reconvergence pessimism
+    230.40   data arrival time          1.34 slack (MET)
+
+The model's window is wider than the flat netlist's on both sides, so it errs towards a failure at the chip. The check stays as it is and this difference stays a listed miss. The window is signed off on the flat netlist with its SPEF, as the per-lane skew report does.
+
+Shift constraints
+-----------------
+
+With ``scan_en`` held at 1, OpenSTA disables the clock arcs of every clock gate, and on route-7 the shift view then leaves 7,910 endpoints unconstrained (``scan_out[0]``, ``scan_out[2]`` to ``scan_out[4]``, data and scan inputs of the registers behind the gates). The shift view now leaves ``scan_en`` free with the scan inputs' budget and holds ``test_mode``, so it times the shift and capture paths together under scan_clk. ``constraints/shift.sdc``, which the sign-off command reads, is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Shift view
+     - Unmatched queries
+     - Unconstrained endpoints
+   * - ``scan_en`` held at 1 (bad input below)
+     - 0
+     - 7,910
+   * - ``scan_en`` free
+     - 0
+     - 0
+
+Results of views-2
+------------------
+
+.. code-block:: text
+
+   LEF CHECK PASS
+   LIBERTY CHECK FAIL: 8 items over a tolerance of 2.0 ps or 2.0%
+   SDC CHECK PASS: PASS func, PASS shift
+
+The LEF check found 83 pins against 83 ports, the lane order as agreed, and no obstruction in the notch on any layer. The func view left only the tx_fclk port out as an endpoint, the source of its generated clock.
+
+Each check fails on a bad input
+-------------------------------
+
+The bad inputs were made from the views of views-2 in a scratch folder under ``build/`` and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scripts/check_lef.tcl``
+     - the leg's M1 obstruction widened to start at x = 150 µm, into the notch, and ``rx_fclk`` given ``DIRECTION OUTPUT``
+     - ``LEF CHECK FAIL: 2 items``, naming ``rx_fclk direction OUTPUT, database INPUT`` and 1 M1 obstruction in the notch
+   * - ``scripts/check_liberty.tcl``
+     - at SS, the late model read as the early model as well
+     - ``LIBERTY CHECK FAIL: 32 items``, every early clock-to-output delay over tolerance (``status_ready`` 621.90 ps in the model, 599.50 ps flat) and the transmit window
+   * - ``scripts/check_sdc_views.tcl``, func
+     - the func view with ``time_*`` misspelt in one input delay and both output delays of ``status_*`` removed
+     - ``SDC CHECK FAIL func: 2 items``, with ``matches nothing: get_ports timebase_*`` and the 17 status outputs unconstrained
+   * - ``scripts/check_sdc_views.tcl``, shift
+     - the shift view with ``set_case_analysis 1 [get_ports scan_en]`` put back
+     - ``SDC CHECK FAIL shift: 1 items``, 7,910 unconstrained endpoints
+
+What was not run in views-2
+---------------------------
+
+The views were not compared with the sign-off command's own extraction or timing. The Liberty models were checked at SS and FF in func mode only, since no model is written for shift mode. The early model's exactness rests on one register path to each output, which the check confirms through the figures of all 28 outputs but which was not traced path by path. The LEF abstract was read back into OpenROAD only, and no other reader was tried. No view is committed.
+
