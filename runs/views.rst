@@ -160,7 +160,7 @@ Early Liberty model
    late analysis            261.62 ps          635.85 ps (fall)
    early analysis           242.67 ps          599.50 ps (rise)
 
-A derate cannot close this, because the writer sets the constraints' derates aside while it writes (OpenSTA ``MakeTimingModel``, which swaps port delays, external loads, derates and clock insertions out of the constraints before it searches). Each corner now gets a late model and an early model, read with ``read_liberty -max`` and ``read_liberty -min``. The early one is written from copies of the cell libraries with every capacitance range cut to its lower bound, so its late analysis takes the early loads and slews. Its output pins come from that session, and its input pins, with the setup and hold arcs, from the late model.
+A derate cannot close this, because the writer sets the constraints' derates aside while it writes (OpenSTA ``MakeTimingModel``, which swaps port delays, external loads, derates and clock insertions out of the constraints before it searches). The run shows it too: the models are written with the view's 5% derates in their constraints, and their setup and hold arcs still equal the flat netlist's timed without a derate. Each corner now gets a late model and an early model, read with ``read_liberty -max`` and ``read_liberty -min``. The early one is written from copies of the cell libraries with every capacitance range cut to its lower bound, so its late analysis takes the early loads and slews. Its output pins come from that session, and its input pins, with the setup and hold arcs, from the late model.
 
 A first version took the whole early model from that session. Its hold arcs were then 4 ps to 20 ps lower than the flat netlist's (``time_strobe`` hold 92.79 ps against 113.05 ps at SS), because minimum analysis checks hold against the late clock, which the cut ranges had made early too. The hold arcs are now the late model's.
 
