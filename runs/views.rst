@@ -139,7 +139,7 @@ What was not run
 Nothing was run on a routed or extracted database, and the GDS and SPEF views were not linked, since neither exists before the final stage. The views were not compared with the sign-off command's own extraction. No view is committed.
 
 Run views-2 on route-7
-======================
+----------------------
 
 Run views-2 built and checked the views on the final database of route-7 (commit 1070373, an earlier RTL than the freeze), copied with its SPEF and GDS into a build folder of its own. Every figure in this section is from route-7 and is marked as such in doc/integration.rst. The closure run's figures replace them. The database has 102,888 cells and, by its own report, -105.4 ps of setup and -97.1 ps of hold slack. Its power grid is the one before the grid of commit f5c8858.
 
@@ -150,7 +150,7 @@ Run views-2 built and checked the views on the final database of route-7 (commit
 Building the views took about 12 minutes on 3 threads and the checks about 15 minutes.
 
 Early Liberty model
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``write_timing_model`` writes one table for each output arc, from the late arrival, and the timer uses it for minimum analysis as well. The flat netlist's early arrival is lower with no derate at all, and the cause is the kit's pin capacitance ranges (for instance ``rise_capacitance_range (0.821329, 1.12356)``), whose lower bound minimum analysis takes for every load. On ``status_ready`` at SS:
 
@@ -220,7 +220,7 @@ The transmit window still fails by 5.23 ps at SS and 2.79 ps at FF. The flat net
 The model's window is wider than the flat netlist's on both sides, so it errs towards a failure at the chip. The check stays as it is and this difference stays a listed miss. The window is signed off on the flat netlist with its SPEF, as the per-lane skew report does.
 
 Shift constraints
------------------
+~~~~~~~~~~~~~~~~~
 
 With ``scan_en`` held at 1, OpenSTA disables the clock arcs of every clock gate, and on route-7 the shift view then leaves 7,910 endpoints unconstrained (``scan_out[0]``, ``scan_out[2]`` to ``scan_out[4]``, data and scan inputs of the registers behind the gates). The shift view now leaves ``scan_en`` free with the scan inputs' budget and holds ``test_mode``, so it times the shift and capture paths together under scan_clk. ``constraints/shift.sdc``, which the sign-off command reads, is unchanged.
 
@@ -239,7 +239,7 @@ With ``scan_en`` held at 1, OpenSTA disables the clock arcs of every clock gate,
      - 0
 
 Results of views-2
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -249,8 +249,8 @@ Results of views-2
 
 The LEF check found 83 pins against 83 ports, the lane order as agreed, and no obstruction in the notch on any layer. The func view left only the tx_fclk port out as an endpoint, the source of its generated clock.
 
-Each check fails on a bad input
--------------------------------
+Bad inputs of views-2
+~~~~~~~~~~~~~~~~~~~~~
 
 The bad inputs were made from the views of views-2 in a scratch folder under ``build/`` and are not kept.
 
@@ -275,7 +275,7 @@ The bad inputs were made from the views of views-2 in a scratch folder under ``b
      - ``SDC CHECK FAIL shift: 1 items``, 7,910 unconstrained endpoints
 
 What was not run in views-2
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The views were not compared with the sign-off command's own extraction or timing. The Liberty models were checked at SS and FF in func mode only, since no model is written for shift mode. The early model's exactness rests on one register path to each output, which the check confirms through the figures of all 28 outputs but which was not traced path by path. The LEF abstract was read back into OpenROAD only, and no other reader was tried. No view is committed.
 

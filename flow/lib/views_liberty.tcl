@@ -15,10 +15,11 @@ set libs [concat [corner_libs $corner $vt_list] $macro_libs]
 # writes, so the early model is written from copies of the cell libraries whose pin capacitance ranges are
 # cut to their lower bound; the late analysis then takes the loads and slews of the early one
 if {$edge eq "early"} {
-  set copies $views_dir/early_libs_$corner
+  set copies $build_dir/views_libraries_$corner
   file mkdir $copies
   set originals $libs
   set libs {}
+  set ranges 0
   foreach lib $originals {
     set file [open $lib rb]
     if {[string match *.gz $lib]} {
@@ -26,13 +27,18 @@ if {$edge eq "early"} {
     }
     set text [read $file]
     close $file
-    set text [regsub -all {(rise|fall)_capacitance_range\s*\(\s*([^,\s]+)\s*,\s*[^)\s]+\s*\)} $text {\1_capacitance_range (\2, \2)}]
+    incr ranges [regsub -all {(rise|fall)_capacitance_range\s*\(\s*([^,\s]+)\s*,\s*[^)\s]+\s*\)} $text \
+      {\1_capacitance_range (\2, \2)} text]
     set copy $copies/[file rootname [file tail [string map {.gz {}} $lib]]].lib
     set file [open $copy w]
     puts -nonewline $file $text
     close $file
     lappend libs $copy
   }
+  if {!$ranges} {
+    error "no capacitance range found to cut, so the early model would equal the late one"
+  }
+  puts "views: $ranges capacitance ranges cut to their lower bound"
 } elseif {$edge ne "late"} {
   error "EDGE must be late or early, not $edge"
 }
