@@ -88,10 +88,13 @@ scan-check:
 	bash scripts/scan_check.sh $(SCAN_STAGE)
 
 # the full run: every stage to GDS, the sign-off command and the project's own checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 signoff:
 	$(MAKE) gds
 	status=0; \
-	signoff run $(SIGNOFF) -j 8 || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run $(SIGNOFF) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) views-check || status=1; \
 	bash scripts/xcheck.sh $(BUILD)/$(DESIGN)/1_synth.v || status=1; \
 	CHECK_STAGE=$(BUILD)/$(DESIGN)/6_final.odb $(MAKE) check-floorplan-final || status=1; \
 	$(MAKE) scan-check || status=1; \
