@@ -14,7 +14,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
-eco: $(FLOW_DIR)/5_4_eco_route.odb
+eco: $(FLOW_DIR)/5_5_eco.odb
 final gds: $(FLOW_DIR)/6_final.gds
 
 $(FLOW_DIR)/1_synth.v: $(RTL) flow/lib/synth.tcl flow/$(DESIGN)/setup.tcl
@@ -65,7 +65,13 @@ $(FLOW_DIR)/5_4_eco_route.odb: $(FLOW_DIR)/5_3_hold.odb flow/lib/eco_route.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/lib/eco_route.tcl > $(FLOW_LOGS)/5_4_eco_route.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_4_eco_route.log; exit 1)
 	grep -E "^eco|violations" $(FLOW_LOGS)/5_4_eco_route.log | tail -3
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_4_eco_route.odb flow/lib/final.tcl
+# the block routed again reads some ps apart, so the flavour swaps run once more on its wires
+$(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_4_eco_route.odb flow/lib/eco.tcl flow/lib/eco_apply.tcl
+	ECO_SOURCE=5_4_eco_route ECO_TARGET=5_5_eco $(FLOW_ENV) $(OPENROAD) flow/lib/eco.tcl > $(FLOW_LOGS)/5_5_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_5_eco.log; exit 1)
+	ECO_SOURCE=5_4_eco_route ECO_TARGET=5_5_eco $(FLOW_ENV) $(OPENROAD) flow/lib/eco_apply.tcl >> $(FLOW_LOGS)/5_5_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_5_eco.log; exit 1)
+	grep "^eco" $(FLOW_LOGS)/5_5_eco.log
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_5_eco.odb flow/lib/final.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/lib/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_final.log; exit 1)
 	cat $(FLOW_DIR)/6_final.rpt
 

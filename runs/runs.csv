@@ -28,4 +28,12 @@ synth-7,a5ddd47,synthesis of the RTL frozen at 4da9017 (tracker averaging and en
 place-7,136c4b7,detailed placement of synth-7 (TX lanes laid out alike; scan input delay pairs),"92,382","14,511 cells + 34,596 macros",-7.1 (core_clk; TX ports -106.9 on ideal clocks),-349.8,+15.7,,,clock_tree_fourth_pass.rst
 cts-7,136c4b7,regional SLVT tree with split buffers and repair,"99,855","15,297 cells + 34,596 macros",-25.0 (core_clk),,-15.6 (core_clk),,,clock_tree_fourth_pass.rst
 grt-7,136c4b7,shift-mode hold and global route with repair,"102,888","15,520 cells + 34,596 macros",-1.1 (core_clk),,+9.5 (core_clk),0,,clock_tree_fourth_pass.rst
-route-7,136c4b7,detailed route stopped at iteration 40+ with 423 violations (stopped with the session),"102,888",,,,,0,423 (unfinished),clock_tree_fourth_pass.rst
+route-7,136c4b7,"detailed route, all 64 iterations in 2 h 53 min; 282 of the 283 violations rect-only on the double-width clock nets","102,888",,,,,0,283,route_and_hold_eco.rst
+final-7,1070373,"ECO swaps (108), fill and GDS of route-7, for the causes of its misses",,,+1.2 (flow),,-14.7 (flow),,283,route_and_hold_eco.rst
+timing-7,1070373,"sign-off timing groups on final-7: setup met everywhere; hold -14.7 ps at FF (351 endpoints), -28.0/-39.1 ps in shift at SS/FF on the write pointer crossing; 3 pins over 320 ps slew on the test_mode net",,,met,,-39.1 (shift FF),,,route_and_hold_eco.rst
+synth-9,9852a2c,synthesis of the frozen RTL (028a055),"82,742","46,205 (19 macros)",,,,,,
+place-9,9852a2c,"detailed placement with the new power grid (M5 at 2.7 um a rail, interleaved bumps)","92,462","14,512 cells + 34,596 macros",-4.7 (core_clk),,+13.4,,,
+cts-9,9852a2c,"regional SLVT tree, SRAM clock pins one level above their leaf, double-spacing rule on 162 upper nets","97,143","15,087 cells + 34,596 macros",-7.5 (core_clk),,-4.9 (core_clk),,,route_and_hold_eco.rst
+grt-9,9852a2c,"shift-mode hold with the scan enable released, global route with repair","104,606","15,635 cells + 34,596 macros",-2.1 (core_clk),,+4.1 (core_clk),0,,route_and_hold_eco.rst
+route-9,9852a2c,"detailed route, 0 violations in 1 h 12 min on 8 threads","104,606",,,,,0,0,route_and_hold_eco.rst
+final-9,9852a2c,"no ECO swap needed; fill and GDS (flow timing on extracted parasitics, both corners)","104,606","15,635 cells + 34,596 macros",+9.5 (core_clk),,+3.5 (core_clk),0,0,route_and_hold_eco.rst

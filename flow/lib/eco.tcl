@@ -1,5 +1,8 @@
 source flow/lib/common.tcl
-open_stage 5_route {slow fast}
+# the swaps follow routing and again follow the hold ECO's routing, whose wires differ
+set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+set target_stage [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "5_2_eco"}]
+open_stage $source_stage {slow fast}
 set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]
@@ -12,9 +15,9 @@ foreach inst [$block getInsts] {
 # extracted parasitics, one file for both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build_dir/5_2_eco.spef
+write_spef $build_dir/$target_stage.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_2_eco.spef
+  read_spef -corner $corner $build_dir/$target_stage.spef
 }
 
 # with both corners loaded the divided clock gets the slow latency at the fast corner too, so the tx lanes,
@@ -150,12 +153,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 puts "eco: $swaps flavour swaps"
 
-report_checks -path_delay max -group_path_count 5 -format end > $build_dir/5_2_eco_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format end >> $build_dir/5_2_eco_paths.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/${target_stage}_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $build_dir/${target_stage}_paths.rpt
 
 # extraction drops the router's patch wires from this session's database, so the swaps are written out and
 # applied to the routed database in a session of their own (flow/lib/eco_apply.tcl)
-set swap_file [open $build_dir/5_2_eco_swaps.txt w]
+set swap_file [open $build_dir/${target_stage}_swaps.txt w]
 foreach inst [$block getInsts] {
   if {[dict get $::route_masters [$inst getName]] ne [[$inst getMaster] getName]} {
     puts $swap_file "[$inst getName] [[$inst getMaster] getName]"

@@ -1,11 +1,13 @@
 source flow/lib/common.tcl
-open_stage 5_route
+set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+set target_stage [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "5_2_eco"}]
+open_stage $source_stage
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # the ECO's flavour swaps, on the routed database as the router left it
 set swaps 0
-set swap_file [open $build_dir/5_2_eco_swaps.txt]
+set swap_file [open $build_dir/${target_stage}_swaps.txt]
 while {[gets $swap_file line] >= 0} {
   lassign $line name master
   set inst [$block findInst $name]
@@ -21,4 +23,4 @@ while {[gets $swap_file line] >= 0} {
 close $swap_file
 global_connect
 puts "eco applied: $swaps swaps"
-save_stage 5_2_eco
+save_stage $target_stage

@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-open_stage 5_4_eco_route {slow fast}
+open_stage 5_5_eco {slow fast}
 set ::clock_tree_built 1
 read_constraints func
 
