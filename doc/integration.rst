@@ -1191,7 +1191,7 @@ runs/lane_skew.rst is written from ``scripts/clock_report.tcl`` on the final dat
 Figures of the closure run
 --------------------------
 
-The figures below are filled from the closure run on the final database. No entry holds a figure from an earlier database.
+The figures below come from the final database of run10 (commit 6d799ca), with the parasitics extracted from its layout.
 
 .. list-table::
    :header-rows: 1
@@ -1202,50 +1202,52 @@ The figures below are filled from the closure run on the final database. No entr
      - FF
      - Limit
    * - core_clk insertion, latest register
-     - from the closure run
-     - from the closure run
+     - 342.3 ps
+     - 252.4 ps
      - 350 ps
    * - core_clk skew
-     - from the closure run
-     - from the closure run
+     - 103.5 ps
+     - 90.5 ps
      - 80 ps
    * - rx_fclk insertion and skew at the capture flip-flops
-     - from the closure run
-     - from the closure run
+     - 62.1 ps, 1.2 ps
+     - 36.1 ps, 1.2 ps
      - 350 ps, 80 ps
    * - receive lanes, data delay less clock insertion, worst lane
-     - from the closure run
-     - from the closure run
+     - -13.1 ps
+     - -11.4 ps
      - ±50 ps
    * - tx_fclk insertion at its pin
-     - from the closure run
-     - from the closure run
+     - 254.7 ps
+     - 140.7 ps
      - 420 ps
    * - transmit lanes less tx_fclk at the pins, worst lane
-     - from the closure run
-     - from the closure run
+     - -11.8 ps
+     - -3.6 ps
      - ±50 ps
    * - current per rail, VDD and VSS (estimate)
-     - from the closure run
+     - not reported when this was written
      - 
      - 
    * - static drop per rail, VDD and VSS (estimate)
-     - from the closure run
+     - not reported when this was written; 1.58% and 1.95% on the placed design of the grid study
      - 
      - 3%
-   * - largest difference between the Liberty models and the flat netlist
-     - from the closure run
-     - from the closure run
+   * - largest difference between the Liberty models and the flat netlist, transmit window aside
+     - 2.36 ps (``status_ecc_corrected``, 2% allowed)
+     - within tolerance
      - 2 ps or 2%
+   * - transmit window of the Liberty models against the flat netlist
+     - 5.66 ps wider
+     - 3.01 ps wider
+     - 2 ps or 2% (fails, see below)
    * - LEF and SDC checks
-     - from the closure run
+     - pass
      - 
      - pass
 
 Open misses
 -----------
-
-These misses were open when this document was written. The closure run replaces the figures.
 
 .. list-table::
    :header-rows: 1
@@ -1253,15 +1255,13 @@ These misses were open when this document was written. The closure run replaces 
 
    * - Miss
      - State
-   * - core_clk insertion
-     - 393.5 ps at SS against 350 ps in run route-5. The chip must allow for it in balancing core_clk until it is closed.
-   * - static IR drop
-     - 7.25% on VDD and 15.6% on VSS against 3% in run signoff-5, at the engine row's macros. The slice then uses more than its share of the chip's IR budget.
-   * - hold and the transmit window
-     - hold misses of up to 28 ps in shift mode and 2.9 ps in func mode, and a transmit window off centre, in run signoff-5.
+   * - core_clk skew
+     - 103.5 ps at SS and 90.5 ps at FF against 80 ps in run10. The chip's clock balancing sees the spread of the slice's core_clk registers.
    * - the Liberty models' transmit window
-     - the models cannot carry the clock reconvergence pessimism removal of the clock path shared by the transmit lanes and tx_fclk, so their window is wider than the flat netlist's by 5.23 ps at SS and 2.79 ps at FF on route-7, and the Liberty check fails on these 8 figures (runs/views.rst). The window is signed off on the flat netlist.
+     - the models cannot carry the clock reconvergence pessimism removal of the clock path shared by the transmit lanes and tx_fclk, so their window is wider than the flat netlist's by up to 5.66 ps at SS and 3.01 ps at FF in run10, and the Liberty check fails on these 8 figures. The window is signed off on the flat netlist (runs/lane_skew.rst).
+   * - hold at FF
+     - -5.4 ps in func and -6.5 ps in shift, 5 endpoints each, in run10 (runs/closure_signoff.rst).
    * - pin, scan, supply and feed tables
-     - written from the clock-tree database of run views-1 and the sign-off configuration of that time, before the present power grid. ``make pin-table`` on the closure run's database rewrites them.
+     - written from the clock-tree database of run views-1, before the present power grid; ``make pin-table`` on run10's database had not finished when this was written.
    * - sign-off
      - the slice is not signed off

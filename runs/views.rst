@@ -279,3 +279,25 @@ What was not run in views-2
 
 The views were not compared with the sign-off command's own extraction or timing. The Liberty models were checked at SS and FF in func mode only, since no model is written for shift mode. The early model's exactness rests on one register path to each output, which the check confirms through the figures of all 28 outputs but which was not traced path by path. The LEF abstract was read back into OpenROAD only, and no other reader was tried. No view is committed.
 
+
+Views of the closure run
+------------------------
+
+``make views`` and ``make views-check`` ran on the final database of run10 (commit 6d799ca) with its extracted SPEF.
+
+.. code-block:: text
+
+   LEF CHECK PASS
+   LIBERTY CHECK FAIL: 8 items over a tolerance of 2.0 ps or 2.0%
+   SDC CHECK PASS: PASS func, PASS shift
+
+The LEF has 83 pins and obstructions on M1 to M9 with none in the notch. Both SDC views match every object query and leave no endpoint unconstrained. The Liberty models follow the flat netlist within tolerance on every figure but the transmit window, where the largest other difference is 2.36 ps on the late clock-to-output of ``status_ecc_corrected`` (625.30 ps flat, 627.66 ps in the model, 2% allowed). The 8 failing items are the transmit window, for the reason given above:
+
+.. code-block:: text
+
+   tx_data[0]   lane_minus_clock tx_fclk  max      -1.68      3.92    5.60  FAIL
+   tx_data[1]   lane_minus_clock tx_fclk  max      -0.31      5.35    5.66  FAIL
+   tx_data[0]   lane_minus_clock tx_fclk  max      -0.28      2.67    2.95  FAIL
+   tx_data[1]   lane_minus_clock tx_fclk  max       0.35      3.36    3.01  FAIL
+
+(the first two lines at SS, the others at FF; flat, model, difference in ps)

@@ -1,0 +1,85 @@
+Detailed routing and the hold ECO
+=================================
+
+Route-7 was the first detailed route of the fourth clock tree. It was carried to GDS on its own (eco-7, final-7) and timed by the sign-off command's timing groups (timing-7), so that the causes of its misses could go into the closure run. The closure run then started from synthesis of the frozen RTL.
+
+Rect-only violations on the clock upper nets
+--------------------------------------------
+
+Route-7 ran all 64 iterations in 2 h 53 min on 8 threads and ended with 283 violations. After the fourth iteration almost every violation was on a clock net that carried the double-width rule:
+
+::
+
+    violation type: Rect Only
+        srcs: net:clknet_0_core_clk_upper_leg_clk
+        bbox = (284.3040, 210.3840) - (284.3280, 210.4110) on Layer M5
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - on clock nets with the rule
+   * - 5
+     - 820
+     - 786
+   * - 20
+     - 502
+     - 492
+   * - 40
+     - 384
+     - 375
+   * - 64
+     - 283
+     - 282 (255 on M5, 27 on M4)
+
+The technology LEF gives M4 to M7 a width table (M4 and M5: 0.024, 0.12, 0.216 um and up; M6 and M7: 0.032, 0.16 um and up) and marks the lower layers rect-only. A wire of twice the minimum width is not in the table, so every jog and via landing of such a wire broke the rule, and the router could not clear them. The rule now doubles the spacing only and keeps the default width. The next legal width, five times the minimum, was not tried, because it takes three to four tracks a wire.
+
+Sign-off timing of route-7
+--------------------------
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.014695 ns (at least 0), g_axc[0].g_tech[1].u_cp_tracker.lead_sample[9]$_DFF_P_/QN to
+        g_axc[0].g_tech[1].u_cp_tracker.u_multiplier.a_register[9]$_DFF_P_/D; 351 of 32937 endpoints miss
+   fail hold/shift/SS: -0.028011 ns (at least 0), u_lane_cdc.wr_gray[1]$_SDFF_PN0_/QN to
+        u_lane_cdc.u_pointer_sync.stage_first[1]$_SDFF_PN0_/D; 3 of 32946 endpoints miss
+   fail hold/shift/FF: -0.039104 ns ... 355 of 32946 endpoints miss
+   fail slew/func/SS: 3 pins over; worst _138873_/A1 0.5068 ns (at most 0.32), _138874_/A1 0.449 ns
+
+Setup was met in both modes at every corner, and so were the TX output windows. Three causes remained.
+
+- The extracted database reads about 15 ps less hold slack at FF than global routing, where the last hold repair runs with a 10 ps margin. A larger margin there had cost 37 minutes and 4,914 buffers with setup lost (grt-4).
+- In shift mode the crossing from the write pointer's Gray register (rx_fclk tree) to the first synchronizer stage (core_clk tree) is timed as a hold path, since scan_clk drives both trees. The write pointer's register sits behind a clock gate, and OpenSTA passes no clock through a gate whose test enable is held at 1, so the flow's shift-mode repair never saw the path. The shift-hold stage now releases the scan enable.
+- The inverted test_mode net, driven by an INVx1, reaches both clock multiplexers across the die. Every repair so far ran with test_mode held by case analysis and passed over it.
+
+The hold ECO
+------------
+
+Flavour swaps keep every wire, but the failing hold paths were already on the slowest flavour. The ECO therefore gained two stages after the swaps (flow/lib/eco_hold.tcl, flow/lib/eco_route.tcl):
+
+#. One session a mode reads the routed database with the parasitics that the swap stage extracted. In func mode it first runs repair_design with the test and scan inputs released. It then puts an HB1xp67 delay cell ahead of every endpoint with less than 4 ps of hold slack whose setup slack keeps 40 ps, for up to six rounds. Only new and resized cells are legalized, with every other cell locked.
+#. A routing session removes the wires of every net on those cells, routes them globally in incremental mode, computes pin access again and runs the detailed router, which leaves the other routed nets alone in its first iterations.
+
+The closure run
+---------------
+
+The closure run started from synthesis of the frozen RTL on a clean clone of 9852a2c (synth-9 to final-9), with the spacing-only clock rule, the shift-hold session with the scan enable released and the new power grid. The shift-hold stage found 6,220 endpoints under its 20 ps margin with the scan enable released (worst -44.7 ps) and left +9.4 ps. Global routing had no overflow, and detailed routing reached 0 violations in 1 h 12 min, against 2 h 53 min and 283 violations for route-7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - route-7
+     - route-9
+   * - 0
+     - 24,510
+     - 23,036
+   * - 1
+     - 3,926
+     - 2,632
+   * - last
+     - 283 (64)
+     - 0
+
+On the extracted database the flow's timer read +9.5 ps of setup and +3.5 ps of hold on core_clk with both corners loaded, so the swap stage changed nothing. The ECO stages of f5d079c then ran on that database (run10, a clone of f5d079c with the build of the closure run, whose earlier stages have the same inputs). In func mode repair_design resized the test_mode inverter and buffered its net in two places, and no endpoint was under the 4 ps margin. In shift mode three crossings were (worst +0.5 ps), and one delay cell each took them to +6.0 ps. The block was then routed again.
