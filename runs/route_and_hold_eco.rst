@@ -83,3 +83,5 @@ The closure run started from synthesis of the frozen RTL on a clean clone of 985
      - 0
 
 On the extracted database the flow's timer read +9.5 ps of setup and +3.5 ps of hold on core_clk with both corners loaded, so the swap stage changed nothing. The ECO stages of f5d079c then ran on that database (run10, a clone of f5d079c with the build of the closure run, whose earlier stages have the same inputs). In func mode repair_design resized the test_mode inverter and buffered its net in two places, and no endpoint was under the 4 ps margin. In shift mode three crossings were (worst +0.5 ps), and one delay cell each took them to +6.0 ps. The block was then routed again.
+
+The block routed again read core_clk setup -6.2 ps and hold -5.4 ps in the flow's timer, so the flavour swaps now run once more after the ECO's routing (5_5_eco, 6d799ca). On run10 they took setup to +2.1 ps with 10 swaps and found no hold swap that helped. To give the swap scripts their source and target stage as variables, eco.tcl and eco_apply.tcl changed at 6d799ca. Their commands for the first swap stage stayed the same, so the outputs of 5_2_eco to 5_4_eco_route in run10 were kept rather than made again, and only 5_5_eco, the final stage and the GDS were run at 6d799ca.
