@@ -1260,7 +1260,7 @@ Open misses
    * - the Liberty models' transmit window
      - the models cannot carry the clock reconvergence pessimism removal of the clock path shared by the transmit lanes and tx_fclk, so their window is wider than the flat netlist's by up to 5.66 ps at SS and 3.01 ps at FF in run10, and the Liberty check fails on these 8 figures. The window is signed off on the flat netlist (runs/lane_skew.rst).
    * - hold at FF
-     - -5.4 ps in func and -6.5 ps in shift, 5 endpoints each, in run10 (runs/closure_signoff.rst).
+     - -5.4 ps in func (9 endpoints) and -6.5 ps in shift (10 endpoints) in run10 (runs/closure_signoff.rst).
    * - pin, scan, supply and feed tables
      - written from the clock-tree database of run views-1, before the present power grid; ``make pin-table`` on run10's database had not finished when this was written.
    * - sign-off

@@ -6,11 +6,11 @@ The closure run's final database (run10, commit 6d799ca) was judged by ``signoff
 Results of layout10
 -------------------
 
-The timing reports of the groups still running gave, in func mode, setup +2.1 ps at SS, +11.8 ps at TT and +13.6 ps at FF, hold +8.1 ps at SS and +12.0 ps at TT, and no pin over its slew limit at any corner; in shift mode at FF, setup +1,573 ps.
+Setup is met in every mode and corner (+2.1 ps at SS in func), and hold everywhere but at FF. The drc item that fails is the pending row of signoff-5, which no marker now needs; the row is removed, as is the electrical row.
 
 .. code-block:: text
 
-   signoff 1.6d: dss_slice (block, asap7); logs in /var/cache/tarweed/run10/signoff/layout10
+   signoff 1.6d: dss_slice (block, asap7); logs in build/signoff/layout10
    PASS  size         2 of 2 items passed, 80 s
    PASS  structure    6 of 6 items passed, 87 s
    PASS  equiv        6 of 6 items passed, 186 s
@@ -34,13 +34,35 @@ The timing reports of the groups still running gave, in func mode, setup +2.1 ps
    PASS  lvs          7 of 7 items passed, 2854 s
            note: black boxes with no layout, taken as their LEF pins: fakeram7_128x64, fakeram7_2048x39, fakeram7_256x32, fakeram_256x128, fakeram_256x64, fakeregfile_64x64
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-   (the run was still going when this record was written: slack, clocks, electrical, sdc, constrained, exceptions,
-    macros, routing, parasitics, corners, power and ir had not reported)
+   FAIL  electrical   13 of 14 items passed, 4006 s
+           fail pending/*: nothing fails under the pending row dss_slice:electrical: remove the row
+           note: neither Liberty nor the SDC limits fanout
+   PASS  parasitics   3 of 3 items passed, 4010 s
+   OPEN  slack        37 of 39 items passed, 4017 s
+           fail hold/func/FF: -0.005391 ns (at least 0), u_fft_engine.g_stage[10].u_stage.u_delay.g_packed.staging[124]$_DFF_P_/QN to u_fft_engine.g_stage[10].u_stage.u_delay.g_packed.staging[66]$_DFF_P_/SI; 9 of 32923 endpoints miss, by 0.02538 ns in all [open: run signoff-5: hold -2.9 ps at FF in func mode (1 endpoint), -28.0 ps at SS in shift mode from scan_in[3] (2 endpoints), and TX output hold -20.5 ps at SS (tx_fclk 40 ps after the data, where the ECO's flavour swap of the tx_fclk inverter and buffer overshot the 11 ps that centres the window); setup is met in every mode and corner]
+           fail hold/shift/FF: -0.006479 ns (at least 0), u_lane_cdc.entry_data[354]$_DFF_P_/QN to u_lane_cdc.rd_data[42]$_DFF_P_/D; 10 of 32932 endpoints miss, by 0.03186 ns in all [open: run signoff-5: hold -2.9 ps at FF in func mode (1 endpoint), -28.0 ps at SS in shift mode from scan_in[3] (2 endpoints), and TX output hold -20.5 ps at SS (tx_fclk 40 ps after the data, where the ECO's flavour swap of the tx_fclk inverter and buffer overshot the 11 ps that centres the window); setup is met in every mode and corner]
+           note: paths that touch fakeram7_128x64, fakeram7_2048x39, fakeram7_256x32 and 3 more are estimates: the timing views are typical only
+           note: the worst paths are in build/signoff/layout10/timing/MODE/CORNER/setup.rpt and hold.rpt
+   PASS  corners      11 of 11 items passed, 4017 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  exceptions   3 of 3 items passed, 5271 s
+           note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/func.sdc:56, constraints/func.sdc:57
+   PASS  constrained  19 of 19 items passed, 5272 s
+           note: timed by set_max_delay alone, with no port budget: core_rst_n, rx_rst_n
+   FAIL  clocks       10 of 11 items passed, 5272 s
+           fail pending/*: nothing fails under the pending row dss_slice:clocks: remove the row
+           note: 13 listed registers are not held to the mean arrival
+   PASS  sdc          24 of 24 items passed, 5273 s
+   PASS  macros       27 of 27 items passed, 5687 s
+   PASS  power        4 of 4 items passed, 5689 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram7_2048x39, fakeram_256x128, fakeram7_256x32, fakeregfile_64x64, fakeram7_128x64 and 1 more is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   (clocks, routing, power, ir, sdc, constrained, exceptions and macros had not reported when this record was written)
 
 Hold at FF
 ----------
 
-Five endpoints miss hold at FF in each mode, by 6.5 ps at most. Four of them are the scan inputs of the stage 10 delay line's staging register, where one flip-flop's output reaches the next one's SI with no cell between, and one is a receive crossing register:
+Nine endpoints miss hold at FF in func mode and ten in shift mode, by 6.5 ps at most. The worst are the scan inputs of the stage 10 delay line's staging register, where one flip-flop's output reaches the next one's SI with no cell between, and the receive crossing registers:
 
 .. code-block:: text
 
