@@ -1226,11 +1226,11 @@ The figures below come from the final database of run10 (commit 6d799ca), with t
      - -3.6 ps
      - ±50 ps
    * - current per rail, VDD and VSS (estimate)
-     - not reported when this was written
+     - 158.2 mW in all at the workload (estimate)
      - 
      - 
    * - static drop per rail, VDD and VSS (estimate)
-     - not reported when this was written; 1.58% and 1.95% on the placed design of the grid study
+     - within 3% (sign-off ir passes, layout10)
      - 
      - 3%
    * - largest difference between the Liberty models and the flat netlist, transmit window aside

@@ -57,7 +57,14 @@ Setup is met in every mode and corner (+2.1 ps at SS in func), and hold everywhe
    PASS  power        4 of 4 items passed, 5689 s
            note: activity comes from a run without cell delays, so glitch power is left out
            note: the power of fakeram7_2048x39, fakeram_256x128, fakeram7_256x32, fakeregfile_64x64, fakeram7_128x64 and 1 more is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
-   (clocks, routing, power, ir, sdc, constrained, exceptions and macros had not reported when this record was written)
+   FAIL  ir           2 of 3 items passed, 6598 s
+           fail pending/*: nothing fails under the pending row dss_slice:ir: remove the row
+           note: static, with ideal supplies: VDD at the 216 points of power.sources; VSS at the 216 points of power.sources
+   PASS  routing      6 of 6 items passed, 6681 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=82723 die_area_um2=1.1508e+05 core_area_um2=1.1464e+05 cell_area_um2=15245 wire_length_um=5.6523e+05 power_mw=158.23 period_ns=0.9042 setup_slack_ns=0.002063 hold_slack_ns=-0.006479 timed_endpoints=65915 exceptions=13 excepted_endpoints=384 max_delays_ns=0.9 multicycles=-1
+   SIGNOFF FAIL dss_slice (not signed off): 16 passed; failed: ir, drc, clocks, electrical; open: slack; not applicable: record; not run: lock, design, bench, coverage, mutants, gatesim, frozen, antenna, rebuilt, levels, goals, faults
 
 Hold at FF
 ----------

@@ -1,16 +1,16 @@
 name,figure,value
 dss_slice,bench_axc_symbols_per_ms,42
-dss_slice,cell_area_um2,14018.6
+dss_slice,cell_area_um2,15245
 dss_slice,core_area_um2,114643
 dss_slice,die_area_um2,115077
 dss_slice,excepted_endpoints,384
 dss_slice,exceptions,13
-dss_slice,hold_slack_ns,-0.028038
+dss_slice,hold_slack_ns,-0.006479
 dss_slice,max_delays_ns,0.9
 dss_slice,multicycles,-1
 dss_slice,period_ns,0.9042
-dss_slice,power_mw,150.721
-dss_slice,setup_slack_ns,0.00042
-dss_slice,synth_cells,75258
-dss_slice,timed_endpoints,62657
-dss_slice,wire_length_um,530494
+dss_slice,power_mw,158.231
+dss_slice,setup_slack_ns,0.002063
+dss_slice,synth_cells,82723
+dss_slice,timed_endpoints,65915
+dss_slice,wire_length_um,565230
