@@ -54,8 +54,21 @@ $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_route.odb flow/lib/eco.tcl flow/lib/eco_a
 	$(FLOW_ENV) $(OPENROAD) flow/lib/eco_apply.tcl >> $(FLOW_LOGS)/5_2_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_eco.log; exit 1)
 	grep "^eco" $(FLOW_LOGS)/5_2_eco.log
 
-$(FLOW_DIR)/5_3_hold.odb: $(FLOW_DIR)/5_2_eco.odb flow/lib/eco_hold.tcl constraints/func.sdc constraints/shift.sdc
-	ECO_MODE=func ECO_SOURCE=5_2_eco ECO_TARGET=5_3_hold_func $(FLOW_ENV) $(OPENROAD) flow/lib/eco_hold.tcl \
+# core_clk skew: flavour swaps on the clock tree, a slow pass at SS, then fast passes at FF whose swaps are
+# each kept only where SS allows them
+SKEW_PASSES := slow fast verify fast verify
+$(FLOW_DIR)/5_2_skew.odb: $(FLOW_DIR)/5_2_eco.odb flow/lib/eco_skew.tcl flow/$(DESIGN)/skew.tcl flow/lib/eco_apply.tcl
+	rm -f $(FLOW_DIR)/5_2_skew_swaps.txt $(FLOW_DIR)/5_2_skew_swaps.txt.slow $(FLOW_DIR)/5_2_skew_swaps.txt.refused
+	: > $(FLOW_LOGS)/5_2_skew.log
+	for pass in $(SKEW_PASSES); do \
+	  ECO_PASS=$$pass ECO_SOURCE=5_2_eco ECO_SWAPS=$(FLOW_DIR)/5_2_skew_swaps.txt $(FLOW_ENV) $(OPENROAD) \
+	    flow/lib/eco_skew.tcl >> $(FLOW_LOGS)/5_2_skew.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_2_skew.log; exit 1; }; \
+	done
+	ECO_SOURCE=5_2_eco ECO_TARGET=5_2_skew $(FLOW_ENV) $(OPENROAD) flow/lib/eco_apply.tcl >> $(FLOW_LOGS)/5_2_skew.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_2_skew.log; exit 1)
+	grep -E "^eco skew .*(start|end)|^eco applied" $(FLOW_LOGS)/5_2_skew.log
+
+$(FLOW_DIR)/5_3_hold.odb: $(FLOW_DIR)/5_2_skew.odb flow/lib/eco_hold.tcl constraints/func.sdc constraints/shift.sdc
+	ECO_MODE=func ECO_SOURCE=5_2_skew ECO_TARGET=5_3_hold_func $(FLOW_ENV) $(OPENROAD) flow/lib/eco_hold.tcl \
 	  > $(FLOW_LOGS)/5_3_hold.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_hold.log; exit 1)
 	ECO_MODE=shift ECO_SOURCE=5_3_hold_func ECO_TARGET=5_3_hold $(FLOW_ENV) $(OPENROAD) flow/lib/eco_hold.tcl \
 	  >> $(FLOW_LOGS)/5_3_hold.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_3_hold.log; exit 1)
