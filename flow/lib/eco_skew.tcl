@@ -212,7 +212,7 @@ if {$pass eq "verify"} {
     [llength $offered] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
     [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] [worst_setup] [llength $swaps]]
   write_swaps
-  return
+  exit
 }
 
 # the window: the latest arrival stays where it is and the others come within the target of it
