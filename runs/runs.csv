@@ -43,3 +43,4 @@ route-11,0322df4,"clean clone, make route at 8 threads: synthesis to detailed ro
 eco-11,540470a,"ECO routed incrementally: test_mode net repaired (1 resize, 2 buffers), 3 shift delay cells; 10 nets routed again (0 violations, 24 min); 0 swaps","104,611","15,635 cells + 34,596 macros",+9.8 (core_clk),,+3.5 (core_clk),0,0,route_and_hold_eco.rst
 run11,540470a,"make signoff --record on eco-11: every sign-off check passes (slack failed only on a stale pending row); own checks pass but core_clk skew and the Liberty transmit window","104,611","15,635 cells + 34,596 macros",+8.6 (tx lanes),,+6.3 (shift FF),0,0,signoff_run11.rst
 release-1.0,3aad23b,"signoff run --release -j 14 on run11's build: SIGNOFF PASS, 29 passed, 5 not applicable","104,611","15,635 cells + 34,596 macros",+8.6 (tx lanes),,+6.3 (shift FF),0,0,release_1.0.rst
+skew-eco-trial,fc2a981,"skew ECO stage tried on run11 5_2_eco (flavour swaps on the clock tree, 23 swaps, no wire changed): core_clk skew 104.8 to 78.1 ps at SS, about 75 ps at FF",,,+7.2 (core_clk),,,,,clock_skew_eco.rst

@@ -1,0 +1,98 @@
+Clock skew ECO
+==============
+
+The routed database of run11 met every sign-off check, but the project's clock report read 104.8 ps of core_clk skew at SS and 92.9 ps at FF against the 80 ps that the requirements set. Four clock trees had been built before it, and each new tree costs a full route. This record covers the ECO stage ``5_2_skew`` that now runs between the flavour swaps and the hold ECO on the routed database.
+
+Cause
+-----
+
+The late arrivals of run11's balanced tree (14,698 clock pins, ``scripts/clock_report.tcl`` at SS on ``6_final`` with its SPEF) fall into a narrow body and a few outlying branches. Only three leaf drivers lay outside the best 80 ps window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf driver
+     - sinks
+     - SS late arrival
+     - FF late arrival
+   * - ``_139069__clone4`` (ICGx4, SLVT, on the arm's second level)
+     - 12
+     - 241.7 ps
+     - 164.4 ps
+   * - ``clkbuf_leaf_6_core_clk_upper_leg_clk_regs``
+     - 30
+     - 256.7 to 259.9 ps
+     - 176.3 to 179.3 ps
+   * - ``clkbuf_leaf_48_core_clk_lower_leg_clk_regs``
+     - 30
+     - 335.2 to 346.5 ps
+     - 245.7 to 257.3 ps
+
+Past these, 159 pins lay below 266.5 ps at SS. The early ones hang on the arm and the upper leg, whose trees are shorter than the lower leg's. The latest leaf is as fast as its siblings at its output (332.4 ps against 332.8 ps for leaf 47), and its net's routing spreads its sinks over 14 ps, so it could be moved only by routing it again.
+
+Fix
+---
+
+Every clock buffer and gate of the tree is SLVT, and the LVT and RVT flavours of each cell share its footprint and pins. A slower flavour over an early branch therefore delays that branch without touching a wire, and the extracted parasitics of ``5_2_eco`` stay valid for the stage's own timing. ``flow/lib/eco_skew.tcl`` runs one corner a session, since with two corners loaded a pin's arrival is the later of both:
+
+#. At SS, the window is the latest arrival less 74 ps (the 80 ps limit less 6 ps). Clock cells over sinks below the window are tried in order of the early sinks that they cover, the cell nearest the root first. A swap is kept if it leaves fewer sinks below the window or at least 1 ps less time missing in all, no later latest arrival, no sink clock slew over 58 ps and setup no lower than 6 ps (or the slack before the stage, if lower).
+#. At FF, the same with the FF window, and a swap is tried only where the SS arrivals below the cell, raised by 1.6 times its FF change, stay under the SS latest arrival.
+#. At SS again, the fast pass's swaps are kept one at a time where the SS latest arrival and setup allow them. Refused cells are left alone by the next fast pass, and fast and verify passes run twice.
+
+``flow/lib/eco_apply.tcl`` then applies the swap list to the routed database as the earlier flavour swaps are applied. The hold ECO that follows repairs the hold paths that the later branches shorten, in both modes.
+
+The setup floor is the binding limit. Delaying the upper leg by one more flavour step took setup to -1.0 ps, because the cyclic-prefix tracker launches from the upper leg and captures in the lower leg, the latest branch:
+
+::
+
+   Startpoint: g_axc[1].g_tech[0].u_cp_tracker.phase[1]$_SDFF_PN0_
+   Endpoint: g_axc[1].g_tech[0].u_cp_tracker.sum_real[25]$_SDFFE_PP0P_
+    143.8 ^ core_clk_upper_leg/Y (BUFx24_ASAP7_75t_R)
+    291.0 ^ g_axc[1].g_tech[0].u_cp_tracker.phase[1]$_SDFF_PN0_/CLK
+   -0.97 slack (VIOLATED)
+
+Trials on run11's database
+--------------------------
+
+The stage was tried on run11's ``5_2_eco`` with its SPEF. The figures are the stage's own, taken at the end of each pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - swaps
+     - SS skew
+     - FF skew
+     - SS setup
+   * - before the stage
+     - 0
+     - 104.8 ps
+     - 92.9 ps
+     - 9.8 ps
+   * - slow pass only, 5 ps inside the limit, setup floor 8 ps
+     - 20
+     - 73.6 ps
+     - 79.7 ps
+     - 8.5 ps
+   * - slow pass only, 9 ps inside the limit, setup floor 8 ps
+     - 20
+     - 73.4 ps
+     - 79.9 ps
+     - 8.3 ps
+   * - fast pass with no SS check
+     - 23
+     - 71.1 ps
+     - 73.9 ps
+     - -1.1 ps
+   * - all five passes, 6 ps inside, setup floor 6 ps (the stage as committed)
+     - 23
+     - 78.1 ps
+     - 75.3 ps before the last swap
+     - 7.2 ps
+
+The fast pass with no SS check is the reason for the verify pass. The latest arrival stays at 348.4 ps in every trial, under the 350 ps insertion limit.
+
+Status
+------
+
+The stage is in the flow from this commit on. Run12 takes run11's build through the stage, the hold ECO, routing and the final stage; its clock report and sign-off are recorded below as they finish. Until a full ``make signoff`` passes with it, the skew row in signoff/pending stays.
