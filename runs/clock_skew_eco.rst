@@ -92,7 +92,48 @@ The stage was tried on run11's ``5_2_eco`` with its SPEF. The figures are the st
 
 The fast pass with no SS check is the reason for the verify pass. The latest arrival stays at 348.4 ps in every trial, under the 350 ps insertion limit.
 
+Run12
+-----
+
+Run12 is run11's build, copied and brought to commit 92e0ece, so that ``make NUM_CORES=8 build/dss_slice/6_final.gds`` started at ``5_2_skew`` and reused every earlier stage. The stage repeated the trial exactly (23 swaps, 78.0 ps at SS at its end, setup 7.2 ps). The hold ECO then put 39 delay cells into func mode (33 endpoints under its 6 ps margin at the start, worst -11.4 ps, against none in run11) and 4 into shift mode, and 84 nets were routed again in 22 minutes with 0 violations. The final database has 104,651 cells. The flow's slack after the ECO routing is +7.1 ps setup and +6.1 ps hold.
+
+``make clock-report`` on run12's final database with its SPEF:
+
+.. code-block:: text
+
+   FIGURE core_clk_insertion                     346.4 ps  limit  350.0  pass
+   FIGURE core_clk_skew                           78.1 ps  limit   80.0  pass
+   CLOCK REPORT PASS SS 6_final
+   FIGURE core_clk_insertion                     257.3 ps  limit  350.0  pass
+   FIGURE core_clk_skew                           75.3 ps  limit   80.0  pass
+   CLOCK REPORT PASS FF 6_final
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run11
+     - run12
+   * - core_clk skew, SS
+     - 104.8 ps (miss)
+     - 78.1 ps
+   * - core_clk skew, FF
+     - 92.9 ps (miss)
+     - 75.3 ps
+   * - core_clk insertion, SS
+     - 346.5 ps
+     - 346.4 ps
+   * - rx_fclk skew, SS
+     - 76.1 ps
+     - 76.1 ps
+   * - flow setup slack, SS
+     - +9.8 ps
+     - +7.1 ps
+   * - func hold delay cells
+     - 0
+     - 39
+
 Status
 ------
 
-The stage is in the flow from this commit on. Run12 takes run11's build through the stage, the hold ECO, routing and the final stage; its clock report and sign-off are recorded below as they finish. Until a full ``make signoff`` passes with it, the skew row in signoff/pending stays.
+Run12 has not been through ``make signoff``. The sign-off command's timing checks on it are recorded below if they finished. Until a full ``make signoff`` with the stage passes, the skew row stays in signoff/pending with run12's figures, and release 1.0 remains run11 without the stage.
