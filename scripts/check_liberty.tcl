@@ -205,6 +205,8 @@ if {$side eq "model"} {
 
   # every arc of both models, to be matched by a figure; the clock insertion arcs have no from pin
   set arcs {}
+  set into_internal {}
+  set from_internal {}
   set models [get_lib_cells */$design]
   if {[llength $models] != 2} {
     error "expected the late and the early model of $design, found [llength $models]"
@@ -213,8 +215,32 @@ if {$side eq "model"} {
     foreach arc_set [$model timing_arc_sets] {
       if {[$arc_set from] eq "NULL"} continue
       foreach arc [$arc_set timing_arcs] {
-        lappend arcs [list [[$arc_set from] name] [[$arc_set to] name] [$arc role] [$arc from_edge_name]]
+        set row [list [[$arc_set from] name] [[$arc_set to] name] [$arc role] [$arc from_edge_name]]
+        if {[get_property [$arc_set to] direction] eq "internal"} {
+          lappend into_internal $row
+        } elseif {[get_property [$arc_set from] direction] eq "internal"} {
+          lappend from_internal $row
+        } else {
+          lappend arcs $row
+        }
       }
+    }
+  }
+
+  # an internal clock pin has no figure of its own, so its arcs are listed as the port arcs through it
+  foreach row $into_internal {
+    lassign $row from pin
+    set outward [lsearch -all -inline -exact -index 0 $from_internal $pin]
+    if {![llength $outward]} {
+      lappend arcs $row
+    }
+    foreach out $outward {
+      lappend arcs [list $from [lindex $out 1] [lindex $out 2] [lindex $out 3] $pin]
+    }
+  }
+  foreach row $from_internal {
+    if {[lsearch -exact -index 1 $into_internal [lindex $row 0]] < 0} {
+      lappend arcs $row
     }
   }
   set out [open $work_dir/liberty_arcs_$corner.txt w]
@@ -276,7 +302,7 @@ foreach corner $corners {
   set arcs [split [string trim [read $in]] \n]
   close $in
   foreach arc $arcs {
-    lassign $arc from to role edge
+    lassign $arc from to role edge through
     switch -- $role {
       setup - hold {
         set covered [dict exists $model [list $to $role $from $edge]]
@@ -288,8 +314,17 @@ foreach corner $corners {
         set covered [dict exists $model [list $from through $to max]]
       }
     }
+
+    # a tx arc through an internal clock pin also needs the tx window
+    if {$covered && $through ne "" && $to in $tx_lane_ports} {
+      if {$to eq $tx_clock_port} {
+        set covered [llength [dict keys $model "* lane_minus_clock $to max"]]
+      } else {
+        set covered [dict exists $model [list $to lane_minus_clock $tx_clock_port max]]
+      }
+    }
     if {!$covered} {
-      puts "FAIL  $corner: model arc $from -> $to ($role) has no figure"
+      puts "FAIL  $corner: model arc $from -> $to[expr {$through eq "" ? "" : " through $through"}] ($role) has no figure"
       incr failures
     }
   }

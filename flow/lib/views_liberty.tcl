@@ -137,6 +137,93 @@ if {$edge eq "early"} {
   puts "views: input pins of the late model taken into the early model: $taken"
 }
 
+# the flat netlist takes the clock reconvergence pessimism off the tx window at the last clock pin shared by
+# the lane flip-flops and the tx_fclk flip-flop, which separate arcs from the clock port cannot; that pin
+# becomes an internal clock pin of the cell, and the tx arcs start from it less its arrival
+set branches [lmap port $tx_lane_ports {
+  lreverse [[[find_timing_paths -to [get_ports $port] -unconstrained -path_delay max] path] pins]
+}]
+set shared 0
+while {[llength [lsort -unique [lmap branch $branches {get_full_name [lindex $branch $shared]}]]] == 1} {
+  incr shared
+}
+if {$shared < 2} {
+  error "the tx lanes share no clock pin inside the block"
+}
+set clock_port [get_full_name [lindex $branches 0 0]]
+set clock_point [lindex $branches 0 [expr {$shared - 1}]]
+
+# arrivals as write_timing_model takes them, without derates
+unset_timing_derate
+set analysis [dict get {late max early min} $edge]
+foreach transition {rise fall} {
+  dict set insertion $transition [expr {[get_property $clock_point arrival_${analysis}_$transition] -
+    [get_property [lindex $branches 0 0] arrival_${analysis}_$transition]}]
+  dict set point_slew $transition [get_property $clock_point slew_${analysis}_$transition]
+}
+
+# the timer credits no pessimism below a clock pin that is a register clock itself, so the other arcs of the
+# clock port move to an internal pin of zero delay
+set tx_clock_pin tx_launch_clock
+set register_clock_pin core_register_clock
+set lines [split $text \n]
+set groups [pin_groups $lines]
+set repointed 0
+dict for {port range} $groups {
+  lassign $range first last
+  set tx [expr {$port in $tx_lane_ports}]
+  set table ""
+  for {set index $first} {$index <= $last} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^(\s*)related_pin : "([^"]+)";$} $line -> indent related]} {
+      if {$tx && $related ne $clock_port} {
+        error "$port has an arc from $related, not from $clock_port"
+      }
+      if {$related eq $clock_port} {
+        lset lines $index "${indent}related_pin : \"[expr {$tx ? $tx_clock_pin : $register_clock_pin}]\";"
+        incr repointed $tx
+      }
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+      continue
+    } elseif {$tx && $table in {cell_rise cell_fall} && [regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent values]} {
+      # both transitions of a rising_edge arc leave on the rising clock
+      set values [lmap value [split $values ,] {format %.5f [expr {$value - [dict get $insertion rise]}]}]
+      lset lines $index "${indent}values(\"[join $values ,]\");"
+    }
+  }
+}
+if {$repointed != [llength $tx_lane_ports]} {
+  error "$repointed tx arcs found for [llength $tx_lane_ports] tx ports"
+}
+
+set pin_template {    pin("%s") {
+      direction : internal;
+      clock : true;
+      timing() {
+        related_pin : "%s";
+        timing_type : combinational;
+        timing_sense : positive_unate;
+        cell_rise(scalar) {
+          values("%.5f");
+        }
+        cell_fall(scalar) {
+          values("%.5f");
+        }
+        rise_transition(scalar) {
+          values("%.5f");
+        }
+        fall_transition(scalar) {
+          values("%.5f");
+        }
+      }
+    }}
+set pin_text [format $pin_template $tx_clock_pin $clock_port [dict get $insertion rise] [dict get $insertion fall] \
+  [dict get $point_slew rise] [dict get $point_slew fall]]
+append pin_text \n [format $pin_template $register_clock_pin $clock_port 0 0 0 0]
+set lines [linsert $lines [expr {[lindex [dict get $groups $clock_port] 1] + 1}] {*}[split $pin_text \n]]
+set text [join $lines \n]
+puts "views: tx arcs from $tx_clock_pin at [get_full_name $clock_point], [format %.2f [dict get $insertion rise]] ps $edge"
+
 # the generator's name ahead of the library
 set file [open $views_dir/${design}_${corner}_$edge.lib w]
 puts $file "/* $edge boundary timing model of $design in func mode at $corner, written by flow/lib/views_liberty.tcl"
