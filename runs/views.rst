@@ -323,3 +323,59 @@ The Liberty models follow the flat netlist within tolerance on every figure but 
    tx_data[1]   lane_minus_clock tx_fclk  max      -0.08      2.91    2.99  FAIL
 
 (the first two lines at SS, the others at FF; flat, model, difference in ps; the min lines mirror them)
+
+Transmit window in the Liberty models
+-------------------------------------
+
+Each model now carries the clock point that the tx flip-flops share. ``flow/lib/views_liberty.tcl`` walks the clock paths of ``tx_data[0]``, ``tx_data[1]`` and ``tx_fclk`` back from the ports and takes their last common pin, ``tx_clock_leaf_tap/Y`` on run11. The cell gets an internal clock pin, ``tx_launch_clock``, whose arc from ``core_clk`` carries the arrival at that pin without derates, late in the late model and early in the early one. The tx arcs start from the internal pin, less the same arrival, so their delay from ``core_clk`` is unchanged. The timer then removes the difference at the internal pin as clock reconvergence pessimism, as it does at the tap in the flat netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Arrival at ``tx_clock_leaf_tap/Y``
+     - SS
+     - FF
+   * - late
+     - 102.72 ps
+     - 69.35 ps
+   * - early
+     - 96.06 ps
+     - 66.20 ps
+
+The first version moved only the tx arcs, and the window stayed 5.56 ps wide at SS. OpenSTA credits no pessimism below a clock pin that is a register clock of the cell itself, and ``core_clk`` still had the status, scan and time outputs and the inputs' setup and hold arcs. Those arcs now start from a second internal pin, ``core_register_clock``, with zero delay, and their figures did not move.
+
+The Liberty check lists the arcs of an internal pin as the port arcs through it. It accepts a tx arc only when both its clock-to-output figure and the tx window figure exist, and with the window left out of the model's figures it fails the three tx arcs. The figures, their comparison and the tolerance are unchanged.
+
+``make views views-check`` ran on run11's final database with ``-o`` on ``6_final.odb``, ``.spef`` and ``.gds``, since the checkout is newer than the database and make would otherwise rebuild the flow.
+
+.. code-block:: text
+
+   tx_data[0]   lane_minus_clock tx_fclk  max      -1.75     -2.85   -1.10  pass
+   tx_data[1]   lane_minus_clock tx_fclk  max      -1.25     -2.31   -1.06  pass
+   tx_data[0]   lane_minus_clock tx_fclk  max      -0.31     -0.52   -0.21  pass
+   tx_data[1]   lane_minus_clock tx_fclk  max      -0.08     -0.25   -0.17  pass
+   LEF CHECK PASS
+   LIBERTY CHECK PASS: every figure within 2.0 ps or 2.0%
+   SDC CHECK PASS: PASS func, PASS shift
+
+(the first two lines at SS, the next two at FF; flat, model, difference in ps; the min lines mirror them within 0.1 ps)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Transmit lane less tx_fclk, largest difference
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - model less flat
+     - 5.60 ps
+     - 1.14 ps
+     - 2.99 ps
+     - 0.26 ps
+
+The largest other difference is the late clock-to-output delay of ``status_link_up``, 1.90 ps at SS as in the views of run11 and 1.67 ps at FF. The largest early one is 0.96 ps (``scan_out[0]``, SS), and setup and hold of every input agree exactly.
+
+The remaining 1.1 ps at SS has the opposite sign to the old miss, so the model's window is now slightly narrower than the flat netlist's. It comes from the early tx arcs, which are 0.9 ps above the flat netlist's early arrival, as they were before. The bad input, the late model read as the early model as well at SS, still fails with ``LIBERTY CHECK FAIL: 32 items``, every early clock-to-output delay and the tx window (``tx_data[0]`` window 6.91 ps narrower in the model than flat).
