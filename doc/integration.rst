@@ -1775,7 +1775,7 @@ The models hold setup and hold arcs for the receive lanes against both edges of 
 
 OpenSTA's ``write_timing_model`` writes one delay table for each output arc, taken from the late arrival, and the timer uses that table for minimum analysis as well. The early arrival in the flat netlist is lower even without a derate, because the kit's Liberty gives every input pin a capacitance range and minimum analysis takes its lower bound for each load along the clock tree and the data path. On route-7 at SS this puts the clock of ``status_ready``'s flip-flop 19 ps earlier and its output 36 ps earlier than the late analysis does. The writer also sets the constraints' derates aside while it writes, so no derate can turn its late analysis into the early one. The early model is therefore written from copies of the cell libraries in which every capacitance range is cut to its lower bound, so that the late analysis of that session sees the loads and slews of the early analysis. Its output arcs come from that session. Its input pins, with their setup and hold arcs, and its clock tree paths are taken from the late model, because minimum analysis checks hold against the late clock, which the cut ranges would make early as well. Only the input pins' capacitance is the early session's.
 
-The early clock-to-output delays are exact where an output has one register path and its clock one path from the pin. Where several paths met at an output, the early model would carry the latest of them and read hold at the chip optimistic by their spread. On route-7 the early delays of all 28 outputs agree with the flat netlist within 3.4 ps at SS and 0.9 ps at FF, and the setup and hold arcs exactly. A boundary model also cannot carry the clock reconvergence pessimism removal of the clock path that a transmit lane and tx_fclk share inside the slice, so the model gives the transmit window a spread larger than the flat netlist, by 5.2 ps at SS on route-7. The window is therefore to be signed off on the flat netlist with its SPEF, as the per-lane skew report does.
+The early clock-to-output delays are exact where an output has one register path and its clock one path from the pin. Where several paths met at an output, the early model would carry the latest of them and read hold at the chip optimistic by their spread. On route-7 the early delays of all 28 outputs agree with the flat netlist within 3.4 ps at SS and 0.9 ps at FF, and the setup and hold arcs exactly. The transmit lanes and tx_fclk share their clock path inside the slice down to ``tx_clock_leaf_tap/Y``. Each model carries that point as the internal clock pin ``tx_launch_clock``: its arc from ``core_clk`` holds the late or the early arrival at the shared pin, and the arcs of ``tx_data[0]``, ``tx_data[1]`` and ``tx_fclk`` start from it with that arrival taken off. The chip's timer then finds the common point inside the model and removes the reconvergence pessimism of the shared path, as it does on the flat netlist. Every other ``core_clk`` arc starts from a second internal pin, ``core_register_clock``, with zero delay, because OpenSTA gives no reconvergence credit below a clock pin that is itself a register clock of the cell. The chip connects neither internal pin.
 
 The models have no port delay, uncertainty, derate or driving cell. The constraints they are written from leave out ``set_driving_cell``, which the writer would count into every arc, including the clock port's. The chip applies its own OCV derate, uncertainty and drivers. The arcs include the slice's own clock insertion and hold for clocks propagated to the slice's pins. On ideal clocks the timer takes the clock tree paths off them again.
 
@@ -1881,9 +1881,9 @@ The figures below come from the final database of run11 (commit 540470a), with t
      - within tolerance
      - 2 ps or 2%
    * - transmit window of the Liberty models against the flat netlist
-     - 5.60 ps wider
-     - 2.99 ps wider
-     - 2 ps or 2% (fails, see below)
+     - 1.14 ps narrower (models of commit a3b4454 on run11; 5.60 ps wider before the internal pin)
+     - 0.26 ps narrower (2.99 ps wider before)
+     - 2 ps or 2%
    * - LEF and SDC checks
      - pass
      - 
@@ -1899,8 +1899,6 @@ Open misses
    * - Miss
      - State
    * - core_clk skew
-     - 104.8 ps at SS and 92.9 ps at FF against 80 ps in run11. The chip's clock balancing sees the spread of the slice's core_clk registers.
-   * - the Liberty models' transmit window
-     - the models cannot carry the clock reconvergence pessimism removal of the clock path shared by the transmit lanes and tx_fclk, so their window is wider than the flat netlist's by up to 5.60 ps at SS and 2.99 ps at FF in run11, and the Liberty check fails on these 8 figures. The window is signed off on the flat netlist (runs/lane_skew.rst).
+     - 104.8 ps at SS and 92.9 ps at FF against 80 ps in run11. The chip's clock balancing sees the spread of the slice's core_clk registers. The skew ECO stage that followed the release gives 78.1 ps and 75.3 ps (run12), which has not yet been through a full sign-off run (runs/clock_skew_eco.rst).
    * - sign-off
-     - every check of the sign-off command passes on run11, and the release run ends in SIGNOFF PASS (runs/release_1.0.rst); the two misses above are the project's own checks
+     - every check of the sign-off command passes on run11, and the release run ends in SIGNOFF PASS (runs/release_1.0.rst); the miss above is one of the project's own checks
