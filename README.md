@@ -89,9 +89,10 @@ The design is one flat level, so the flat timing check across a hierarchy does n
 
 `make signoff` rebuilds the level from a clean checkout to GDS and then runs the sign-off command side by side with the hand-off views, the view checks and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv). The closure run and its sign-off are recorded in runs/route_and_hold_eco.rst and runs/signoff_run11.rst; `python3 scripts/lane_skew_report.py RUN COMMIT` writes runs/lane_skew.rst from the clock report of such a run. Open, and listed in `signoff/pending`:
 
-- core_clk skew is 104.8 ps at SS and 92.9 ps at FF against 80 ps (run11), after four different trees (runs/clock_tree_*.rst). Its insertion, 346.5 ps at SS, meets the 350 ps limit. Since release 1.0 the flow has a skew ECO stage on the routed database (`5_2_skew`, runs/clock_skew_eco.rst), which swaps clock cells to slower flavours of the same footprint With it, run12 reads 78.1 ps at SS and 75.3 ps at FF and the clock report passes. No full `make signoff` has run with the stage yet, so release 1.0 does not contain it.
-- The Liberty models' transmit window was 5.60 ps wider than the flat netlist's in release 1.0, so the Liberty view check failed there. The models now carry the clock point that the lanes and tx_fclk share as an internal clock pin, and on run11's database the window agrees within 1.14 ps at SS and 0.26 ps at FF, so the three view checks pass (runs/views.rst).
+- core_clk skew is 104.8 ps at SS and 92.9 ps at FF against 80 ps (run11), after four different trees (runs/clock_tree_*.rst). Its insertion, 346.5 ps at SS, meets the 350 ps limit. Since release 1.0 the flow has a skew ECO stage on the routed database (`5_2_skew`, runs/clock_skew_eco.rst), which swaps clock cells to slower flavours of the same footprint. With it, run12 reads 78.1 ps at SS and 75.3 ps at FF and the clock report passes. No full `make signoff` has run with the stage yet, so release 1.0 does not contain it.
 - The NR tracker still locks falsely on LTE-only traffic in 19 of 120 held-out draws, and a technology more than about 5 dB below the other cannot lock (doc/tracker_lock.rst, doc/design_review.rst "Tracker review").
 - The slice is 82,742 cells after synthesis against the plan's 50,000, mostly in the FFT multipliers and the trackers.
 - The bench runs take 309 s together in the sign-off command, above the 40 s it recommends.
 - The synchronizer MTBF rests on an assumed resolution time constant, since the kit gives none (doc/specification.rst).
+
+Closed since release 1.0: the Liberty models' transmit window was 5.60 ps wider than the flat netlist's, so the Liberty view check failed. The models now carry the clock point that the lanes and tx_fclk share as an internal clock pin, and on run11's database the window agrees within 1.14 ps at SS and 0.26 ps at FF, so the three view checks pass (runs/views.rst).
