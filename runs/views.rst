@@ -379,3 +379,24 @@ The Liberty check lists the arcs of an internal pin as the port arcs through it.
 The largest other difference is the late clock-to-output delay of ``status_link_up``, 1.90 ps at SS as in the views of run11 and 1.67 ps at FF. The largest early one is 0.96 ps (``scan_out[0]``, SS), and setup and hold of every input agree exactly.
 
 The remaining 1.1 ps at SS has the opposite sign to the old miss, so the model's window is now slightly narrower than the flat netlist's. It comes from the early tx arcs, which are 0.9 ps above the flat netlist's early arrival, as they were before. The bad input, the late model read as the early model as well at SS, still fails with ``LIBERTY CHECK FAIL: 32 items``, every early clock-to-output delay and the tx window (``tx_data[0]`` window 6.91 ps narrower in the model than flat).
+
+Views of run12
+--------------
+
+``make views views-check`` (4 threads) ran on run12's final database, which has the clock skew ECO (runs/clock_skew_eco.rst), at commit a3b4454.
+
+.. code-block:: text
+
+   views: tx arcs from tx_launch_clock at tx_clock_leaf_tap/Y, 69.35 ps late
+   views: tx arcs from tx_launch_clock at tx_clock_leaf_tap/Y, 66.20 ps early
+   tx_data[0]   lane_minus_clock tx_fclk  max      -1.75     -2.85   -1.10  pass
+   tx_data[1]   lane_minus_clock tx_fclk  max      -1.25     -2.31   -1.06  pass
+   tx_data[0]   lane_minus_clock tx_fclk  max      -0.31     -0.52   -0.21  pass
+   tx_data[1]   lane_minus_clock tx_fclk  max      -0.08     -0.25   -0.17  pass
+   LEF CHECK PASS
+   LIBERTY CHECK PASS: every figure within 2.0 ps or 2.0%
+   SDC CHECK PASS: PASS func, PASS shift
+
+(the lane lines at SS, then at FF; flat, model, difference in ps)
+
+The transmit path hangs on the early tap, which the skew ECO leaves alone, so its figures equal run11's. The largest other difference is again the late clock-to-output delay of ``status_link_up`` at SS, 528.14 ps flat and 526.24 ps in the model (1.90 ps), whose register now sits on a later branch than in run11.
