@@ -133,7 +133,26 @@ Run12 is run11's build, copied and brought to commit 92e0ece, so that ``make NUM
      - 0
      - 39
 
+Timing sign-off of run12
+------------------------
+
+``signoff run signoff/dss_slice.toml --only timing`` (8 jobs, its own output folder) ran on run12 and passed every check of the group in 30 minutes:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 1183 s
+   PASS  electrical   13 of 13 items passed, 1184 s
+   PASS  slack        39 of 39 items passed, 1185 s
+   PASS  corners      11 of 11 items passed, 1185 s
+   PASS  clocks       10 of 10 items passed, 1774 s
+   PASS  constrained  19 of 19 items passed, 1774 s
+   PASS  sdc          24 of 24 items passed, 1774 s
+   figures: period_ns=0.9042 setup_slack_ns=0.007139 hold_slack_ns=0.005915 timed_endpoints=65915 ...
+   SIGNOFF PARTIAL dss_slice (not signed off): 8 passed; not run: lock, design, bench, ...
+
+Worst slack by the command's own timing: setup +7.1 ps (func, SS, ``u_rb_classifier.u_gold_sequence.product[16]``), hold +5.9 ps at FF. The clocks check, which holds the port registers to their mean arrival and the sinks' clock slew, passes with the slower flavours.
+
 Status
 ------
 
-Run12 has not been through ``make signoff``. The sign-off command's timing checks on it are recorded below if they finished. Until a full ``make signoff`` with the stage passes, the skew row stays in signoff/pending with run12's figures, and release 1.0 remains run11 without the stage.
+Run12 has been through the sign-off command's timing checks only, not through ``make signoff``, so placement, routing, DRC, LVS, power, IR drop, gate-level simulation and the rest were not run on it. Until a full ``make signoff`` with the stage passes, the skew row stays in signoff/pending with run12's figures, and release 1.0 remains run11 without the stage.
