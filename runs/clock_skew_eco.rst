@@ -133,6 +133,11 @@ Run12 is run11's build, copied and brought to commit 92e0ece, so that ``make NUM
      - 0
      - 39
 
+.. figure:: images/routed_run12.png
+   :width: 100%
+
+   Routed layout of run12 (``make routed-image`` on its final GDS). The skew ECO changed no wire, and the hold ECO's 43 delay cells and their nets are too small to show at this scale.
+
 Timing sign-off of run12
 ------------------------
 
