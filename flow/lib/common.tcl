@@ -26,6 +26,15 @@ proc open_stage {name {corners {}}} {
   read_db $::build_dir/$name.odb
 }
 
+# a name that the block does not hold stops the stage with that name
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name in the block"
+  }
+  return $inst
+}
+
 proc save_stage {name} {
   write_db $::build_dir/$name.odb
 }

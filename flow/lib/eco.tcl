@@ -74,8 +74,11 @@ proc path_cells {path} {
   set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
+    if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance in the block drives [get_full_name $pin]"
+    }
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst isDoNotTouch] || [string match *DFF* [$master getName]] ||
         [regexp {^(SDF|ICG|DLL)} [$master getName]]} continue
@@ -100,7 +103,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # one flavour faster; hold is left to the margins of the earlier stages
   foreach name [dict keys $faster] {
-    set inst [$block findInst $name]
+    set inst [find_inst $name]
     set twin [flavour_twin [[$inst getMaster] getName] 1]
     if {$twin eq ""} continue
     $inst swapMaster [$db findMaster $twin]
@@ -135,14 +138,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup_before [worst max]
   set hold_before [worst min]
   foreach name [dict keys $chosen] {
-    set inst [$block findInst $name]
+    set inst [find_inst $name]
     $inst swapMaster [$db findMaster [flavour_twin [dict get $chosen $name] -1]]
   }
   set setup [worst max]
   set hold [worst min]
   if {$setup < min(0.0, $setup_before) || $hold < $hold_before} {
     foreach name [dict keys $chosen] {
-      [$block findInst $name] swapMaster [$db findMaster [dict get $chosen $name]]
+      [find_inst $name] swapMaster [$db findMaster [dict get $chosen $name]]
     }
     puts [format "eco hold round %d: %d swaps taken back, setup would be %.1f ps and hold %.1f ps" $round \
       [dict size $chosen] $setup $hold]

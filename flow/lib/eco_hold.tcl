@@ -38,18 +38,46 @@ foreach corner {slow fast} {
 }
 
 # endpoints that fail hold by less than the margin, kept as pin objects, since names with brackets would read
-# as patterns
+# as patterns; each with the pin that takes the delay cell
 proc hold_endpoints {margin} {
   set endpoints [dict create]
   foreach group $::eco_hold_groups {
     foreach path [find_timing_paths -path_delay min -path_group $group -group_path_count $::eco_path_count \
       -endpoint_path_count 1 -slack_max $margin] {
       set pin [get_property $path endpoint]
-      if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
-      dict set endpoints [get_property $pin full_name] $pin
+      if {[$pin is_top_level_port]} {
+        dict set endpoints [get_full_name $pin] [list $pin [port_load_pin $path]]
+      } elseif {[get_property $pin direction] eq "input"} {
+        dict set endpoints [get_full_name $pin] [list $pin $pin]
+      }
     }
   }
   return $endpoints
+}
+
+# an output port takes its delay cell ahead of its own buffer, which keeps driving the port's load; a port
+# driven by any other cell, or by a buffer with more loads, takes it on the port's net
+proc port_load_pin {path} {
+  set points [get_property $path points]
+  set port [get_property [lindex $points end] pin]
+  if {[llength $points] < 3} {
+    return $port
+  }
+  set driver_pin [get_property [lindex $points end-1] pin]
+  set input_pin [get_property [lindex $points end-2] pin]
+  if {[$driver_pin is_top_level_port] || [$input_pin is_top_level_port]} {
+    return $port
+  }
+  set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+  if {$driver eq "NULL"} {
+    error "eco hold: no instance in the block drives [get_full_name $port]"
+  }
+  set net [[sta::sta_to_db_pin $driver_pin] getNet]
+  if {[regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1 &&
+      [llength [$net getBTerms]] == 1 && [get_cells -of_objects $input_pin] eq [get_cells -of_objects $driver_pin]} {
+    return $input_pin
+  }
+  return $port
 }
 
 proc worst {delay} {
@@ -87,15 +115,27 @@ set inserted 0
 set skipped 0
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   set added 0
-  dict for {name pin} [hold_endpoints $eco_hold_margin_ps] {
+  dict for {name pins} [hold_endpoints $eco_hold_margin_ps] {
+    lassign $pins pin load_pin
     set setup_slack [get_property $pin slack_max]
     if {$setup_slack eq "" || $setup_slack < $eco_hold_setup_reserve_ps + $eco_hold_cell_delay_ps} {
+      puts [format "eco hold %s round %d: %s left, setup slack %s ps" $mode $round $name $setup_slack]
       incr skipped
       continue
     }
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {[$load_pin is_top_level_port]} {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "eco hold: no port $name in the block"
+      }
+      set net [get_nets [[$bterm getNet] getName]]
+      lassign [[[lindex [[$bterm getNet] getITerms] 0] getInst] getLocation] x y
+    } else {
+      set net [get_nets -of_objects $load_pin]
+      lassign [[sta::sta_to_db_pin $load_pin] getAvgXY] found x y
+    }
     set buffer "eco_hold_${mode}_[incr ::eco_hold_count]"
-    insert_buffer -buffer_cell $eco_hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    insert_buffer -buffer_cell $eco_hold_cell -net $net -load_pins $load_pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $buffer -net_name ${buffer}_net
     incr added

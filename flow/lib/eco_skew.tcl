@@ -41,10 +41,7 @@ proc flavour_twin {master step} {
 }
 
 proc swap {name master} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco skew: no instance $name"
-  }
+  set inst [find_inst $name]
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   $inst swapMaster [$::db findMaster $master]
@@ -59,7 +56,7 @@ if {$pass ne "slow"} {
   while {[gets $file line] >= 0} {
     lassign $line name master by
     if {![dict exists $original $name]} {
-      dict set original $name [[[$block findInst $name] getMaster] getName]
+      dict set original $name [[[find_inst $name] getMaster] getName]
     }
     swap $name $master
     lappend swaps [list $name $master $by]
@@ -189,7 +186,7 @@ if {$pass eq "verify"} {
   }
   foreach entry $offered {
     lassign $entry name master
-    set before [[[$block findInst $name] getMaster] getName]
+    set before [[[find_inst $name] getMaster] getName]
     swap $name $master
     set trial_latest [tcl::mathfunc::max {*}[arrivals]]
     set trial_setup [worst_setup]
@@ -270,7 +267,7 @@ for {set round 1} {$round <= $eco_skew_rounds && $early} {incr round} {
   }
   set candidates {}
   dict for {name count} $cover {
-    set master [[[$block findInst $name] getMaster] getName]
+    set master [[[find_inst $name] getMaster] getName]
     if {[flavour_twin $master -1] eq ""} continue
     if {$pass eq "fast" && [lsearch -exact $refused $name] >= 0} continue
     lappend candidates [list $name $count [dict get $depth $name]]
@@ -280,7 +277,7 @@ for {set round 1} {$round <= $eco_skew_rounds && $early} {incr round} {
   set taken 0
   foreach candidate $candidates {
     set name [lindex $candidate 0]
-    set master [[[$block findInst $name] getMaster] getName]
+    set master [[[find_inst $name] getMaster] getName]
     set slower [flavour_twin $master -1]
     set before [cell_latest $late]
     swap $name $slower
