@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release commit
-   The commit tagged ``v1.0``. The release run below was made on a clone at 3aad23b; the tagged commit differs from it only in README.md, doc/ and runs/, which neither the flow nor the sign-off command reads.
+   0206ed2 (also tagged ``v1.0`` where the tag was made; the hash is the reference, since a clone of main carries no tag). The release run below was made on a clone at 3aad23b; the release commit differs from it only in README.md, doc/ and runs/, which neither the flow nor the sign-off command reads.
 
 Run
    run11: stages to detailed routing built with ``make NUM_CORES=8 route`` on a clean clone of 0322df4, then ``make signoff SIGNOFF_ARGS=--record`` at 540470a (every later stage, the views, the sign-off command and the project's own checks; runs/signoff_run11.rst). None of the commits between 0322df4 and 3aad23b changes an input of a flow stage that run11 kept.

@@ -4,7 +4,7 @@ TARWEED-DSS is one slice of a fronthaul test instrument ASIC: an LTE/NR dynamic 
 
 ![routed layout](runs/images/routed.png)
 
-**Release 1.0** (tag `v1.0`, runs/release_1.0.rst): `signoff run signoff/dss_slice.toml --release` on run11 ends in **SIGNOFF PASS** (29 checks passed, 5 not applicable). Run11 is the closure run of the frozen RTL (stages to detailed routing on a clean clone of 0322df4, then `make signoff SIGNOFF_ARGS=--record` at 540470a; runs/signoff_run11.rst). The sign-off command signs the slice off; two of the project's own checks still miss and are listed in `signoff/pending`: the core_clk skew (104.8 ps against 80 ps) and the Liberty view's transmit window (5.60 ps wider than the flat netlist's). Since the release, the flow has a core_clk skew ECO stage and the Liberty models carry the transmit lanes' shared clock point; with them the clock report passes on run12 and the Liberty view check on run11's database, but no full sign-off run has been made with either yet. The table gives each target of the specification against the figure of run11.
+**Release 1.0** (commit 0206ed2, runs/release_1.0.rst): `signoff run signoff/dss_slice.toml --release` on run11 ends in **SIGNOFF PASS** (29 checks passed, 5 not applicable). Run11 is the closure run of the frozen RTL (stages to detailed routing on a clean clone of 0322df4, then `make signoff SIGNOFF_ARGS=--record` at 540470a; runs/signoff_run11.rst). The sign-off command signs the slice off; two of the project's own checks still miss and are listed in `signoff/pending`: the core_clk skew (104.8 ps against 80 ps) and the Liberty view's transmit window (5.60 ps wider than the flat netlist's). Since the release, the flow has a core_clk skew ECO stage and the Liberty models carry the transmit lanes' shared clock point; with them the clock report passes on run12 and the Liberty view check on run11's database, but no full sign-off run has been made with either yet. The table gives each target of the specification against the figure of run11.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
