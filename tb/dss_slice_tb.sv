@@ -26,6 +26,12 @@ module dss_slice_tb;
   localparam real DEFAULT_PHASE_PS = 500.0;
   localparam int SCAN_CYCLES = 24;
   localparam int RETURN_CYCLES = 32;
+  localparam real PI = 3.14159265358979;
+  localparam int RESTART_RESET_CYCLES = 16;
+  localparam int RESTART_IDLE_LINES = 24;
+  localparam int RESTART_QUIET_LINES = 12288;
+  localparam int RESTART_LOCK_LINES = 7168;
+  localparam logic [15:0] RESTART_LEVEL = 16'h0800;
 
   logic        core_clk = 1'b0;
   logic        core_rst_n;
@@ -151,6 +157,16 @@ module dss_slice_tb;
   logic [15:0] status_history [HISTORY];
   int          figure_value = -1;
 
+  // core reset followed by RUN long before the next marker
+  logic [31:0] restart_ctrl [$];
+  logic [15:0] restart_payload [$];
+  int          restart_start = -1;
+  int          restart_run_line = 0;
+  int          restart_marker_line = 0;
+  bit          restart_run_checked = 1'b0;
+  int          early_locks = 0;
+  int          nr_lock_line = -1;
+
   // both resets fall just after time 0, so their synchronizers see an edge from a random start
   logic power_up = 1'b1;
 
@@ -199,6 +215,8 @@ module dss_slice_tb;
   function automatic logic [159:0] stream_word(input int line);
     if (line < line_count)
       return lanes[line];
+    if (restart_start >= 0 && line >= restart_start)
+      return {restart_ctrl[line - restart_start], {8{RESTART_LEVEL}}};
     return {SYNC_WORD, 128'h0};
   endfunction
 
@@ -304,6 +322,108 @@ module dss_slice_tb;
     $display("case %s: %0d lines, %0d idle periods, %0d events, %0d frames, phase %0.0f ps, core_clk %0.4f ns",
              case_name, line_count, tail_lines, event_count, frame_count, phase_ps, core_period);
     ok = 1'b1;
+  endtask
+
+  // core reset, then RUN long before the next marker
+  task automatic add_packet(input logic [15:0] header);
+    logic [15:0] words [$];
+    logic [15:0] crc = 16'hFFFF;
+
+    words.push_back(header);
+    words.push_back(16'(restart_payload.size()));
+    foreach (restart_payload[i])
+      words.push_back(restart_payload[i]);
+    foreach (words[i])
+      crc = crc16_halfword(crc, words[i]);
+    words.push_back(crc);
+    foreach (words[i])
+      restart_ctrl.push_back({5'b0, 1'b1, i == 0, 9'b0, words[i]});
+    restart_payload.delete();
+  endtask
+
+  task automatic add_register_write(input logic [15:0] address, input logic [15:0] value);
+    restart_payload.push_back(address);
+    restart_payload.push_back(value);
+    add_packet(16'h1000);
+  endtask
+
+  task automatic plan_restart();
+    real angle;
+
+    // the samples are a constant, so every prefix correlates at any timing
+    restart_start = stream_lines;
+    if (event_count >= MAX_EVENTS) begin
+      fail_check("no event entry left for the core reset before RUN");
+      return;
+    end
+    events[event_count] = {32'(restart_start), 8'd2, 8'd13, 16'(RESTART_RESET_CYCLES)};
+    event_count++;
+    repeat (RESTART_IDLE_LINES)
+      restart_ctrl.push_back(SYNC_WORD);
+
+    // frames on command only, all three tables, then RUN
+    add_register_write(16'd6, 16'd0);
+    for (int target = 0; target < 3; target++) begin
+      for (int w = 0; w < 256; w++) begin
+        case (target)
+          0: angle = 2.0 * PI * w / 256.0;
+          1: angle = 2.0 * PI * w / 1024.0;
+          default: angle = 2.0 * PI * (w + 1) / 2048.0;
+        endcase
+        restart_payload.push_back(16'(int'(32767.0 * $cos(angle))));
+        restart_payload.push_back(16'(int'(32767.0 * $sin(angle))));
+      end
+      add_packet({4'd2, 4'(target), 8'h00});
+    end
+    add_register_write(16'd0, 16'h00F1);
+    restart_run_line = restart_start + restart_ctrl.size() - 1;
+
+    // more than ten NR symbols without a marker, then a marker and time for every NR tracker to lock
+    repeat (RESTART_QUIET_LINES)
+      restart_ctrl.push_back(SYNC_WORD);
+    restart_marker_line = restart_start + restart_ctrl.size();
+    restart_ctrl.push_back(32'h8000_0000);
+    repeat (RESTART_LOCK_LINES)
+      restart_ctrl.push_back(SYNC_WORD);
+    stream_lines += restart_ctrl.size();
+    $display("core reset at line %0d, RUN at line %0d, first marker at line %0d",
+             restart_start, restart_run_line, restart_marker_line);
+  endtask
+
+  // no tracker runs before the first marker after the core reset, and every NR tracker locks after it
+  task automatic watch_restart();
+    if (restart_start < 0 || core_holds > 0 || driven_line < restart_start
+        || core_release_cycle < line_start_cycle[restart_start])
+      return;
+
+    if (completed_line < restart_marker_line) begin
+      if ({status_lte_locked, status_nr_locked} !== '0) begin
+        if (early_locks < 4)
+          report_failure($sformatf("at cycle %0d, line %0d, before the first marker after the core reset: status_lte_locked %b status_nr_locked %b",
+                                   cycle, completed_line, status_lte_locked, status_nr_locked));
+        early_locks++;
+      end
+      if (!restart_run_checked && completed_line == restart_marker_line - 1) begin
+        restart_run_checked = 1'b1;
+        check(status_running === 1'b1 && status_table_valid === 3'b111,
+              $sformatf("just before the marker at line %0d status_running is %b and status_table_valid %b, expected 1 and 111",
+                        restart_marker_line, status_running, status_table_valid));
+      end
+    end else if (nr_lock_line < 0 && status_nr_locked === 4'hF) begin
+      nr_lock_line = completed_line;
+      $display("note: every NR tracker locked %0d lines after the marker at line %0d", nr_lock_line - restart_marker_line,
+               restart_marker_line);
+    end
+  endtask
+
+  task automatic restart_checks();
+    check(early_locks == 0,
+          $sformatf("trackers were locked in %0d cycles after the core reset at line %0d and before the first marker at line %0d",
+                    early_locks, restart_start, restart_marker_line));
+    check(restart_run_checked, "the stream ended before the marker after the core reset");
+    check(nr_lock_line >= 0,
+          $sformatf("status_nr_locked is %b at the end, %0d lines after the marker at line %0d, expected 1111",
+                    status_nr_locked, RESTART_LOCK_LINES, restart_marker_line));
   endtask
 
   // subframe starts and strobe phase
@@ -1045,6 +1165,8 @@ module dss_slice_tb;
       end
       check_sums();
       check_probe();
+      if (restart_start >= 0)
+        restart_checks();
     end
   endtask
 
@@ -1079,6 +1201,7 @@ module dss_slice_tb;
       decode_lines(1'b0);
       dispatch_events();
       watch_status();
+      watch_restart();
       receive_tx();
     end
   end
@@ -1086,6 +1209,8 @@ module dss_slice_tb;
   task automatic run_case();
     real stream_time;
 
+    if (case_name == "core_reset")
+      plan_restart();
     plan_stream();
     core_release_at.push_back(INITIAL_RESET_CYCLES);
     core_release_cycle = INITIAL_RESET_CYCLES;
