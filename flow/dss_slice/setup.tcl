@@ -138,6 +138,7 @@ set rx_lane_delay_buffer BUFx2_ASAP7_75t_R
 set rx_lane_ports {rx_data[0] rx_data[1] rx_data[2] rx_data[3] rx_ctrl}
 set tx_tap_buffer BUFx12f_ASAP7_75t_L
 set tx_lane_ports {tx_data[0] tx_data[1] tx_fclk}
+set forwarded_lane_data {tx_data[0] tx_data[1]}
 set tx_lane_inverter INVx2_ASAP7_75t_L
 set tx_lane_buffer BUFx4f_ASAP7_75t_L
 set tx_lane_side_buffer BUFx2_ASAP7_75t_L

@@ -3,6 +3,7 @@ set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 suppress_message STA 1212
 
 proc read_kit {{corners {}}} {
+  set ::stage_corners $corners
   read_lef $::tech_lef
   foreach lef [concat $::cell_lefs $::macro_lefs] {
     read_lef $lef
@@ -47,7 +48,43 @@ proc read_constraints {mode} {
   }
 }
 
-proc report_stage {name} {
+# the tx lanes are left out of sessions that time them wrongly and are timed a corner at a time instead. While
+# clocks are ideal, tx_fclk misses its divider's delay, and with both corners loaded the timer takes tx_fclk's
+# source latency from the other corner (the fast edge against slow data at setup, the slow edge at hold).
+proc hold_back_forwarded_lanes {} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength $::stage_corners] < 2} return
+  set_false_path -to [get_ports $::forwarded_lane_data]
+}
+
+# tx lane slack, a session for each corner
+proc forwarded_lane_slacks {name parasitics} {
+  set setup {}
+  set hold {}
+  set tns 0.0
+  foreach corner {slow fast} {
+    set ::env(LANE_STAGE) $name
+    set ::env(LANE_CORNER) $corner
+    set ::env(LANE_PARASITICS) $parasitics
+    set log [exec openroad -exit -no_splash -threads $::env(NUM_CORES) flow/lib/lane_slack.tcl 2>@1]
+    foreach line [split $log \n] {
+      if {[regexp {^lane_slack max (.*)$} $line -> slacks]} {
+        lappend setup {*}$slacks
+        foreach slack $slacks {
+          set tns [expr {$tns + min($slack, 0.0)}]
+        }
+      }
+      if {[regexp {^lane_slack min (.*)$} $line -> slacks]} {
+        lappend hold {*}$slacks
+      }
+    }
+  }
+  if {![llength $setup] || ![llength $hold]} {
+    error "no tx lane slack from $name"
+  }
+  return [list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold] $tns]
+}
+
+proc report_stage {name {lanes {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
@@ -81,6 +118,9 @@ proc report_stage {name} {
     }
   }
   set l_area [expr {$l_area / $dbu / $dbu}]
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  lassign [expr {[llength $lanes] ? $lanes : [list $setup $hold 0.0]}] lane_setup lane_hold lane_tns
   set report [open $::build_dir/$name.rpt w]
   foreach line [list \
     [format "cells %d" $cells] \
@@ -89,11 +129,17 @@ proc report_stage {name} {
     [format "macro_area_um2 %.1f" $macro_area] \
     [format "l_area_um2 %.1f" $l_area] \
     [format "utilization_l %.3f" [expr {($cell_area + $macro_area) / $l_area}]] \
-    [format "setup_wns_ps %.1f" [sta::worst_slack -max]] \
-    [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]] \
-    [format "hold_wns_ps %.1f" [sta::worst_slack -min]]] {
+    [format "setup_wns_ps %.1f" [expr {min($setup, $lane_setup)}]] \
+    [format "setup_tns_ps %.1f" [expr {[sta::total_negative_slack -max] + $lane_tns}]] \
+    [format "hold_wns_ps %.1f" [expr {min($hold, $lane_hold)}]]] {
     puts $report $line
     puts "$name: $line"
+  }
+  if {[llength $lanes]} {
+    foreach line [list [format "tx_setup_wns_ps %.1f" $lane_setup] [format "tx_hold_wns_ps %.1f" $lane_hold]] {
+      puts $report $line
+      puts "$name: $line"
+    }
   }
   close $report
 }

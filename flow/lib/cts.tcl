@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 open_stage 3_place {slow fast}
 read_constraints func
+hold_back_forwarded_lanes
 set_dont_use $dont_use_cells
 
 # clock tree
@@ -13,6 +14,7 @@ save_stage 4_1_tree
 # port budgets count from the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_constraints func
+hold_back_forwarded_lanes
 estimate_parasitics -placement
 report_clock_latency -clocks [get_clocks {core_clk rx_fclk}] > $build_dir/4_1_tree_latency.rpt
 report_checks -path_delay max -group_path_count 5 -format end > $build_dir/4_1_tree_paths.rpt
@@ -60,10 +62,9 @@ foreach db_net [[ord::get_db_block] getNets] {
   }
 }
 puts "clock nets with the trunk rule: $trunk_nets"
-report_stage 4_cts
+save_stage 4_cts
+report_stage 4_cts [forwarded_lane_slacks 4_cts placement]
 report_clock_latency -clocks [get_clocks {core_clk rx_fclk}] > $build_dir/4_cts_latency.rpt
 report_clock_skew -setup >> $build_dir/4_cts_latency.rpt
 report_checks -path_delay max -group_path_count 5 -format end > $build_dir/4_cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $build_dir/4_cts_paths.rpt
-report_checks -path_delay min_max -to [get_ports tx_data*] -fields {slew cap} > $build_dir/4_cts_tx.rpt
-save_stage 4_cts

@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 open_stage 5_5_eco {slow fast}
 set ::clock_tree_built 1
 read_constraints func
+hold_back_forwarded_lanes
 
 # fill every row
 filler_placement $fill_cells
@@ -42,7 +43,7 @@ write_spef $build_dir/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
-report_stage 6_final
+report_stage 6_final [forwarded_lane_slacks 6_final spef]
 report_checks -path_delay max -group_path_count 5 -format end > $build_dir/6_final_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $build_dir/6_final_paths.rpt
 report_clock_latency -clocks [get_clocks {core_clk rx_fclk}] > $build_dir/6_final_latency.rpt

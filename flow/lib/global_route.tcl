@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 open_stage 4_2_shift {slow fast}
 set ::clock_tree_built 1
 read_constraints func
+hold_back_forwarded_lanes
 set_dont_use $dont_use_cells
 
 # global route
@@ -24,7 +25,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 puts "global route repair: [expr {[clock seconds] - $started}] s"
-report_stage 5_1_grt
+save_stage 5_1_grt
+report_stage 5_1_grt [forwarded_lane_slacks 5_1_grt global_routing]
 report_checks -path_delay max -group_path_count 5 -format end > $build_dir/5_1_grt_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $build_dir/5_1_grt_paths.rpt
-save_stage 5_1_grt

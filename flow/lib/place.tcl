@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/scan.tcl
 open_stage 2_floorplan
 read_constraints func
+hold_back_forwarded_lanes
 set_dont_use $dont_use_cells
 
 # global placement
