@@ -32,7 +32,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/lib/place.tcl flow/lib
 	$(FLOW_ENV) $(OPENROAD) flow/lib/place.tcl > $(FLOW_LOGS)/3_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_place.log; exit 1)
 	cat $(FLOW_DIR)/3_place.rpt
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc flow/lib/lane_slack.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/lib/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 || (tail -20 $(FLOW_LOGS)/4_cts.log; exit 1)
 	cat $(FLOW_DIR)/4_cts.rpt
 
@@ -40,7 +40,7 @@ $(FLOW_DIR)/4_2_shift.odb: $(FLOW_DIR)/4_cts.odb flow/lib/shift_hold.tcl constra
 	$(FLOW_ENV) $(OPENROAD) flow/lib/shift_hold.tcl > $(FLOW_LOGS)/4_2_shift.log 2>&1 || (tail -20 $(FLOW_LOGS)/4_2_shift.log; exit 1)
 	grep -A3 "worst slack" $(FLOW_LOGS)/4_2_shift.log
 
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_2_shift.odb flow/lib/global_route.tcl
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_2_shift.odb flow/lib/global_route.tcl flow/lib/lane_slack.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/lib/global_route.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_1_grt.log; exit 1)
 	grep -A12 "Final congestion report" $(FLOW_LOGS)/5_1_grt.log
 	cat $(FLOW_DIR)/5_1_grt.rpt
@@ -85,7 +85,7 @@ $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_4_eco_route.odb flow/lib/eco.tcl flow/lib
 	ECO_SOURCE=5_4_eco_route ECO_TARGET=5_5_eco $(FLOW_ENV) $(OPENROAD) flow/lib/eco_apply.tcl >> $(FLOW_LOGS)/5_5_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_5_eco.log; exit 1)
 	grep "^eco" $(FLOW_LOGS)/5_5_eco.log
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_5_eco.odb flow/lib/final.tcl
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_5_eco.odb flow/lib/final.tcl flow/lib/lane_slack.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/lib/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_final.log; exit 1)
 	cat $(FLOW_DIR)/6_final.rpt
 
