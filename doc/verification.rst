@@ -103,8 +103,8 @@ Cases
      - ``rx_rst_n`` in mid-packet, between two AxCs' window ends, and released while ``rx_fclk`` is stopped, then a packet in the first period after it
    * - ``core_reset``
      - 303
-     - 1.31 ms
-     - ``core_rst_n`` with an LTE symbol open in the classifier, stale buffer contents, the frame after the reset
+     - 1.99 ms
+     - ``core_rst_n`` with an LTE symbol open in the classifier, stale buffer contents, the frame after the reset. Then, on constant samples that the testbench adds after the case's stream, a core reset of 16 cycles, the three tables loaded again and RUN set 12,288 samples before the next marker. No tracker may lock before that marker, and every NR tracker must lock within 7,168 samples after it.
    * - ``both_resets``
      - 404
      - 1.18 ms
@@ -154,94 +154,139 @@ The cross-map meeting is the one that needs a count already in the word. The fra
 Results
 -------
 
-The run figures are from the sign-off command's bench group at commit 3eacb4a (``signoff run signoff/dss_slice.toml --only lock,design,bench,coverage -j 4 --out build/signoff/bench``). The times are the simulators' wall times on a shared machine, 367 s for the twelve runs, and the probe counts are those that the runs print.
+The table gives ``make bench`` at commit d9a97e9, which holds the frozen RTL (rtl/ is unchanged since 028a055) and the current testbench and cases. Every run ends in ``BENCH PASS``, and the check counts and probe meetings are those that each log prints.
+
+The times are from the sign-off command's bench group on the same files (``signoff run signoff/dss_slice.toml --only lock,design,bench,coverage -j 4``), as Verilator reports them in each run's log. That run passed bench with 17 of 17 items and coverage with 3 of 3, at 98.56% of the lines (1,710 of 1,735) and 96.99% of the branches (839 of 865). Its ``open_slot`` run includes the test-mode clock check and passed 28 checks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 42
+   :widths: 24 10 14 30 22
 
-   * - Run
+   * - Case
      - Result
-     - Time
+     - Checks passed
      - Probe meetings (same map, other map)
-   * - ``case=workload``
+     - Time in the sign-off run
+   * - ``workload``
      - pass
-     - 39 s
+     - 33
      - 0, 0
-   * - ``case=rx_reset``
+     - 25.1 s
+   * - ``rx_reset``
      - pass
-     - 28 s
+     - 42
      - 0, 0
-   * - ``case=core_reset``
+     - 16.8 s
+   * - ``core_reset``
      - pass
-     - 24 s
+     - 41
      - 0, 0
-   * - ``case=both_resets``
+     - 20.0 s
+   * - ``both_resets``
      - pass
-     - 21 s
+     - 215
      - 0, 0
-   * - ``case=tables``
+     - 12.2 s
+   * - ``tables``
      - pass
-     - 24 s
+     - 34
      - 0, 0
-   * - ``case=unlocked``
+     - 16.3 s
+   * - ``unlocked``
      - pass
-     - 21 s
+     - 25
      - 0, 0
-   * - ``case=weak_interleaved``
+     - 11.8 s
+   * - ``weak_interleaved``
      - pass
-     - 21 s
+     - 25
      - 0, 0
-   * - ``case=offsets``
+     - 12.7 s
+   * - ``offsets``
      - pass
-     - 21 s
+     - 25
      - 0, 0
-   * - ``case=open_slot,test_clocks``
+     - 14.4 s
+   * - ``open_slot``
      - pass
-     - 27 s
+     - 25
      - 0, 0
-   * - ``case=dss_traffic``
+     - 19.4 s (with ``+test_clocks``)
+   * - ``dss_traffic``
      - pass
-     - 48 s
+     - 72
      - 0, 0
-   * - ``case=ecc_inject``
-     - fail
-     - 41 s
-     - 0, 0
-   * - ``case=r12_collision``
+     - 27.3 s
+   * - ``ecc_inject``
      - pass
-     - 52 s
+     - 51
+     - 0, 0
+     - 25.1 s
+   * - ``r12_collision``
+     - pass
+     - 990
      - 1, 1
+     - 32.5 s
 
-``ecc_inject`` passes its error and status checks and fails at its end: after the core reset, with no marker, the slice sends a frame at sample 2,048 of the second subframe that the free-running sample count starts (``BENCH FAIL frame 3 begun at cycle 2456600 is beyond the 3 expected``). The Interface starts a frame when the timeline reaches sample 2,048, and the timeline is valid only from a marker, so the reference model sends none. The coverage check does not run while a bench run fails.
+``workload`` prints ``FIGURE axc_symbols_per_ms 42``, which meets the specification's minimum of 42. In ``core_reset`` every NR tracker locked 5,560 samples after the marker that follows its last core reset.
 
 Before the corrected-error status reached the design, ``ecc_inject`` failed on that status as intended: bit 15 of word 3 and ``status_ecc_corrected`` stayed 0 after the single errors.
 
 Mutants
 ~~~~~~~
 
-The last full mutant run is that of commit d2d5f56 (``--only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mutants``). It caught 28 of the 30 mutants drawn over all modules and 18 of the 20 in control logic, against bars of 26 and 14, with 97.98% of the lines and 96.30% of the branches covered. Its survivors, and what followed:
+The last mutant check of the sign-off command is that of run11 (``make signoff`` at 540470a, the run record "Sign-off of run11"). It ran on the frozen RTL with the testbench as it stood before the core reset at the end of ``core_reset`` was added.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 62
+   :widths: 20 20 34 12 14
 
-   * - Survivor
-     - Test
-   * - ``occ_accum``, technology compare of the update stage held true (survived before ``r12_collision``)
-     - caught by ``r12_collision`` in that run
-   * - ``secded_encode``, a check bit held at 1 (survived before the corrected-error status)
-     - caught by ``open_slot`` in that run
+   * - Draw
+     - Caught
+     - Replaced
+     - Survivors
+     - Bar
+   * - all modules
+     - 29 of 30 (96.7%)
+     - 1 set aside by rule and redrawn (a twiddle table's chip enable held at 1)
+     - 1
+     - 85%
+   * - control logic
+     - 20 of 20 (100%)
+     - 1 proved equivalent
+     - 0
+     - 70%
+
+The survivor is the ``complex_multiplier`` mutant in which bit 0 of the constant operand of ``first ^ second`` in ``level_six`` of the W2048 rotator is inverted. No port shows it (the document Design review, section "Mutants that no port shows").
+
+Earlier runs left the mutants below alive, and a case or the design was changed for each. In run11 each was caught by the case given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Mutant
+     - Caught in run11 by
+   * - ``occ_accum``, technology compare of the update stage held true
+     - ``r12_collision``
+   * - ``secded_encode``, a check bit held at 1
+     - ``open_slot``
    * - ``rb_engine``, bit 3 of ``last_slot`` held at 1
-     - ``open_slot`` now leaves a slot with counts open; in a scratch copy of the RTL with the change, the run fails on LTE words of its first frame
+     - ``open_slot``
    * - ``cp_tracker``, the miss count of the NR tracker of AxC 2 not incremented
-     - ``dss_traffic`` now ends with AxC 2 losing its signal; with the change in the NR trackers of a scratch copy, the lock flag of AxC 2 stays 1 and the run fails
+     - ``dss_traffic``, after AxC 2 loses its signal
    * - ``ctrl_decode``, ``timeline_valid`` not cleared by the core reset
-     - not caught. The end of ``ecc_inject`` was meant for it, but the slice as it stands already sends the frame that the change would cause. A core reset followed by RUN long before the next marker, with the trackers steering from the stale timeline, would show it.
-   * - ``complex_multiplier``, bit 0 of a constant operand of the last carry-save level in the W2048 rotator
-     - no port shows it (the document Design review, section "Mutants that no port shows")
+     - ``ecc_inject``, by the frame that would start after its core reset
 
-The two new kills were checked by hand in scratch copies of the RTL, not by a mutant run of the sign-off command, which does not run while ``ecc_inject`` fails.
+The ``timeline_valid`` mutant is caught at the end of ``ecc_inject`` only through the framer, which sends no frame without a valid timeline. Since d9a97e9, the core reset at the end of ``core_reset`` catches it at the trackers as well. With ``timeline_valid`` left at 1 through the reset, the trackers run on the stale timeline as soon as RUN is set and lock on the constant samples before the marker. In a scratch copy of d9a97e9 with ``rst`` removed from the clear of ``timeline_valid`` in ``ctrl_decode``, ``core_reset`` failed with all four NR trackers locked at line 46,768 of the stream, before the marker at line 53,994:
+
+.. code-block:: text
+
+   BENCH FAIL trackers were locked in 260123 cycles after the core reset at line 40127 and before the first marker at line 53994
+   40 passed, 1 failed
+   BENCH FAIL
+
+On the frozen RTL the case passed 41 checks (the table above). No mutant check of the sign-off command has run with this test yet.
 
 Misses and open points
 ----------------------
@@ -275,8 +320,7 @@ Further open points:
 
 - In ``r12_collision`` the meeting on one map falls on a word that the frame before had cleared, so a clear that failed to empty the word under the increment would give the same count. Both meetings with an earlier count in the word need a third subframe (about 3.2 ms of traffic) or two meetings in one frame, which the timing of this seed does not allow.
 - The timing of ``r12_collision`` rests on the RTL as it stood at the measurement. A change of the accumulator, classifier or framer timing has to be followed by a new ``+map_log`` run.
-- ``ecc_inject`` fails on the frame that the slice sends after a core reset without a marker (above).
-- The twelve runs take 367 s in all, well above the 40 s that the sign-off command recommends for gate-level simulation and mutants. The longest, ``r12_collision``, takes 52 s of the 150 s that a run is allowed, and up to about 100 s on a loaded machine.
+- In the sign-off run of the results the twelve runs took 234 s in all, well above the 40 s that the sign-off command recommends for gate-level simulation and mutants. The longest, ``r12_collision``, took 32.5 s of the 150 s that a run is allowed. The cases are not shortened, because a shorter case gives fewer frames from the model, and each frame is checked word by word. The figure of ``workload`` comes from the last of its three frames, the endings of ``dss_traffic`` and ``ecc_inject`` are what catch the miss-count and ``timeline_valid`` mutants, and the timing of ``r12_collision`` is set to the cycle.
 - ``make bench`` runs ``open_slot`` without ``+test_clocks``; the sign-off bench runs it with.
 - A bench case with a marker that restarts the timeline at a lower subframe number (review case S8), and one with a marker in mid-subframe while the trackers are locked, were not added, since the bench has no run left.
 - The map probe finds the occupancy maps by the instance path ``occ_accum`` and counts only under Verilator; the four-state check under Icarus does not use it.
