@@ -325,14 +325,52 @@ puts "clock gates: [llength $gates] to $clock_gate_tree_cell, $clones clones, at
 # the tree builder roots a tree at the middle of its sinks, so one tree over the L ran from the pin down to the
 # bend and back up into the arm, through nine stages; the trunk now feeds one tree for each part of the L
 # (arm, upper leg, lower leg) through a spine of two buffers, each tree rooted in its own part
-proc clear_spot {x y} {
+# the whole cell, two sites clear of macros, blockages, taps and end caps, lies on rows
+proc fixed_boxes {} {
+  if {[info exists ::clock_fixed_boxes]} {
+    return $::clock_fixed_boxes
+  }
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIXED FIRM LOCKED}} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set ::clock_fixed_boxes $boxes
+  return $boxes
+}
+
+proc spot_free {x y orient master} {
+  set x1 [expr {$x + [$master getWidth]}]
+  set y1 [expr {$y + [$master getHeight]}]
+  set margin [expr {2 * [[lindex [[ord::get_db_block] getRows] 0] getSpacing]}]
+  if {![inside_core $x $y] || ![inside_core [expr {$x1 - 1}] [expr {$y1 - 1}]]} {
+    return 0
+  }
+  foreach box [fixed_boxes] {
+    lassign $box bx0 by0 bx1 by1
+    if {$x < $bx1 + $margin && $x1 > $bx0 - $margin && $y < $by1 && $y1 > $by0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc clear_spot {x y master} {
   set step [expr {round(2.0 * $::dbu)}]
   for {set ring 0} {$ring < 40} {incr ring} {
     foreach {dx dy} {0 0 0 -1 0 1 -1 0 1 0} {
       set px [expr {$x + $dx * $ring * $step}]
       set py [expr {$y + $dy * $ring * $step}]
-      if {[inside_core $px $py]} {
-        return [site_at $px $py]
+      if {![inside_core $px $py]} continue
+      lassign [site_at $px $py] sx sy orient
+      if {[spot_free $sx $sy $orient $master]} {
+        return [list $sx $sy $orient]
       }
     }
   }
@@ -340,10 +378,12 @@ proc clear_spot {x y} {
 }
 
 proc place_firm {inst x y} {
-  lassign [clear_spot $x $y] x y orient
+  lassign [clear_spot $x $y [$inst getMaster]] x y orient
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
+  lappend ::clock_fixed_boxes [list $x $y [expr {$x + [[$inst getMaster] getWidth]}] \
+    [expr {$y + [[$inst getMaster] getHeight]}]]
 }
 
 set die [$block getDieArea]
