@@ -400,3 +400,25 @@ Views of run12
 (the lane lines at SS, then at FF; flat, model, difference in ps)
 
 The transmit path hangs on the early tap, which the skew ECO leaves alone, so its figures equal run11's. The largest other difference is again the late clock-to-output delay of ``status_link_up`` at SS, 528.14 ps flat and 526.24 ps in the model (1.90 ps), whose register now sits on a later branch than in run11.
+
+Views of run13
+--------------
+
+``make signoff`` of run13 (a clean checkout of commit 7df06e0, runs/signoff_run13.rst) built the views of its final database and ran their checks, 4 threads, beside the sign-off command.
+
+.. code-block:: text
+
+   views: build/dss_slice/views/dss_slice.lef, 83 pins, obstructions on M1 M2 M3 M4 M5 M6 M7 M8 M9
+   views: tx arcs from tx_launch_clock at tx_clock_leaf_tap/Y, 103.10 ps late
+   views: tx arcs from tx_launch_clock at tx_clock_leaf_tap/Y, 96.31 ps early
+   tx_data[0]   lane_minus_clock tx_fclk  max      -2.53     -3.77   -1.24  pass
+   tx_data[1]   lane_minus_clock tx_fclk  max      -2.3      -3.53   -1.23  pass
+   tx_data[0]   lane_minus_clock tx_fclk  max      -0.68     -0.94   -0.26  pass
+   tx_data[1]   lane_minus_clock tx_fclk  max      -0.62     -0.87   -0.25  pass
+   LEF CHECK PASS
+   LIBERTY CHECK PASS: every figure within 2.0 ps or 2.0%
+   SDC CHECK PASS: PASS func, PASS shift
+
+(the tx arc lines at SS; the lane lines at SS, then at FF; flat, model, difference in ps)
+
+The model's transmit window lies within 1.24 ps of the flat netlist's at SS and 0.26 ps at FF. The largest other difference is the late clock-to-output delay of ``status_ecc_error`` at SS, 597.82 ps flat and 595.84 ps in the model (1.98 ps), and of ``status_lte_locked[3]`` at FF (1.72 ps).
