@@ -286,7 +286,7 @@ The ``timeline_valid`` mutant is caught at the end of ``ecc_inject`` only throug
    40 passed, 1 failed
    BENCH FAIL
 
-On the frozen RTL the case passed 41 checks (the table above). No mutant check of the sign-off command has run with this test yet.
+On the frozen RTL the case passed 41 checks (the table above). The mutant check of run13 (``make signoff`` on a clean checkout of 7df06e0, runs/signoff_run13.rst) caught 29 of 30 mutants over all modules and 20 of 20 in control logic, with the same survivor and the same mutant set aside as run11, and the ``timeline_valid`` mutant (number 95, ``rst`` stuck at 0 in ``rst || link_lost``) was caught by ``core_reset``.
 
 Misses and open points
 ----------------------
