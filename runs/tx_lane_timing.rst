@@ -87,4 +87,35 @@ The changed scripts were run as report sessions on run12's databases. No stage w
 
 The worst paths of the other groups (core_clk, rx_fclk and the scan output's path delay) are the same endpoints with the same slack as before at each stage. Setup TNS at ``5_1_grt`` goes from -235.7 to -11.6 ps, and at ``4_cts`` from -231.5 to -9.3 ps.
 
-Not checked: no stage has been rebuilt with the change, so the effect on repair after the tree and at global routing, and on timing-driven placement, is not yet known. The ECO stages already pick core_clk and rx_fclk paths only. Each stage report now opens the saved database twice more, which adds a few minutes.
+The ECO stages already pick core_clk and rx_fclk paths only. Each stage report now opens the saved database twice more, which adds a few minutes.
+
+In run13
+--------
+
+Run13 (a clean checkout of 7df06e0 through ``make signoff``, runs/signoff_run13.rst) is the first build with the lanes held out from placement on. Placement moved with it (92,477 cells against run11's 92,462), and its first attempt showed that the clock spine's buffers had been placed by their corner point alone (runs/signoff_run13.rst, "The first attempt"). The stage reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - hold WNS
+     - tx setup / hold at SS
+   * - ``4_cts``
+     - -1.8 ps
+     - -11.9 ps
+     - 9.0 / 8.0 ps
+   * - ``5_1_grt``
+     - -1.8 ps
+     - 7.1 ps
+     - 8.9 / 7.1 ps
+   * - ``6_final``
+     - 9.6 ps
+     - 7.0 ps
+     - 9.6 / 7.2 ps
+   * - sign-off on ``6_final``, SS
+     - 9.6 ps
+     - 7.2 ps
+     - 9.6 / 7.2 ps
+
+The final report's lanes equal sign-off's at SS to 0.1 ps.
