@@ -1834,7 +1834,7 @@ runs/lane_skew.rst is written from ``scripts/clock_report.tcl`` on the final dat
 Figures of the closure run
 --------------------------
 
-The figures below come from the final database of run11 (commit 540470a), with the parasitics extracted from its layout (``make signoff``, runs/signoff_run11.rst).
+The figures below come from the final database of run13 (a clean checkout of commit 7df06e0 through ``make signoff``), with the parasitics extracted from its layout (runs/signoff_run13.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1845,60 +1845,48 @@ The figures below come from the final database of run11 (commit 540470a), with t
      - FF
      - Limit
    * - core_clk insertion, latest register
-     - 346.5 ps
-     - 257.3 ps
+     - 339.2 ps
+     - 253.3 ps
      - 350 ps
    * - core_clk skew
-     - 104.8 ps
-     - 92.9 ps
+     - 72.5 ps
+     - 73.2 ps
      - 80 ps
    * - rx_fclk insertion and skew at the capture flip-flops
-     - 61.7 ps, 0.9 ps
-     - 35.8 ps, 0.9 ps
+     - 61.8 ps, 1.4 ps
+     - 36.0 ps, 1.4 ps
      - 350 ps, 80 ps
    * - receive lanes, data delay less clock insertion, worst lane
-     - -13.1 ps
-     - -11.4 ps
+     - -12.7 ps
+     - -11.1 ps
      - ±50 ps
    * - tx_fclk insertion at its pin
-     - 255.9 ps
-     - 141.7 ps
+     - 257.1 ps
+     - 142.1 ps
      - 420 ps
    * - transmit lanes less tx_fclk at the pins, worst lane
-     - -11.9 ps
-     - -3.7 ps
+     - -12.7 ps
+     - -4.1 ps
      - ±50 ps
-   * - current per rail, VDD and VSS (estimate)
-     - 158.3 mW in all at the workload, about 226 mA a rail at 0.7 V (estimate)
+   * - power at the workload (estimate)
+     - 158.2 mW in all, about 226 mA a rail at 0.7 V
      - 
      - 
    * - static drop per rail, VDD and VSS (estimate)
-     - 2.39% on VDD, 2.62% on VSS (sign-off ir, run11)
+     - 2.38% on VDD, 2.61% on VSS (sign-off ir)
      - 
      - 3%
    * - largest difference between the Liberty models and the flat netlist, transmit window aside
-     - 1.90 ps (``status_link_up``)
-     - within tolerance
+     - 1.98 ps (``status_ecc_error``)
+     - 1.72 ps (``status_lte_locked[3]``)
      - 2 ps or 2%
    * - transmit window of the Liberty models against the flat netlist
-     - 1.14 ps narrower (models of commit a3b4454 on run11; 5.60 ps wider before the internal pin)
-     - 0.26 ps narrower (2.99 ps wider before)
+     - 1.24 ps narrower
+     - 0.26 ps narrower
      - 2 ps or 2%
    * - LEF and SDC checks
      - pass
      - 
      - pass
 
-Open misses
------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Miss
-     - State
-   * - core_clk skew
-     - 104.8 ps at SS and 92.9 ps at FF against 80 ps in run11. The chip's clock balancing sees the spread of the slice's core_clk registers. The skew ECO stage that followed the release gives 78.1 ps and 75.3 ps (run12), which has not yet been through a full sign-off run (runs/clock_skew_eco.rst).
-   * - sign-off
-     - every check of the sign-off command passes on run11, and the release run ends in SIGNOFF PASS (runs/release_1.0.rst); the miss above is one of the project's own checks
+Every check of the sign-off command passes on run13 and every one of the project's own checks passes. No miss is open.
