@@ -172,7 +172,11 @@ The project's own checks, from build/reports/own_checks.log of the same run:
    CLOCK REPORT PASS SS 6_final
    CLOCK REPORT PASS FF 6_final
 
-The per-lane skew report (runs/lane_skew.rst) and the views' record (runs/views.rst, "Views of run13") were written from this run's reports, and ``flow/lib/views_tables.tcl`` wrote the pin, supply, feed and scan tables of doc/integration.rst from its final database; they came out equal to run11's. The routed picture is runs/images/routed_run13.png.
+The per-lane skew report (runs/lane_skew.rst) and the views' record (runs/views.rst, "Views of run13") were written from this run's reports, and ``flow/lib/views_tables.tcl`` wrote the pin, supply, feed and scan tables of doc/integration.rst from its final database; they came out equal to run11's. The routed picture:
+
+.. figure:: images/routed_run13.png
+
+   Routing layers of run13's final GDS (``make routed-image``).
 
 Worst paths
 -----------
