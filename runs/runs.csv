@@ -48,3 +48,4 @@ run12,92e0ece,"run11 build through the skew ECO stage (23 swaps), hold ECO (39 f
 tx-lane-report,5cd16b0,"stage reports of run12 (4_cts, 5_1_grt, 6_final) in report sessions with the tx lanes timed one corner a session: tx_data +8.6 ps setup and +8.0 ps hold at SS on 6_final, as in sign-off; 5_1_grt reads -2.1 ps (core_clk) instead of -112.1 ps","104,651","15,637 cells + 34,596 macros",+7.1 (core_clk),,+6.1 (core_clk),,,tx_lane_timing.rst
 run13-first,e26bf74,"clean checkout, make signoff SIGNOFF_ARGS=--record: stopped in the tree stage after 17 minutes (DPL-0033, the upper leg's spine buffer across a macro's edge and an end cap)","92,477 (placement)",,-44.5 (ideal clocks),,,,,signoff_run13.rst
 run13,7df06e0,"clean checkout, make signoff SIGNOFF_ARGS=--record, 3 h 50 min: SIGNOFF PASS (28 passed) and every own check passes; core_clk skew 72.5 ps SS, 73.2 ps FF; hold ECO 10 func + 19 shift delay cells, ECO routing 0 violations (one DRT-1231 retry)","104,734","15,648 cells + 34,596 macros",+9.6 (tx lanes),0,+7.2 (tx lanes),0,0,signoff_run13.rst
+release-1.1,be3b695,"signoff run --release -j 14 on run13's build: SIGNOFF PASS, 29 passed, 5 not applicable","104,734","15,648 cells + 34,596 macros",+9.6 (tx lanes),0,+7.2 (tx lanes),0,0,release_1.1.rst
