@@ -2,7 +2,7 @@ Release 1.1
 ===========
 
 Release commit
-   The commit that adds this record (its hash is given in the README); the release run below was made on a clone of be3b695. It differs from the run's commit, 7df06e0, in README.md, doc/ and runs/, which neither the flow nor the sign-off command reads except runs/signoff.csv (the figures of the recorded run, which the release run compares), and in signoff/pending, whose one row, core_clk_skew, is a project-own key that the sign-off command does not judge and was removed because run13's clock report passes.
+   d09b7a5, the commit that added this record. The release run below was made on a clone of be3b695. It differs from the run's commit, 7df06e0, in README.md, doc/ and runs/, which neither the flow nor the sign-off command reads except runs/signoff.csv (the figures of the recorded run, which the release run compares), and in signoff/pending, whose one row, core_clk_skew, is a project-own key that the sign-off command does not judge and was removed because run13's clock report passes.
 
 Run
    run13: ``make signoff SIGNOFF_ARGS=--record`` on one clean checkout of 7df06e0, with an empty build folder and no pull during the run: every stage from synthesis to the GDS, the views, the sign-off command and the project's own checks, SIGNOFF PASS (runs/signoff_run13.rst).

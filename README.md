@@ -4,7 +4,7 @@ TARWEED-DSS is one slice of a fronthaul test instrument ASIC: an LTE/NR dynamic 
 
 ![routed layout](runs/images/routed_run13.png)
 
-**Release 1.1** is made from run13, the first run that goes from a clean checkout of one commit (7df06e0) through `make signoff SIGNOFF_ARGS=--record` to the verdict: **SIGNOFF PASS** (28 checks passed, 6 not applicable), and every one of the project's own checks passes (views, four-state reset check, floorplan, scan shift, clock and per-lane skew report; runs/signoff_run13.rst). Every target of the specification is met in that run, the core_clk skew included (72.5 ps at SS against 80 ps), and `signoff/pending` is empty. Release 1.1 is signed off: `signoff run signoff/dss_slice.toml --release` on run13's build, from a clone of be3b695, ends in **SIGNOFF PASS** (29 checks passed, 5 not applicable; runs/release_1.1.rst). The table gives each target of the specification against the figures of run13.
+**Release 1.1** is made from run13, the first run that goes from a clean checkout of one commit (7df06e0) through `make signoff SIGNOFF_ARGS=--record` to the verdict: **SIGNOFF PASS** (28 checks passed, 6 not applicable), and every one of the project's own checks passes (views, four-state reset check, floorplan, scan shift, clock and per-lane skew report; runs/signoff_run13.rst). Every target of the specification is met in that run, the core_clk skew included (72.5 ps at SS against 80 ps), and `signoff/pending` is empty. Release 1.1 (commit d09b7a5) is signed off: `signoff run signoff/dss_slice.toml --release` on run13's build, from a clone of be3b695, ends in **SIGNOFF PASS** (29 checks passed, 5 not applicable; runs/release_1.1.rst). The table gives each target of the specification against the figures of run13.
 
 **Release 1.0** (commit 0206ed2, runs/release_1.0.rst) was signed off on run11 with the core_clk skew (104.8 ps against 80 ps) as a listed miss.
 
