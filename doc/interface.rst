@@ -136,34 +136,38 @@ Measurement
 
 For every symbol whose prefix is short, and whose search range starts at least N + L samples after the tracker was enabled, the tracker searches samples ``e - 64`` to ``e + 64`` around the nominal end e. The earliest sample with the largest metric is the peak. The measurement is valid when the metric at the peak is at least TRACK_THRESHOLD times 65,536 and at least ``P / 4`` of the same sample, that is when ``4 x metric >= P``. The measured offset m (-64 to 64) is the peak's position minus e. Symbols with a long prefix are never measured.
 
-The energy test scales with the received level. At a true peak the metric is close to L times the mean sample energy of the tracker's own technology, so the ratio is about 1 when that technology is alone and about 1/2 on equal-power DSS traffic. When the technology is absent, the ratio is the residual correlation of the other one at the tracker's lag. Because a true peak's ratio is close to the tracker's technology's share of the received energy, a technology received more than about 5 dB below the other one (a share below a quarter) gives no valid measurement and is not tracked. TRACK_THRESHOLD is only a floor for a stream without signal and for a newest L samples that hold almost no energy, where the ratio alone means nothing. It is set to at most a quarter of L E / 65,536, with E the lowest mean energy a sample expected for the weaker technology alone.
+The tracker also takes the metric L samples after the peak, where the correlation of a prefix has ended, and the measurement is applied once the sample at ``e + 64 + L`` has been written. A valid measurement is prominent when half its peak metric, rounded down, is at least the metric L samples later, that is when ``floor(metric(p) / 2) >= metric(p + L)`` for the peak p. An unlocked tracker acquires on prominent measurements only, and a locked tracker keeps its lock on valid ones.
+
+The energy test scales with the received level. At a true peak the metric is close to L times the mean sample energy of the tracker's own technology, so the ratio is about 1 when that technology is alone and about 1/2 on equal-power DSS traffic. When the technology is absent, the ratio is the residual correlation of the other one at the tracker's lag. Because a true peak's ratio is close to the tracker's technology's share of the received energy, a technology received more than about 5 dB below the other one (a share below a quarter) gives no valid measurement and is not tracked.
+
+The prominence test separates a prefix from the residual of the other technology, which the energy test alone does not. At the tracker's lag the other technology leaves a random correlation that changes over about L samples, so the metric L samples after its largest value is typically half of it, while a prefix's metric falls to the interference level there. The test also rejects true peaks of a weak technology against a strong one, so a technology received 3 dB below the other one can take several times longer to lock, and at 5 dB below it about half of the streams are not tracked. The Specification section "Lock time and window accuracy" gives the figures. TRACK_THRESHOLD is only a floor for a stream without signal and for a newest L samples that hold almost no energy, where the ratio alone means nothing. It is set to at most a quarter of L E / 65,536, with E the lowest mean energy a sample expected for the weaker technology alone.
 
 Offset estimate and lock
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tracker filters the measured offsets into an estimate E, in units of 1/64 sample. For each measurement the error is ``d = 64 m - E`` and the step is d limited to the range -1,024 to 1,024 (16 samples), then shifted right arithmetically by the gain shift g, which rounds towards minus infinity. A count A of agreeing measurements (0 to 3) and a miss count M (0 to 5) go with the estimate. An agreeing measurement has ``|d|`` of at most 1,024 and a far one has ``|d|`` above 1,536 (24 samples). Each measurement is applied as follows:
+The tracker filters the measured offsets into an estimate E, in units of 1/64 sample. For each measurement the error is ``d = 64 m - E`` and the step is d limited to the range -1,024 to 1,024 (16 samples), then shifted right arithmetically by the gain shift g, which rounds towards minus infinity. A count A of agreeing measurements (0 to 4) and a miss count M (0 to 5) go with the estimate. An agreeing measurement has ``|d|`` of at most 1,024 and a far one has ``|d|`` above 1,536 (24 samples). Each measurement is applied as follows:
 
-=========== =============================== ================================================================
-State       Measurement                     Action
-=========== =============================== ================================================================
-unlocked    invalid                         A = 0
-unlocked    valid, A = 0 or not agreeing    E = 64 m, A = 1
-unlocked    valid and agreeing, A = 1 to 3  E = E + step with g = A, then A = A + 1. The tracker locks when A reaches 4, and M = 0.
-locked      valid, not far                  E = E + step with g = 4, M = 0
-locked      valid and far                   E = E + step with g = 4, M = M + 1
-locked      invalid                         M = M + 1
-=========== =============================== ================================================================
+=========== ==================================== ================================================================
+State       Measurement                          Action
+=========== ==================================== ================================================================
+unlocked    not prominent                        A = 0
+unlocked    prominent, A = 0 or not agreeing     E = 64 m, A = 1
+unlocked    prominent and agreeing, A = 1 to 4   E = E + step with g = A, then A = A + 1. The tracker locks when A reaches 5, and M = 0.
+locked      valid, not far                       E = E + step with g = 4, M = 0
+locked      valid and far                        E = E + step with g = 4, M = M + 1
+locked      invalid                              M = M + 1
+=========== ==================================== ================================================================
 
 A locked tracker unlocks when M reaches 6, and A is then 0. When the enable falls, the tracker unlocks and E, A, M, S and P are cleared. A marker that restarts the timeline while the tracker is enabled has the same effect, because E refers to the old timeline, and the tracker then starts again from the marker's sample as after an enable. A request made before the restart stays queued. E stays within -4,096 to 4,096.
 
-For example, valid offsets 10, 30, 31, 29 and 30 after the enable give E = 640, 1,920 (not agreeing, so a new start), 1,952, 1,928 and 1,927, and the tracker locks on the fifth. Six consecutive measurements that are each invalid or far then unlock it.
+For example, prominent offsets 10, 30, 31, 29, 30 and 30 after the enable give E = 640, 1,920 (not agreeing, so a new start), 1,952, 1,928, 1,927 and 1,926, and the tracker locks on the sixth. Six consecutive measurements that are each invalid or far then unlock it.
 
 A step of the stream's timing by more than 24 samples is followed by misses until the tracker unlocks, and the windows requested in that time keep the old target. After a step towards earlier times (or one towards later times by more than L - 24 samples) these windows reach outside their symbol. There are at most seven of them, the six measured symbols before the unlock and a long-prefix symbol among them, and each is tagged with its own symbol number. The tracker then acquires the new timing as after an enable.
 
 Windows
 ~~~~~~~
 
-The window target is ``t = floor((E + 32) / 64) - 24``, the estimate rounded to the nearest sample, halves upwards, and backed off 24 samples into the cyclic prefix. It lies between -88 and 40. A locked tracker requests a window for every symbol k of its technology, long prefixes included, when the sample at ``e_k + t`` is written, with t as it stands at that moment. Because t is below 64, the request for symbol k always comes before the measurement of symbol k, and after that of the symbol before it. The window is the N samples that end there. The request is tagged with k and the subframe number of k, so a window steered past a symbol boundary keeps its own symbol's number.
+The window target is ``t = floor((E + 32) / 64) - 24``, the estimate rounded to the nearest sample, halves upwards, and backed off 24 samples into the cyclic prefix. It lies between -88 and 40. A locked tracker requests a window for every symbol k of its technology, long prefixes included, when the sample at ``e_k + t`` is written, with t as it stands at that moment. Because t is below 64, the request for symbol k always comes before the measurement of symbol k at ``e_k + 64 + L``, and after that of the symbol before it. The window is the N samples that end there. The request is tagged with k and the subframe number of k, so a window steered past a symbol boundary keeps its own symbol's number.
 
 Transform and classification
 ----------------------------

@@ -178,7 +178,7 @@ Each AxC has one LTE tracker (``TECH`` = 0) and one NR tracker (``TECH`` = 1), w
 
 On each ``new_valid`` the tracker reads x(n-N), x(n-L) and x(n-L-N) from its buffer port and needs no delay memory. One pipelined 16 x 16 signed multiplier is time-shared over the sample slot for the eight real products of x(n) x*(n-N) and x(n-L) x*(n-L-N) and the four squares of ``|x(n)|^2`` and ``|x(n-L)|^2``. They are issued in the order: squares of x(n), from cycle 3; the products of x(n); the squares of x(n-L), once that read has returned; the products of x(n-L). In the unit test a tracker is busy for at most 27 cycles after ``new_valid``, against a shortest gap of 31 cycles between samples. L is fixed at the short prefix (144 for LTE, 72 for NR), which all prefixes contain, and symbols with a long prefix are not measured. The sum is 42 bits with wrap-around, and the subtraction starts only after L products have been added since the enable, so stale or random buffer contents leave no lasting offset. The symbol boundaries, the nominal ends and the long-prefix symbols come from ``sample_index``, and the position within a symbol is loaded when ``sample_index`` is 0. A tracker therefore needs a subframe start before it is enabled, which the timeline guarantees because it becomes valid only at a marker.
 
-The products, the metric and the compare with the peak share one 42-bit adder. It is split into three 14-bit chunks with the carry registered between them, so each pass takes three cycles, one chunk a cycle. The metric of S(n-1) is built in the first cycles of the slot of sample n, as below, with cycle 0 the ``new_valid`` cycle. The first read returns at cycle 3 at the earliest, two squares go first and the multiplier has three stages, so the first product reaches chunk k at cycle 8 + k, after the last metric pass on that chunk. The squares go to a second adder of the same three chunks, which holds P and in cycle 5 compares ``4 x metric`` with P(n-1). Both P and the metric stay below 1.5 L x 2^31, under 2^40, so ``4 x metric`` fits the 42 bits. The first square is issued in cycle 3 and reaches chunk k at cycle 6 + k, one cycle after the compare has read that chunk. Assertions check that no product meets a metric pass and no square meets the compare.
+The products, the metric, the compare with the peak and the tail compare share one 42-bit adder. It is split into three 14-bit chunks with the carry registered between them, so each pass takes three cycles, one chunk a cycle. The metric of S(n-1) is built in the first cycles of the slot of sample n, as below, with cycle 0 the ``new_valid`` cycle. The first read returns at cycle 3 at the earliest, two squares go first and the multiplier has three stages, so the first product reaches chunk k at cycle 8 + k, after the last metric pass on that chunk (the tail compare, at cycle 6 + k). The squares go to a second adder of the same three chunks, which holds P and in cycle 5 compares ``4 x metric`` with P(n-1). Both P and the metric stay below 1.5 L x 2^31, under 2^40, so ``4 x metric`` fits the 42 bits. The first square is issued in cycle 3 and reaches chunk k at cycle 6 + k, one cycle after the compare has read that chunk. Assertions check that no product meets a metric pass and no square meets the compare.
 
 .. list-table::
    :header-rows: 1
@@ -202,16 +202,19 @@ The products, the metric and the compare with the peak share one 42-bit adder. I
    * - 5 (second adder)
      - ``4 x metric`` minus P minus 1, for the carry only
      - ``prominent``, from cycle 8
+   * - 6
+     - ``floor(peak / 2)`` minus ``metric``, for the carry only
+     - ``tail_prominent``, taken where the position is ``peak_position + L``, from cycle 9
    * - 8
-     - peak update during the search
+     - peak update from e - 64 to e + 64
      - ``peak``, ``peak_position``, ``peak_prominent``
    * - 9
-     - position update, measurement at e + 64
+     - position update, measurement at e + 64 + L
      - ``error``
 
-A negative Im S has the magnitude ``~Im S + 1``. Its half is therefore formed as the ones' complement shifted right by one, with a carry-in of 1 when Im S is negative and the ones' complement is odd, so every pass is a single addition. The metric stays below 2^42.
+The tracker stays armed after the search until e + 64 + L, and the position moves on to the next symbol there. The tail compare of the sample L after the peak reads the peak in cycle 8, before a new peak at that sample replaces it, so a peak found later takes its own tail sample, which always comes by e + 64 + L. A negative Im S has the magnitude ``~Im S + 1``. Its half is therefore formed as the ones' complement shifted right by one, with a carry-in of 1 when Im S is negative and the ones' complement is odd, so every pass is a single addition. The metric stays below 2^42.
 
-The offset filter takes three registered steps after a measurement, so that each add or compare stands alone in its cycle. At cycle 10 ``error`` holds d. At cycle 11 the agreement and far flags, the validity (the floor compare with ``peak_prominent``) and the clamped step, already shifted by the gain, are registered. At cycle 12 the estimate, the counts and ``locked`` are updated, and the window target follows one cycle later. The next request of the tracker comes at least 944 samples after a measurement, so the filter adds no hazard.
+The offset filter takes three registered steps after a measurement, so that each add or compare stands alone in its cycle. At cycle 10 ``error`` holds d. At cycle 11 the agreement and far flags, the validity (the floor compare with ``peak_prominent``, and with ``tail_prominent`` while unlocked) and the clamped step, already shifted by the gain, are registered. At cycle 12 the estimate, the counts and ``locked`` are updated, and the window target follows one cycle later. The next request of the tracker comes at least 872 samples after a measurement, so the filter adds no hazard.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +252,10 @@ The offset filter takes three registered steps after a measurement, so that each
      - 1, 1
      - none
      - ``4 x metric >= P`` for the previous sample, and that flag at the peak
+   * - ``tail_prominent``
+     - 1
+     - none
+     - ``floor(peak / 2) >= metric`` at the sample L after the peak
    * - ``error``
      - 15
      - none
@@ -262,7 +269,7 @@ The offset filter takes three registered steps after a measurement, so that each
      - 0
      - E in 1/64 sample, signed
    * - ``agreed``
-     - 2
+     - 3
      - 0
      - A
    * - ``misses``

@@ -98,31 +98,38 @@ def check_sync_word():
 
 # estimates in 1/64 sample worked out by hand from the rule of the prefix trackers
 FILTER_STEPS = [
-    # valid, offset, estimate after, locked after
-    (True, 10, 640, False),
-    (True, 30, 1920, False),
-    (True, 31, 1952, False),
-    (True, 29, 1928, False),
-    (True, 30, 1927, True),
-    (True, -10, 1863, True),
-    (False, 0, 1863, True),
-    (True, 33, 1878, True),
-    (True, 60, 1942, True),
-    (False, 0, 1942, True),
-    (True, 0, 1878, True),
-    (False, 0, 1878, True),
-    (False, 0, 1878, True),
-    (False, 0, 1878, False),
-    (True, 5, 320, False),
+    # valid, prominent, offset, estimate after, locked after
+    (True, True, 10, 640, False),
+    (True, True, 30, 1920, False),
+    (True, True, 31, 1952, False),
+    (True, True, 29, 1928, False),
+    (True, True, 30, 1927, False),
+    (True, True, 30, 1926, True),
+    # a locked tracker takes a valid measurement whether prominent or not
+    (True, False, -10, 1862, True),
+    (False, True, 0, 1862, True),
+    (True, True, 33, 1877, True),
+    (True, True, 60, 1941, True),
+    (False, False, 0, 1941, True),
+    (True, True, 0, 1877, True),
+    (False, True, 0, 1877, True),
+    (False, True, 0, 1877, True),
+    (False, True, 0, 1877, False),
+    (True, True, 5, 320, False),
+    # while unlocked a valid measurement that is not prominent counts as invalid
+    (True, False, 6, 320, False),
+    (True, True, 7, 448, False),
 ]
 
 
 def check_offset_filter():
     state = OffsetFilter()
-    for step, (valid, offset, estimate, locked) in enumerate(FILTER_STEPS):
-        state.measure(valid, offset)
+    for step, (valid, prominent, offset, estimate, locked) in enumerate(FILTER_STEPS):
+        state.measure(valid, offset, prominent)
         assert (state.estimate, state.locked) == (estimate, locked), (step, state.estimate, state.locked)
-    assert state.target() == 5 - 24
+        if step == 16:
+            assert state.agreed == 0, (step, state.agreed)
+    assert state.target() == 7 - 24
 
 
 def check_tracker_metric():

@@ -20,10 +20,11 @@ TRACK_FRACTION = 6
 TRACK_GAIN = 4
 TRACK_CLAMP = 16
 TRACK_AGREE = 16
-TRACK_LOCK_COUNT = 4
+TRACK_LOCK_COUNT = 5
 TRACK_FAR = 24
 TRACK_MISSES = 6
 TRACK_RATIO_SHIFT = 2
+TRACK_TAIL_SHIFT = 1
 WINDOW_BACKOFF = 24
 
 # timing assumptions, in core_clk cycles
@@ -316,7 +317,8 @@ class ControlModel:
 
 
 # The offset estimate carries TRACK_FRACTION fractional bits. A measurement moves it by its clamped
-# error times a gain of 1/2, 1/4 and 1/8 while the tracker acquires, then 1/16.
+# error times a gain of 1/2, 1/4, 1/8 and 1/16 while the tracker acquires, then 1/16. While unlocked,
+# only a prominent measurement counts as valid.
 class OffsetFilter:
     def __init__(self):
         self.locked = False
@@ -328,12 +330,12 @@ class OffsetFilter:
         return ((self.estimate + (1 << (TRACK_FRACTION - 1))) >> TRACK_FRACTION) - WINDOW_BACKOFF
 
     # returns True when the lock state changes
-    def measure(self, valid, offset):
+    def measure(self, valid, offset, prominent=True):
         error = (offset << TRACK_FRACTION) - self.estimate
         limit = TRACK_CLAMP << TRACK_FRACTION
         clamped = max(-limit, min(limit, error))
         if not self.locked:
-            if not valid:
+            if not (valid and prominent):
                 self.agreed = 0
             elif self.agreed == 0 or abs(error) > TRACK_AGREE << TRACK_FRACTION:
                 self.estimate = offset << TRACK_FRACTION
@@ -422,7 +424,7 @@ class Tracker:
             number = (base_subframe + count) % 10
             for symbol in range(SYMBOLS[tech]):
                 end = t0 + count * SAMPLES_PER_SUBFRAME + int(SYMBOL_END[tech][symbol]) - base_index
-                measured = not long_prefix(tech, symbol) and end - 64 >= t0 + size + length and end + 64 < t1
+                measured = not long_prefix(tech, symbol) and end - 64 >= t0 + size + length and end + 64 + length < t1
                 ends.append((end, number, symbol, measured))
 
         metric = self.metric(interval, samples)
@@ -436,15 +438,18 @@ class Tracker:
             if not measured:
                 continue
 
-            # peak search
-            period = end + 64
+            # peak search, then the metric L samples after the peak, where a prefix's correlation has ended;
+            # the measurement is applied once that sample is in
+            period = end + 64 + length
             search = metric[end - 64 - t0:end + 65 - t0]
             peak = int(np.argmax(search))
             value = int(search[peak])
             level = int(energy[end - 64 + peak - t0])
+            tail = int(metric[end - 64 + peak + length - t0])
             valid = value >= threshold and value << TRACK_RATIO_SHIFT >= level
-            self.measurements.append((period, number, symbol, valid, peak - 64, value, state.estimate, level))
-            if state.measure(valid, peak - 64):
+            prominent = value >> TRACK_TAIL_SHIFT >= tail
+            self.measurements.append((period, number, symbol, valid, peak - 64, value, state.estimate, level, tail, prominent))
+            if state.measure(valid, peak - 64, prominent):
                 self.lock_changes.append((period, state.locked))
         if state.locked:
             self.lock_changes.append((t1, False))

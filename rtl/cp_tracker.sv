@@ -45,14 +45,17 @@ module cp_tracker
   localparam int CLAMP      = 16 << FRACTION;
   localparam int AGREE      = 16 << FRACTION;
   localparam int FAR        = 24 << FRACTION;
-  localparam int LOCK_COUNT = 4;
+  localparam int LOCK_COUNT = 5;
   localparam int MISS_LIMIT = 6;
   localparam int BACKOFF    = 24;
 
-  localparam logic [POSITION_BITS-1:0] AFTER_SHORT = POSITION_BITS'(SEARCH + 1 - N - L);
-  localparam logic [POSITION_BITS-1:0] AFTER_LONG  = POSITION_BITS'(SEARCH + 1 - N - LONG_CP);
+  // the metric L samples after the peak is taken up to e + 64 + L, where the measurement is applied and
+  // the position moves on to the next symbol
+  localparam logic [POSITION_BITS-1:0] AFTER_SHORT  = POSITION_BITS'(SEARCH + L + 1 - N - L);
+  localparam logic [POSITION_BITS-1:0] AFTER_LONG   = POSITION_BITS'(SEARCH + L + 1 - N - LONG_CP);
   localparam logic [POSITION_BITS-1:0] SEARCH_FIRST = POSITION_BITS'(-SEARCH);
   localparam logic [POSITION_BITS-1:0] SEARCH_LAST  = POSITION_BITS'(SEARCH);
+  localparam logic [POSITION_BITS-1:0] MEASURE_LAST = POSITION_BITS'(SEARCH + L);
   localparam logic [POSITION_BITS-1:0] END_POSITION = '0;
 
   // product steps: lead energy, lead products, trail energy, trail products
@@ -107,11 +110,13 @@ module cp_tracker
   logic        op_parts;
   logic        op_combine;
   logic        op_compare;
+  logic        op_tail;
   logic [2:0]  chunk_product;
   logic [2:0]  chunk_abs_real;
   logic [2:0]  chunk_parts;
   logic [2:0]  chunk_combine;
   logic [2:0]  chunk_compare;
+  logic [2:0]  chunk_tail;
   logic [2:0]  chunk_imag;
   logic [2:0][13:0] chunk_a;
   logic [2:0][13:0] chunk_b;
@@ -144,8 +149,12 @@ module cp_tracker
   logic [41:0] metric_half;
   logic        real_major;
   logic [41:0] peak;
+  logic [41:0] peak_half;
   logic signed [7:0] peak_position;
+  logic [POSITION_BITS-1:0] tail_position;
   logic        peak_prominent;
+  logic        tail_prominent;
+  logic        in_search;
   logic        greater;
 
   // timeline and lock
@@ -161,6 +170,7 @@ module cp_tracker
   logic        search_first;
   logic        measure;
   logic        peak_valid;
+  logic        peak_acquire;
 
   // offset filter
   logic               update;
@@ -170,7 +180,7 @@ module cp_tracker
   logic signed [13:0] estimate;
   logic signed [11:0] clamped;
   logic signed [11:0] step;
-  logic [1:0]         agreed;
+  logic [2:0]         agreed;
   logic [2:0]         misses;
   logic               agree;
   logic               far;
@@ -330,12 +340,14 @@ module cp_tracker
   assign op_parts    = phase[0];
   assign op_combine  = phase[3];
   assign op_compare  = phase[4];
+  assign op_tail     = phase[5];
 
   assign chunk_product[0]  = op_product;
   assign chunk_abs_real[0] = op_abs_real;
   assign chunk_parts[0]    = op_parts;
   assign chunk_combine[0]  = op_combine;
   assign chunk_compare[0]  = op_compare;
+  assign chunk_tail[0]     = op_tail;
   assign chunk_imag[0]     = stage2_imag;
 
   always_ff @(posedge clk) begin
@@ -345,12 +357,14 @@ module cp_tracker
       chunk_parts[2:1]    <= '0;
       chunk_combine[2:1]  <= '0;
       chunk_compare[2:1]  <= '0;
+      chunk_tail[2:1]     <= '0;
     end else begin
       chunk_product[2:1]  <= chunk_product[1:0];
       chunk_abs_real[2:1] <= chunk_abs_real[1:0];
       chunk_parts[2:1]    <= chunk_parts[1:0];
       chunk_combine[2:1]  <= chunk_combine[1:0];
       chunk_compare[2:1]  <= chunk_compare[1:0];
+      chunk_tail[2:1]     <= chunk_tail[1:0];
     end
   end
 
@@ -370,20 +384,24 @@ module cp_tracker
   assign imag_magnitude = sum_imag ^ {42{imag_sign}};
   assign imag_half      = {1'b0, imag_magnitude[41:1]};
   assign metric_half    = {1'b0, metric[41:1]};
+  assign peak_half      = {1'b0, peak[41:1]};
 
-  // |re s|, then |re s| - |im s| for the sign only, then max + min / 2, then metric - peak - 1
+  // |re s|, then |re s| - |im s| for the sign only, then max + min / 2, then metric - peak - 1, then
+  // floor(peak / 2) - metric for the carry only
   // the passes never share a chunk in one cycle, so the operands are a one-hot and-or
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       chunk_a[k] = ({14{chunk_product[k]}} & (chunk_imag[k] ? sum_imag[k] : sum_real[k]))
                  | ({14{chunk_parts[k] | chunk_compare[k] | (chunk_combine[k] & real_major)}} & metric[14 * k +: 14])
-                 | ({14{chunk_combine[k] & ~real_major}} & metric_half[14 * k +: 14]);
+                 | ({14{chunk_combine[k] & ~real_major}} & metric_half[14 * k +: 14])
+                 | ({14{chunk_tail[k]}} & peak_half[14 * k +: 14]);
       chunk_b[k] = ({14{chunk_product[k]}} & product_chunk[k])
                  | ({14{chunk_abs_real[k]}} & (sum_real[k] ^ {14{real_sign}}))
                  | ({14{chunk_parts[k]}} & ~imag_magnitude[14 * k +: 14])
                  | ({14{chunk_combine[k] & real_major}} & imag_half[14 * k +: 14])
                  | ({14{chunk_combine[k] & ~real_major}} & imag_magnitude[14 * k +: 14])
-                 | ({14{chunk_compare[k]}} & ~peak[14 * k +: 14]);
+                 | ({14{chunk_compare[k]}} & ~peak[14 * k +: 14])
+                 | ({14{chunk_tail[k]}} & ~metric[14 * k +: 14]);
     end
   end
 
@@ -398,6 +416,8 @@ module cp_tracker
       chunk_carry_in[0] = imag_sign & imag_magnitude[0];
     end else if (op_combine) begin
       chunk_carry_in[0] = imag_sign;
+    end else if (op_tail) begin
+      chunk_carry_in[0] = 1'b1;
     end else begin
       chunk_carry_in[0] = 1'b0;
     end
@@ -500,7 +520,7 @@ module cp_tracker
   always_comb begin
     if (sample_index == '0) begin
       next_position = POSITION_BITS'(1);
-    end else if (position == SEARCH_LAST) begin
+    end else if (position == MEASURE_LAST) begin
       next_position = long_next ? AFTER_LONG : AFTER_SHORT;
     end else begin
       next_position = position + POSITION_BITS'(1);
@@ -515,7 +535,7 @@ module cp_tracker
       position <= next_position;
       if (sample_index == '0) begin
         symbol <= 5'(LAST_SYMBOL);
-      end else if (position == SEARCH_LAST) begin
+      end else if (position == MEASURE_LAST) begin
         symbol <= next_symbol;
       end
     end
@@ -531,18 +551,31 @@ module cp_tracker
 
   // peak search over e-64 to e+64, earliest largest metric
   assign search_first = enable && short_cp && (position == SEARCH_FIRST) && (count == COUNT_BITS'(COUNT_ARMED));
+  assign in_search    = $signed(position) <= $signed(SEARCH_LAST);
 
   always_ff @(posedge clk) begin
-    if (phase[7] && (search_first || (armed && greater))) begin
+    if (phase[7] && (search_first || (armed && in_search && greater))) begin
       peak          <= metric;
       peak_position <= position[7:0];
       peak_prominent   <= prominent;
     end
   end
 
-  // valid above the absolute floor and at a quarter of the energy of the same samples
-  assign peak_valid = ((|peak[41:32]) || (peak[31:16] >= threshold)) && peak_prominent;
-  assign measure    = phase[8] && armed && (position == SEARCH_LAST);
+  // the metric L samples after the peak, against half the peak, taken in the cycle in which the peak
+  // could still move; a later peak takes its own sample L after it, before the measurement
+  assign tail_position = POSITION_BITS'(peak_position) + POSITION_BITS'(L);
+
+  always_ff @(posedge clk) begin
+    if (chunk_tail[2] && armed && (position == tail_position)) begin
+      tail_prominent <= chunk_carry_out[2];
+    end
+  end
+
+  // valid above the absolute floor and at a quarter of the energy of the same samples; while acquiring,
+  // also at least twice the metric L samples later
+  assign peak_valid   = ((|peak[41:32]) || (peak[31:16] >= threshold)) && peak_prominent;
+  assign peak_acquire = peak_valid && tail_prominent;
+  assign measure      = phase[8] && armed && (position == MEASURE_LAST);
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -578,7 +611,7 @@ module cp_tracker
       agree        <= (error >= -15'sd1024) && (error <= 15'sd1024);
       far          <= (error < -15'sd1536) || (error > 15'sd1536);
       step         <= locked ? (clamped >>> GAIN) : (clamped >>> agreed);
-      peak_valid_q <= peak_valid;
+      peak_valid_q <= locked ? peak_valid : peak_acquire;
     end
   end
 
@@ -586,20 +619,20 @@ module cp_tracker
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       locked   <= 1'b0;
-      agreed   <= 2'd0;
+      agreed   <= 3'd0;
       misses   <= 3'd0;
       estimate <= '0;
     end else if (commit) begin
       if (!locked) begin
         if (!peak_valid_q) begin
-          agreed <= 2'd0;
-        end else if (agreed == 2'd0 || !agree) begin
+          agreed <= 3'd0;
+        end else if (agreed == 3'd0 || !agree) begin
           estimate <= 14'({peak_position, 6'd0});
-          agreed   <= 2'd1;
+          agreed   <= 3'd1;
         end else begin
           estimate <= estimate + 14'(step);
-          agreed   <= agreed + 2'd1;
-          if (agreed == 2'(LOCK_COUNT - 1)) begin
+          agreed   <= agreed + 3'd1;
+          if (agreed == 3'(LOCK_COUNT - 1)) begin
             locked <= 1'b1;
             misses <= 3'd0;
           end
@@ -612,7 +645,7 @@ module cp_tracker
           misses <= 3'd0;
         end else if (misses == 3'(MISS_LIMIT - 1)) begin
           locked <= 1'b0;
-          agreed <= 2'd0;
+          agreed <= 3'd0;
         end else begin
           misses <= misses + 3'd1;
         end
@@ -648,7 +681,7 @@ module cp_tracker
     if (!rst) begin
       assert (!(sample_strobe && enable && busy))
         else $error("sample strobe while the previous sample is still in the tracker");
-      assert (!(|(chunk_product & (chunk_abs_real | chunk_parts | chunk_combine | chunk_compare))))
+      assert (!(|(chunk_product & (chunk_abs_real | chunk_parts | chunk_combine | chunk_compare | chunk_tail))))
         else $error("product and metric pass meet on the adder");
       assert (!(|(chunk_energy & chunk_strength)))
         else $error("energy product and strength compare meet on the energy adder");
