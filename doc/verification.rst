@@ -123,11 +123,11 @@ Cases
      - two weak and two strong AxCs against the per-antenna thresholds, an LTE RB in a symbol without reference signal
    * - ``offsets``
      - 909
-     - 1.15 ms
-     - AxC delays of -40, -3, 3 and 40 samples, a window steered into the next subframe
+     - 2.15 ms
+     - AxC delays of -40, -3, 3 and 40 samples, a window steered into the next subframe (LTE symbol 13 of AxC 3, at the end of the first or the second subframe)
    * - ``open_slot``
      - 1111
-     - 1.53 ms
+     - 1.60 ms
      - slot 1 of a subframe left open when RUN falls after the trackers lock, and decided by the first LTE window after a restart at a later subframe; two frames, the first timed from the model's decision; the test-mode clock check after it
    * - ``dss_traffic``
      - 1414
@@ -141,22 +141,26 @@ Cases
      - 1515
      - 2.65 ms
      - a read-and-clear of the LTE map meeting an NR increment of the same address, on an NR word that already holds a count, and a read-and-clear of the NR map meeting an increment of its own word; both meetings seen by the map probe
+   * - ``one_absent``
+     - 41263
+     - 2.15 ms
+     - AxC 1 carries LTE alone and AxC 2 NR alone, AxCs 0 and 3 carry both. The NR tracker of AxC 1 and the LTE tracker of AxC 2 never lock (their status outputs are 0 at 16 periods, 4,096 apart, and in every frame's status word) and request no window, so AxC 1 counts only LTE symbols and AxC 2 only NR symbols (14 and 28 in the frame of the whole second subframe), and the energy and correlation thresholds scale with three AxCs. The other six trackers lock, with their lock flags as in ``dss_traffic``, and every frame word by word.
 
-Every case also checks the common rules of the table above. All traffic is equal-power LTE and NR, as the radio model draws it.
+Every case also checks the common rules of the table above. All traffic is equal-power LTE and NR, as the radio model draws it, except on the two AxCs of ``one_absent`` that carry one technology alone. The seed of ``one_absent`` was drawn once at random. A case draws all its data again from its seed when its length changes, so ``offsets`` and ``open_slot`` hold new draws of their seeds since they were lengthened for the prominence rule of the prefix trackers.
 
 Timing of ``r12_collision``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The meeting needs the read-and-clear of one word two cycles after that word's increment is read, which the Interface does not fix and the model cannot time. The case was therefore timed once from a run with ``+map_log``. In that run an increment reads its word and writes it back three cycles later, and increments to one map follow each other every 6 cycles (9 between RB groups). A read-and-clear is one write. The commands of the two frames were moved from their nominal places by whole lane periods, and the words were taken for which the clear then fell two cycles after the increment's read, in the accumulator's update stage. The moves and words are the constants ``R12_CROSS`` and ``R12_SAME`` in ``make_cases.py``. A move by whole periods can land one cycle off, because the lanes drift against core_clk by about one cycle in 1,100 samples, so the choice was confirmed by a second run. A change of the pipeline timing shows as a missing meeting, which fails the case.
 
+The prominence rule of the prefix trackers moved the slot decisions, and with the earlier constants the cross-map meeting no longer happened (the probe counted 0). The case was timed again in the same way from a run with ``+map_log``. In that run two NR words of the decision of slot 1 in subframe 6 could be met by a move in whole periods, words 99 and 117, and word 117 was taken because its move from the earlier placement is the shorter (49 periods). ``R12_CROSS`` is now word 117 with a move of 18 periods from its nominal place, for which the clear falls two cycles after the increment's read. A second run with ``+map_log`` counted both meetings. ``R12_SAME`` needed no change.
+
 The cross-map meeting is the one that needs a count already in the word. The frame reads the LTE map before the NR map, so an NR increment met by the LTE clear of its address still has its earlier count from slot 1 of the previous subframe. A clear taken for the wrong map would restart that word from zero, and the frame's NR word then shows the lost count.
 
 Results
 -------
 
-The table gives ``make bench`` at commit d9a97e9, which holds the frozen RTL (rtl/ is unchanged since 028a055) and the current testbench and cases. Every run ends in ``BENCH PASS``, and the check counts and probe meetings are those that each log prints.
-
-The times are from the sign-off command's bench group on the same files (``signoff run signoff/dss_slice.toml --only lock,design,bench,coverage -j 4``), as Verilator reports them in each run's log. That run passed bench with 17 of 17 items and coverage with 3 of 3, at 98.56% of the lines (1,710 of 1,735) and 96.99% of the branches (839 of 865). Its ``open_slot`` run includes the test-mode clock check and passed 28 checks.
+The table gives ``make bench`` on the RTL with the prominence rule of the prefix trackers and the cases of this document, one run after another on one core (390 s in all). Every run but ``core_reset`` ends in ``BENCH PASS``. The check counts and probe meetings are those that each log prints, and the times are the Verilator wall times in each log, which vary by about 15% from one run to the next on the same files. The sign-off command, its coverage and its mutants were not run on this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -166,71 +170,106 @@ The times are from the sign-off command's bench group on the same files (``signo
      - Result
      - Checks passed
      - Probe meetings (same map, other map)
-     - Time in the sign-off run
+     - Time in ``make bench``
    * - ``workload``
      - pass
      - 33
      - 0, 0
-     - 25.1 s
+     - 32.8 s
    * - ``rx_reset``
      - pass
      - 42
      - 0, 0
-     - 16.8 s
+     - 22.3 s
    * - ``core_reset``
-     - pass
-     - 41
+     - fail
+     - 40 of 41
      - 0, 0
-     - 20.0 s
+     - 31.9 s
    * - ``both_resets``
      - pass
      - 215
      - 0, 0
-     - 12.2 s
+     - 18.9 s
    * - ``tables``
      - pass
      - 34
      - 0, 0
-     - 16.3 s
+     - 18.7 s
    * - ``unlocked``
      - pass
      - 25
      - 0, 0
-     - 11.8 s
+     - 20.4 s
    * - ``weak_interleaved``
      - pass
      - 25
      - 0, 0
-     - 12.7 s
+     - 16.6 s
    * - ``offsets``
      - pass
-     - 25
+     - 32
      - 0, 0
-     - 14.4 s
+     - 34.5 s
    * - ``open_slot``
      - pass
      - 25
      - 0, 0
-     - 19.4 s (with ``+test_clocks``)
+     - 31.0 s
    * - ``dss_traffic``
      - pass
-     - 72
+     - 92
      - 0, 0
-     - 27.3 s
+     - 44.3 s
    * - ``ecc_inject``
      - pass
      - 51
      - 0, 0
-     - 25.1 s
+     - 40.0 s
    * - ``r12_collision``
      - pass
-     - 990
+     - 617
      - 1, 1
-     - 32.5 s
+     - 43.9 s
+   * - ``one_absent``
+     - pass
+     - 132
+     - 0, 0
+     - 33.3 s
 
-``workload`` prints ``FIGURE axc_symbols_per_ms 42``, which meets the specification's minimum of 42. In ``core_reset`` every NR tracker locked 5,560 samples after the marker that follows its last core reset.
+``workload`` prints ``FIGURE axc_symbols_per_ms 42``, which meets the specification's minimum of 42. ``core_reset`` fails only the check that the testbench adds after the case's stream:
 
-Before the corrected-error status reached the design, ``ecc_inject`` failed on that status as intended: bit 15 of word 3 and ``status_ecc_corrected`` stayed 0 after the single errors.
+.. code-block:: text
+
+   BENCH FAIL status_nr_locked is 0000 at the end, 7168 lines after the marker at line 53994, expected 1111
+   40 passed, 1 failed
+   BENCH FAIL
+
+The samples there are a constant, so the metric is as large L samples after the peak as at the peak, no measurement is prominent and no tracker can lock. The reference model gives the same on a constant stream (valid measurements, none prominent, no lock), so the RTL agrees with the model and the testbench's expectation no longer holds. ``r12_collision`` passes fewer checks than before (617 against 990) because fewer of its counters race a frame and are summed over frames. The longer runs come from the lengthened cases: the committed ``offsets`` files of the earlier rule took 16.9 s on the same binary, and ``open_slot`` grew by 2,048 of 46,262 lane periods.
+
+On the frozen RTL (028a055), with the cases as they stood at d9a97e9, all twelve earlier runs passed in the sign-off command's bench group (234 s in all), with coverage at 98.56% of the lines and 96.99% of the branches.
+
+Unit test of the prefix tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cp_tracker_tb`` drives two AxCs of QPSK symbols, one with LTE alone and one with NR alone, through their buffers into all four trackers, and compares every metric, estimate, lock state and window with a model of the Interface rule that the testbench holds, prominence test and the lock on the fifth agreeing measurement included. Along the stream it steps the timing, breaks the prefixes, disables the trackers, resets the core and restarts the timeline, and it checks the lock time after each event, the placement of the windows and the windows outside their symbol after the step. The limits were kept: the trackers now lock one symbol and L samples later than before (LTE of AxC 0 at stream sample 44,096 against 41,760 after the enable at 32,420), well inside the limit of 56,532.
+
+A third buffer carries LTE alone on about 45% of its blocks, which is what leaves enough residual correlation at the NR lag to pass the energy test. Its stimulus, ``tests/unit/cp_tracker_lte_only.hex``, is written by ``python3 model/make_cases.py cp_tracker_lte_only`` (``make cases`` includes it) from draw 1 of the reference model's radio at a delay of 5 samples. Draw 1 is the first of draws 0 to 11 on which the reference model under the rule of 028a055 locked the NR tracker, and it was kept for that reason. On the same draws under the prominence rule the model locked none. The NR tracker of this AxC must never lock or request a window, and its LTE tracker must lock in each of its three enable intervals.
+
+On a copy of the RTL of 028a055, the committed unit test with only this AxC added fails on it alone, and the unit test as it now stands fails on it too, besides the comparisons with the testbench's model, which follows the new rule:
+
+.. code-block:: text
+
+   lte-only axc: nr tracker 1 locks (first at stream samples 63713, 0 and 0) and 37 windows; lte tracker 3 locks (first at 43953, 195361 and 241449) and 88 windows
+   FAIL cycle 8784766 sample 244000: lte-only axc: the nr tracker locked 1 times on lte alone
+   UNIT FAIL
+
+On the RTL with the prominence rule ``make unit`` passes all ten unit tests (131 s in all, 18.9 s for the run of ``cp_tracker_tb``):
+
+.. code-block:: text
+
+   lte-only axc: nr tracker 0 locks (first at stream samples 0, 0 and 0) and 0 windows; lte tracker 3 locks (first at 46289, 197697 and 243785) and 85 windows
+   UNIT PASS
 
 Mutants
 ~~~~~~~
@@ -291,7 +330,9 @@ On the frozen RTL the case passed 41 checks (the table above). The mutant check 
 Misses and open points
 ----------------------
 
-The earlier cases were written for the three-measurement lock rule and for stimulus drawn again until the prefix peaks fell on the symbol boundary. They now run as drawn, once, from the seeds they name (``core_reset`` and ``offsets`` had been taken from their second seeds, 1303 and 1909, and now use 303 and 909). Every one of them passes on the RTL, but the generator reports these misses of their purpose:
+The earlier cases were written for the three-measurement lock rule and for stimulus drawn again until the prefix peaks fell on the symbol boundary. They now run as drawn, once, from the seeds they name (``core_reset`` and ``offsets`` had been taken from their second seeds, 1303 and 1909, and now use 303 and 909). Every one of them but ``core_reset`` passes on the RTL (section Results), but the generator reports the misses of their purpose below.
+
+Under the prominence rule more trackers lock late, or not at all within a case, because a lock needs five agreeing, prominent measurements and on equal-power traffic single-symbol peaks more than 16 samples apart keep restarting the count. The generator still holds the cases to the worst lock times of the earlier rule (``LOCK_SAMPLES`` and ``LOCK_SYMBOLS``, 89,177 samples for LTE and 19,688 for NR, 41 and 18 symbols). ``python3 -m model.lock_study held-out both`` on the model with the prominence rule gives worst lock times of 91,513 samples (42 symbols) for LTE and 40,332 samples (37 symbols) for NR at the cases' noise.
 
 .. list-table::
    :header-rows: 1
@@ -302,25 +343,33 @@ The earlier cases were written for the three-measurement lock rule and for stimu
    * - ``workload``
      - NR RB 5 is counted in NR symbols 4 and 5 of the checked frame, where the case meant it to be absent
    * - ``rx_reset``
-     - symbols are counted in the frames around the link losses (4, 3, 4, 2 and 11, 7, 11, 3 for the four AxCs, against 0 and 4 wanted), because the trackers lock later than the case was laid out for
+     - LTE of AxC 3 never locks, NR of AxCs 2 and 3 do not lock again within the worst NR lock time after the second marker, and symbols are counted in the frames around the link losses (3, 0, 3, 1 and 9, 5, 1, 0 for the four AxCs, against 0 and 4 wanted)
    * - ``core_reset``
-     - NR of AxC 0 and LTE of AxC 1 do not lock again after the reset within the case, LTE of AxC 3 never locks, and too few LTE counts follow the reset
+     - LTE of AxCs 2 and 3 never locks, NR of AxC 0 and LTE of AxC 1 do not lock again after the reset within the case, the frame after the reset counts 1, 3, 0 and 1 symbols against 4, and too few LTE counts follow the reset
    * - ``both_resets``
-     - NR of AxC 3 locks after the point the case needs, and the symbol counts of the checked frame differ from the old figure
+     - LTE and NR of AxC 1 and NR of AxC 2 never lock, NR of AxC 3 locks after the point the case needs, and the checked frame counts 19, 0, 8 and 11 symbols against 26
    * - ``tables``
-     - the symbol counts of the last frame differ from the old figure
+     - LTE of AxCs 0, 1 and 3 and NR of AxC 1 do not lock again after the second marker within the case, and the last frame counts 8, 0, 9 and 8 symbols against 4
+   * - ``unlocked``
+     - AxCs 0 and 1 count 25 symbols in the checked frame against the 26 wanted
    * - ``weak_interleaved``
-     - NR RB 5 is counted in NR symbols 18 and 19, where the case meant it to be absent, and the symbol counts differ
+     - LTE of AxC 1 and NR of AxC 0 never lock, NR of AxC 2 locks after the worst NR lock time, NR RB 5 is counted in NR symbols 18 and 19, where the case meant it to be absent, and the checked frame counts 7, 23, 9 and 29 symbols against 26
    * - ``offsets``
-     - 33 symbols are counted for each AxC against the 26 of the old lock rule
+     - NR of AxC 1 locks 19,895 samples after the marker, after the worst NR lock time, and the checked frame counts 31, 11, 23 and 31 symbols against 26
+   * - ``open_slot``
+     - LTE of AxC 2 does not lock again after the restart within the case. The open slot is decided by the first LTE window of the other AxCs, so the purpose is met.
+   * - ``dss_traffic``
+     - NR of AxCs 0, 1 and 3 lock after 23, 23 and 19 symbols, against the worst of 18
 
 The case ``collision`` was retired. It was meant to force the R12 hazard and never reached it (review case S6), and the design check allows twelve bench runs, so ``r12_collision`` took its place, and the test-mode clock check now follows ``open_slot`` instead of running alone. ``open_slot`` was laid out again for the slower lock of the averaging trackers: its earlier layout stopped RUN while LTE slot 0 of its first subframe was open, before the LTE trackers had locked, so the open slot held no count. It now stops RUN in slot 1, with two frames, and its purpose is met.
 
 Further open points:
 
 - In ``r12_collision`` the meeting on one map falls on a word that the frame before had cleared, so a clear that failed to empty the word under the increment would give the same count. Both meetings with an earlier count in the word need a third subframe (about 3.2 ms of traffic) or two meetings in one frame, which the timing of this seed does not allow.
-- The timing of ``r12_collision`` rests on the RTL as it stood at the measurement. A change of the accumulator, classifier or framer timing has to be followed by a new ``+map_log`` run.
-- In the sign-off run of the results the twelve runs took 234 s in all, well above the 40 s that the sign-off command recommends for gate-level simulation and mutants. The longest, ``r12_collision``, took 32.5 s of the 150 s that a run is allowed. The cases are not shortened, because a shorter case gives fewer frames from the model, and each frame is checked word by word. The figure of ``workload`` comes from the last of its three frames, the endings of ``dss_traffic`` and ``ecc_inject`` are what catch the miss-count and ``timeline_valid`` mutants, and the timing of ``r12_collision`` is set to the cycle.
+- The timing of ``r12_collision`` rests on the RTL and the lock rule as they stood at the measurement. A change of the accumulator, classifier, framer or tracker timing has to be followed by a new ``+map_log`` run.
+- In the last sign-off run (d9a97e9) the twelve runs took 234 s in all, well above the 40 s that the sign-off command recommends for gate-level simulation and mutants. The longest, ``r12_collision``, took 32.5 s of the 150 s that a run is allowed. The cases are not shortened, because a shorter case gives fewer frames from the model, and each frame is checked word by word. The figure of ``workload`` comes from the last of its three frames, the endings of ``dss_traffic`` and ``ecc_inject`` are what catch the miss-count and ``timeline_valid`` mutants, and the timing of ``r12_collision`` is set to the cycle.
 - ``make bench`` runs ``open_slot`` without ``+test_clocks``; the sign-off bench runs it with.
+- ``one_absent`` is a thirteenth run. ``make bench`` runs it, but the sign-off bench holds twelve runs, the most that the design check allows, so it is not in the sign-off bench, its coverage or its mutants.
+- The check after the stream of ``core_reset`` expects every NR tracker to lock on constant samples, which the prominence rule never allows. It fails until that check is given a stimulus with prefixes that end.
 - A bench case with a marker that restarts the timeline at a lower subframe number (review case S8), and one with a marker in mid-subframe while the trackers are locked, were not added, since the bench has no run left.
 - The map probe finds the occupancy maps by the instance path ``occ_accum`` and counts only under Verilator; the four-state check under Icarus does not use it.

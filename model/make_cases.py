@@ -730,21 +730,25 @@ def case_weak_interleaved():
 
 
 def case_offsets():
-    builder = CaseBuilder("offsets", seed=909)
+    builder = CaseBuilder("offsets", seed=909, limit=WORKLOAD_LIMIT)
     delays = (-40, -3, 3, 40)
     links = channels(builder.rng, delays)
     period = builder.configure(CONFIG_START, standard_config(builder))
     marker = period + 40
     builder.radio(0, marker, 9, links)
-    lanes = marker + SAMPLES_PER_SUBFRAME + 2048 + 64
+
+    # A tracker locks after five agreeing, prominent measurements, so the LTE tracker of the late AxC can
+    # miss symbol 13 of the first subframe. The case runs a second subframe for a second chance.
+    lanes = marker + 2 * SAMPLES_PER_SUBFRAME + 2048 + 64
 
     def check(builder):
         model = builder.model
         expect_first_locks(builder, marker)
         expect_symbols(builder, 1, [FIRST_SUBFRAME_SYMBOLS] * AXC_COUNT, spare=3)
         crossing = [window for window in model.windows if window.axc == 3 and window.tech == LTE and window.symbol == 13]
-        intent(crossing and crossing[0].period > marker + SAMPLES_PER_SUBFRAME and crossing[0].subframe == 9,
-               "axc 3 window of lte symbol 13 not steered into the next subframe")
+        steered = [window for window in crossing for count in range(2)
+                   if window.subframe == (9 + count) % 10 and window.period > marker + (count + 1) * SAMPLES_PER_SUBFRAME]
+        intent(bool(steered), "axc 3 window of lte symbol 13 not steered into the next subframe")
 
     builder.checks.append(check)
     builder.build(lanes)
@@ -769,7 +773,9 @@ def case_open_slot():
 
     # the first LTE window of subframe 3 decides that slot once the trackers lock again, and the frame
     # reads it before that window's deadline; a second frame takes what races the first
-    lanes = second_marker + SAMPLES_PER_SUBFRAME // 2
+    # The trackers lock again only after five agreeing, prominent measurements, late in slot 0 of subframe 3,
+    # so the stream runs 2,048 samples into slot 1 to hold both frames.
+    lanes = second_marker + SAMPLES_PER_SUBFRAME // 2 + 2048
     builder.build(lanes, final=False)
     decisions = [time for time, tech, subframe, slot, _, _ in builder.model.slot_log if (tech, subframe, slot) == (LTE, 2, 1)]
     arrival = decisions[0] if decisions else lanes * CYCLES_PER_SAMPLE
@@ -871,7 +877,7 @@ def case_dss_traffic():
 # from the nominal place for its word, and the word is one whose clear then falls two cycles after the
 # read of its increment, while the increment is in its update stage. Each entry is the map of the
 # increment, the map of the clear, the word and the move in lane periods.
-R12_CROSS = (NR, LTE, 145, 19)
+R12_CROSS = (NR, LTE, 117, 18)
 R12_SAME = (NR, NR, 10, 13)
 
 
@@ -913,6 +919,91 @@ def case_r12_collision():
         intent(settled.size > 0 and settled.max() >= 2,
                f"{builder.name}: NR word {word} in frame 0 holds no settled counter of 2 or more: {settled.tolist()}")
         expect_lock_flags(builder)
+
+    builder.checks.append(check)
+    builder.build(lanes)
+    return builder
+
+
+# one segment for each AxC on one timeline, so that each AxC can have its own allocation; each part draws
+# the same traffic, and each AxC's samples come from its own part
+class AxcSegments:
+    def __init__(self, parts):
+        self.parts = parts
+        self.first = parts[0].first
+        self.marker = parts[0].marker
+        self.markers = True
+        self.marker_limit = None
+
+    def subframe_number(self, index):
+        return self.parts[0].subframe_number(index)
+
+    def samples(self, last):
+        return [part.samples(last)[axc] for axc, part in enumerate(self.parts)]
+
+
+# AxCs that carry one technology alone
+ABSENT_LTE_AXC = 2
+ABSENT_NR_AXC = 1
+
+
+def case_one_absent():
+    # the seed was drawn once
+    builder = CaseBuilder("one_absent", seed=41263, limit=WORKLOAD_LIMIT)
+    delays = (2, -3, 1, -1)
+    links = channels(builder.rng, delays)
+    period = builder.configure(CONFIG_START, standard_config(builder))
+    marker = period + 40
+
+    # AxC 1 carries LTE alone and AxC 2 NR alone, as on antennas without users of the other technology
+    def remove(tech):
+        def adjust(index, allocation):
+            if tech == LTE:
+                allocation.lte[:] = False
+            else:
+                allocation.nr[:] = False
+        return adjust
+
+    removed = {ABSENT_NR_AXC: NR, ABSENT_LTE_AXC: LTE}
+    parts = []
+    for axc in range(AXC_COUNT):
+        traffic = Traffic(np.random.default_rng([builder.seed, 0, 7]))
+        adjust = remove(removed[axc]) if axc in removed else None
+        parts.append(Segment(0, marker, 3, links, traffic, LTE_CELL, NR_CELL, seed=[builder.seed, 0], adjust=adjust))
+    builder.segments.append(AxcSegments(parts))
+    lanes = marker + 2 * SAMPLES_PER_SUBFRAME + 2048 + 64
+
+    # the absent technology's lock flags stay 0 all through the case
+    absent_bits = (1 << (2 + ABSENT_LTE_AXC)) | (1 << (6 + ABSENT_NR_AXC))
+    for check_period in range(marker + 1024, lanes - 1024, 4096):
+        builder.expect_outputs(check_period, 0, absent_bits)
+
+    def check(builder):
+        model = builder.model
+        for axc, tech in ((ABSENT_NR_AXC, NR), (ABSENT_LTE_AXC, LTE)):
+            tracker = model.trackers[2 * axc + tech]
+            intent(not tracker.lock_changes and not tracker.requests,
+                   f"{builder.name}: axc {axc} {TECH_NAMES[tech]} tracker of the absent technology locked {tracker.lock_changes}, "
+                   f"{len(tracker.requests)} windows")
+            windows = [window for window in model.windows if window.axc == axc and window.tech == tech]
+            intent(not windows, f"{builder.name}: {len(windows)} windows of the absent {TECH_NAMES[tech]} on axc {axc}")
+        for axc in range(AXC_COUNT):
+            for tech in (LTE, NR):
+                if removed.get(axc) != tech:
+                    expect_lock(builder, axc, tech, first_locks(marker)[tech], marker)
+        expect_lock_flags(builder)
+
+        # frame 2 holds the whole of the second subframe, in which an AxC counts only its own technologies' symbols
+        intent(len(model.frames) == 3, f"{builder.name}: three frames expected")
+        expect_symbols(builder, 2, [42, 14, 28, 42])
+        for index, frame in enumerate(model.frames):
+            limit = max(frame.subframes, 1)
+            intent(frame.symbols[ABSENT_NR_AXC] <= 14 * limit and frame.symbols[ABSENT_LTE_AXC] <= 28 * limit,
+                   f"{builder.name}: frame {index} counted symbols {frame.symbols}")
+        expect_status(builder, 2, lte_locked=0xF & ~(1 << ABSENT_LTE_AXC), nr_locked=0xF & ~(1 << ABSENT_NR_AXC))
+        for tech in (LTE, NR):
+            counted = int(model.map_values[tech][2].sum())
+            intent(counted > 500, f"{builder.name}: frame 2 has {counted} {TECH_NAMES[tech]} counts")
 
     builder.checks.append(check)
     builder.build(lanes)
@@ -977,9 +1068,39 @@ def case_ecc_inject():
     return builder
 
 
+# Stimulus of the LTE-only AxC in the unit test of the prefix tracker: LTE on about 45% of its blocks and no
+# NR, as on a carrier without NR users, from stream sample 27,000 (the unit test's first sample) for
+# 244,000 samples, with the subframe timing of the unit test's timeline. Draw 1 is the first of draws 0 to
+# 11 on which the reference model under the lock rule of 028a055 (four agreeing measurements, no prominence
+# test) locked the NR tracker over the unit test's enables, and it is kept for that reason.
+UNIT_STIMULUS = Path(__file__).resolve().parent.parent / "tests" / "unit" / "cp_tracker_lte_only.hex"
+UNIT_FIRST = 27000
+UNIT_SAMPLES = 244000
+UNIT_DRAW = 1
+UNIT_DELAY = 5
+
+
+def unit_lte_only():
+    rng = np.random.default_rng([UNIT_DRAW, 1])
+    channel = Channel(gain=1.0, phase=float(rng.uniform(0, 2 * math.pi)), delay=UNIT_DELAY, noise=8.0)
+
+    def adjust(index, allocation):
+        allocation.nr[:] = False
+
+    traffic = Traffic(np.random.default_rng([UNIT_DRAW, 2]))
+    segment = Segment(0, 0, 0, [channel], traffic, LTE_CELL, NR_CELL, seed=[UNIT_DRAW, 3], adjust=adjust)
+    stream = segment.samples(UNIT_FIRST + UNIT_SAMPLES)[0][UNIT_FIRST:]
+    i_part = np.rint(stream.real).astype(np.int64)
+    q_part = np.rint(stream.imag).astype(np.int64)
+    assert max(np.abs(i_part).max(), np.abs(q_part).max()) <= 32767, "unit stimulus clipped"
+    words = ((i_part & 0xFFFF) << 16) | (q_part & 0xFFFF)
+    UNIT_STIMULUS.write_text("\n".join([HEADER] + [f"{int(word):08x}" for word in words]) + "\n")
+    print(f"unit stimulus {UNIT_STIMULUS.name}: {len(words)} samples, draw {UNIT_DRAW}, delay {UNIT_DELAY}")
+
+
 CASES = [case_workload, case_rx_reset, case_core_reset, case_both_resets, case_tables,
          case_unlocked, case_weak_interleaved, case_offsets, case_open_slot, case_ecc_inject, case_dss_traffic,
-         case_r12_collision]
+         case_r12_collision, case_one_absent]
 
 
 def main():
@@ -993,6 +1114,8 @@ def main():
         builder.write_files()
         builder.summary()
         missed += [(name, message) for message in builder.misses]
+    if not names or "cp_tracker_lte_only" in names:
+        unit_lte_only()
     for name, message in missed:
         print(f"MISS {message}" if message.startswith(name + ":") else f"MISS {name}: {message}")
 

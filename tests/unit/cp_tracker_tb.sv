@@ -114,6 +114,74 @@ module cp_tracker_tb;
     end
   end
 
+  // A third buffer carries LTE alone on about 45% of its blocks, from the reference model's radio, whose
+  // residual correlation at the NR lag passes the energy test. Its NR tracker must never lock.
+  localparam int LTE_ONLY_ENABLE = SUBFRAME + 2900;
+
+  logic [31:0]           lte_only_stimulus [SAMPLES];
+  logic                  lte_only_enable = 1'b0;
+  logic [38:0]           lte_only_wr_data = '0;
+  logic                  lte_only_new_valid;
+  logic [31:0]           lte_only_new_sample;
+  logic [1:0]            lte_only_rd_req;
+  logic [1:0][11:0]      lte_only_rd_addr;
+  logic [1:0]            lte_only_rd_valid;
+  logic [1:0][31:0]      lte_only_rd_data;
+  logic [31:0]           lte_only_fft_data;
+  logic                  lte_only_ecc_error;
+  logic [1:0]            lte_only_win_req;
+  logic [1:0][11:0]      lte_only_win_start;
+  logic [1:0][3:0]       lte_only_win_subframe;
+  logic [1:0][4:0]       lte_only_win_symbol;
+  logic [1:0]            lte_only_locked;
+
+  initial begin
+    $readmemh("tests/unit/cp_tracker_lte_only.hex", lte_only_stimulus);
+  end
+
+  sym_buffer u_lte_only_buffer (
+    .clk          (clk),
+    .rst          (rst),
+    .wr_valid     (sample_strobe),
+    .wr_addr      (sample_addr),
+    .wr_data      (lte_only_wr_data),
+    .new_valid    (lte_only_new_valid),
+    .new_sample   (lte_only_new_sample),
+    .trk_rd_req   (lte_only_rd_req),
+    .trk_rd_addr  (lte_only_rd_addr),
+    .trk_rd_valid (lte_only_rd_valid),
+    .trk_rd_data  (lte_only_rd_data),
+    .fft_rd_en    (1'b0),
+    .fft_rd_addr  (fft_rd_addr),
+    .fft_rd_data  (lte_only_fft_data),
+    .ecc_error    (lte_only_ecc_error)
+  );
+
+  for (genvar tech = 0; tech < 2; tech++) begin : g_lte_only
+    cp_tracker #(
+      .TECH (tech)
+    ) u_cp_tracker (
+      .clk             (clk),
+      .rst             (rst),
+      .enable          (lte_only_enable),
+      .sample_strobe   (lte_only_new_valid),
+      .sample_addr     (sample_addr),
+      .sample_index    (sample_index),
+      .subframe_number (subframe_number),
+      .new_sample      (lte_only_new_sample),
+      .rd_req          (lte_only_rd_req[tech]),
+      .rd_addr         (lte_only_rd_addr[tech]),
+      .rd_valid        (lte_only_rd_valid[tech]),
+      .rd_data         (lte_only_rd_data[tech]),
+      .threshold       (threshold),
+      .win_req         (lte_only_win_req[tech]),
+      .win_start       (lte_only_win_start[tech]),
+      .win_subframe    (lte_only_win_subframe[tech]),
+      .win_symbol      (lte_only_win_symbol[tech]),
+      .locked          (lte_only_locked[tech])
+    );
+  end
+
   typedef struct {
     int          sample;
     logic [11:0] start;
@@ -215,6 +283,8 @@ module cp_tracker_tb;
     int      measurements;
     int      seeds;
     int      clamps;
+    int      relative;
+    longint  searched [2 * 64 + 145];
     longint  metric_last [2];
     bit      metric_known [2];
 
@@ -231,6 +301,7 @@ module cp_tracker_tb;
       sum_energy = 0;
       count = 0;
       armed = 0;
+      relative = 0;
       holding = 0;
       estimate = 0;
       estimate_view = 0;
@@ -253,7 +324,7 @@ module cp_tracker_tb;
       return ((estimate + 32) >>> 6) - BACKOFF;
     endfunction
 
-    function void measure(input bit valid, input int offset);
+    function void measure(input bit valid, input bit prominent, input int offset);
       int error = offset * 64 - estimate;
       int clamped = (error > 1024) ? 1024 : (error < -1024) ? -1024 : error;
       measurements++;
@@ -261,7 +332,7 @@ module cp_tracker_tb;
         clamps++;
       end
       if (!holding) begin
-        if (!valid) begin
+        if (!(valid && prominent)) begin
           agreed = 0;
         end else if (agreed == 0 || error > 1024 || error < -1024) begin
           estimate = offset * 64;
@@ -270,7 +341,7 @@ module cp_tracker_tb;
         end else begin
           estimate += clamped >>> agreed;
           agreed++;
-          if (agreed == 4) begin
+          if (agreed == 5) begin
             holding = 1;
             misses = 0;
           end
@@ -348,24 +419,33 @@ module cp_tracker_tb;
       metric_last[0] = metric;
       metric_known[0] = 1;
 
+      // search over e-64 to e+64, then the metric up to e+64+L for the sample L after the peak
       if (position == -64 && symbol % (symbols(tech) / 2) != 0 && count >= n + l) begin
         armed = 1;
+        relative = -64;
         peak = metric;
         peak_energy = sum_energy;
-        peak_position = position;
-      end else if (armed && metric > peak) begin
-        peak = metric;
-        peak_energy = sum_energy;
-        peak_position = position;
+        peak_position = relative;
+      end else if (armed) begin
+        relative++;
+        if (relative <= 64 && metric > peak) begin
+          peak = metric;
+          peak_energy = sum_energy;
+          peak_position = relative;
+        end
+      end
+      if (armed) begin
+        searched[relative + 64] = metric;
       end
 
       if (count < n + l + 1) begin
         count++;
       end
 
-      if (armed && position == 64) begin
+      if (armed && relative == 64 + l) begin
         armed = 0;
-        measure(peak >= longint'(thr) * 65536 && 4 * peak >= peak_energy, peak_position);
+        measure(peak >= longint'(thr) * 65536 && 4 * peak >= peak_energy, (peak >>> 1) >= searched[peak_position + l + 64],
+                peak_position);
       end
       return view;
     endfunction
@@ -480,6 +560,10 @@ module cp_tracker_tb;
   bit reset_done = 0;
   int unlocked_in_broken [2];
   int fft_left = 0;
+  int lte_only_locks [2];
+  int lte_only_windows [2];
+  int lte_only_first_lock [2][3];
+  bit lte_only_last [2];
   int fft_axc = 0;
   int fft_size_now = 2048;
   int fft_index = 0;
@@ -598,6 +682,21 @@ module cp_tracker_tb;
       end
     end
 
+    // lock changes and windows of the lte-only axc, by enable interval
+    for (int tech = 0; tech < 2; tech++) begin
+      automatic int interval = (START_INDEX + sample < RESET_AT) ? 0 : (START_INDEX + sample < RESTART_AT) ? 1 : 2;
+      if (lte_only_win_req[tech]) begin
+        lte_only_windows[tech]++;
+      end
+      if (lte_only_locked[tech] && !lte_only_last[tech]) begin
+        lte_only_locks[tech]++;
+        if (lte_only_first_lock[tech][interval] == 0) begin
+          lte_only_first_lock[tech][interval] = START_INDEX + sample;
+        end
+      end
+      lte_only_last[tech] = lte_only_locked[tech];
+    end
+
     // metric of every enabled sample
     for (int axc = 0; axc < 2; axc++) begin
       for (int tech = 0; tech < 2; tech++) begin
@@ -681,6 +780,8 @@ module cp_tracker_tb;
       end
 
       write_addr = write_addr + 12'd1;
+      lte_only_wr_data <= encode(lte_only_stimulus[sample]);
+      lte_only_enable <= (absolute >= LTE_ONLY_ENABLE) && !(absolute >= RESET_AT && absolute < REENABLE_AT);
       for (int axc = 0; axc < 2; axc++) begin
         automatic logic [31:0] word;
         automatic int re = part_real[axc][0][sample] + part_real[axc][1][sample];
@@ -854,6 +955,17 @@ module cp_tracker_tb;
         $display("  tracker %s: %0d windows, %0d lock changes, %0d measurements (%0d seeds, %0d clamped), %0d metrics and %0d estimates compared with the model, busy %0d cycles after new_valid at most",
                  (tech == 0) ? "lte" : "nr", windows_seen[axc][tech], lock_changes[axc][tech], model[axc][tech].measurements,
                  model[axc][tech].seeds, model[axc][tech].clamps, metrics_checked[axc][tech], estimates_checked[axc][tech], busy_cycles[axc][tech]);
+      end
+    end
+    $display("lte-only axc: nr tracker %0d locks (first at stream samples %0d, %0d and %0d) and %0d windows; lte tracker %0d locks (first at %0d, %0d and %0d) and %0d windows",
+             lte_only_locks[1], lte_only_first_lock[1][0], lte_only_first_lock[1][1], lte_only_first_lock[1][2], lte_only_windows[1],
+             lte_only_locks[0], lte_only_first_lock[0][0], lte_only_first_lock[0][1], lte_only_first_lock[0][2], lte_only_windows[0]);
+    if (lte_only_locks[1] != 0 || lte_only_windows[1] != 0) begin
+      fail($sformatf("lte-only axc: the nr tracker locked %0d times on lte alone", lte_only_locks[1]));
+    end
+    for (int interval = 0; interval < 3; interval++) begin
+      if (lte_only_first_lock[0][interval] == 0) begin
+        fail($sformatf("lte-only axc: the lte tracker did not lock in enable interval %0d", interval));
       end
     end
     $display("restart: %0d trackers seen locked before it and unlocked after it", restart_checked);
