@@ -238,7 +238,7 @@ FLOOR_LEVELS = (-3, -4, -5, -6)
 STEP_SEEDS = tuple(range(1000, 1020))
 STEP_SUBFRAMES = 9
 STEP_AT = 5 * SAMPLES_PER_SUBFRAME + 7000
-STEPS = (-30, 30, 80)
+STEPS = (-30, 30, 60)
 
 
 def step_study():
