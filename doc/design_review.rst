@@ -184,6 +184,46 @@ The prefix tracker of case S5 changed the architecture and was reviewed in the s
      - Row S5 gives the fix and its covering runs, and this table records the review.
      - none (documents)
 
+Tail test review
+----------------
+
+The tail test of the prefix trackers (Interface, "Prefix trackers") changed the architecture and was reviewed in the same way, from the requirements, the Interface and Specification sections on the trackers, the lock study, the proposed rule, and the reference model and RTL as first written for it. The cases worked were equal-power traffic, one technology absent, timing steps of -30, +30 and +80 samples, a disable, a core reset and a timeline restart in mid-acquisition and in the new tail interval from e + 64 to e + 64 + L, the subframe boundary, the scheduler's request order and bounds, and the tracker's cycle budget. The adder schedule, the request order, the restart and disable paths and the subframe tags showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - serious
+     - After its last core reset the bench case ``core_reset`` drives a constant stream and expects every NR tracker to lock within 7,168 samples of the marker. A constant stream's metric is flat, so its tail equals its peak, no measurement is prominent and no tracker locks (the model agrees with the RTL). The check no longer tests that the trackers work again after a core reset.
+     - The testbench drives a stream with NR cyclic prefixes on the new timeline after that reset.
+     - bench ``core_reset``
+   * - T2
+     - serious
+     - The first held-out set, seed 2115, delay +60, 9.6 dB, LTE-only traffic: five valid and prominent measurements at offsets -52 to -63 lock the NR tracker at sample 68,167, and its 43 windows would count 769 NR blocks in 35 symbols.
+     - None within this change. The rule was chosen on the tuning draws, and a stricter ratio or a sixth measurement costs lock time and the floor. The miss is stated in the Specification section "Lock time and window accuracy", and the study fails on it.
+     - ``python3 -m model.lock_study`` (exits with a failure on this draw); bench ``one_absent`` (no lock or window of the absent technology on two AxCs at the cases' noise); unit test of ``cp_tracker`` (LTE-only stream of the traffic model)
+   * - T3
+     - minor
+     - Lock times grow: the worst NR lock on equal-power traffic is 70 symbols on the second held-out set against 18 before, and cases laid out for the old lock times fail. ``open_slot`` can no longer be generated (its slot decision falls after the end of its stream), and ``dss_traffic`` and ``unlocked`` gain misses.
+     - The Specification gives the new figures from the lock study on both held-out sets. ``open_slot`` runs 2,048 samples longer, ``offsets`` a second subframe and ``r12_collision`` was timed again. The generator's other misses are listed by it.
+     - ``make cases``; ``make bench``; ``python3 -m model.lock_study``
+   * - T4
+     - minor
+     - Statements that the rule makes false: the next request after a measurement comes 872 samples later, not 944; the pass table still measured at e + 64; ``agreed`` had 2 bits; the lock example locked on the fifth measurement; the Interface did not define the tail sample.
+     - The Interface and Specification were brought to the rule.
+     - self-test of the reference model (filter steps of the lock example, a prominent and a non-prominent measurement); unit test of ``cp_tracker``
+   * - T5
+     - minor
+     - Not caused by the change: on equal-power traffic a step of -30 samples often never unlocks the tracker. Stray valid peaks reset the miss count while E walks one sample a measurement, and 14 LTE or 13 NR windows lie outside their symbol, against the Interface's bound of seven.
+     - The Interface states the transient with the step study's figures. The rule of the locked tracker is unchanged.
+     - ``python3 -m model.lock_study step``; unit test of ``cp_tracker`` (steps of -94 and +60 samples on QPSK stimulus, at most seven windows outside)
+
 Mutants that no port shows
 --------------------------
 

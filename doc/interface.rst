@@ -162,7 +162,7 @@ A locked tracker unlocks when M reaches 6, and A is then 0. When the enable fall
 
 For example, prominent offsets 10, 30, 31, 29, 30 and 30 after the enable give E = 640, 1,920 (not agreeing, so a new start), 1,952, 1,928, 1,927 and 1,926, and the tracker locks on the sixth. Six consecutive measurements that are each invalid or far then unlock it.
 
-A step of the stream's timing by more than 24 samples is followed by misses until the tracker unlocks, and the windows requested in that time keep the old target. After a step towards earlier times (or one towards later times by more than L - 24 samples) these windows reach outside their symbol. There are at most seven of them, the six measured symbols before the unlock and a long-prefix symbol among them, and each is tagged with its own symbol number. The tracker then acquires the new timing as after an enable.
+A step of the stream's timing by more than 24 samples gives far measurements. Each valid one moves E by at most one sample towards the new timing, and six consecutive misses unlock the tracker, which then acquires the new timing as after an enable. A valid measurement within 24 samples of E resets the miss count. On DSS traffic a stray peak often does so after a step of up to about 30 samples, and the tracker then follows the step at one sample a measurement without unlocking. The windows requested until the unlock or the end of that walk have targets between the old and the new timing, and each is tagged with its own symbol number. After a step towards earlier times, or one towards later times by more than L - 24 samples, they can reach outside their symbol. Their number has no fixed bound. The document Tracker lock study, section "Timing steps", gives up to 14 LTE and 13 NR windows outside their symbol after a step of -30 samples and 12 NR windows after a step of +60.
 
 Windows
 ~~~~~~~

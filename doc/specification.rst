@@ -290,13 +290,13 @@ A window request (``win_req``) is made in the slot of the sample at e + t. It ca
 Lock time and window accuracy
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The lock time and the window accuracy are measured with the reference model on equal-power DSS traffic, where the other technology acts as uncorrelated interference at the tracker's lag. Every LTE symbol period is shared, with LTE on about 44% of the LTE resource blocks and NR on most of the rest, at a mean NR to LTE power ratio of +0.04 dB over the draws. Each draw is one AxC with its own data, noise, channel phase and enable time (a random sample of the first subframe), followed to the end of the sixth subframe at TRACK_THRESHOLD = 3,000. The channel delays of the 120 draws of a set are spread evenly over the search range, from -64 to +64 samples, so windows fall on both sides of the nominal symbol ends. The noise gives an SNR of 55.6 dB (the test cases' noise) or 9.6 dB. The same draws are also run with the LTE blocks and with the NR blocks emptied, as on a carrier without users of one technology. The draws use fixed seeds: 1000 to 1119 for tuning, and 2000 to 2119 held out. The gains, limits, backoff and energy ratio were chosen on the tuning draws only. The held-out draws were never used to choose them, and the figures below are theirs. Every figure comes from ``python3 -m model.lock_study`` at commit e03e2bf, which runs all sets in about seven minutes.
+The lock time and the window accuracy are measured with the reference model on equal-power DSS traffic, where the other technology acts as uncorrelated interference at the tracker's lag. Every LTE symbol period is shared, with LTE on about 44% of the LTE resource blocks and NR on most of the rest, at a mean NR to LTE power ratio between -0.03 and +0.04 dB over the draws of a set. Each draw is one AxC with its own data, noise, channel phase and enable time (a random sample of the first subframe), followed to the end of the sixth subframe at TRACK_THRESHOLD = 3,000. The channel delays of the 120 draws of a set are spread evenly over the search range, from -64 to +64 samples, so windows fall on both sides of the nominal symbol ends. The noise gives an SNR of 55.6 dB (the test cases' noise) or 9.6 dB. The same draws are also run with the LTE blocks and with the NR blocks emptied, as on a carrier without users of one technology. The draws use fixed seeds: 1000 to 1119 for tuning, 2000 to 2119 for the first held-out set and 3000 to 3119 for the second. The gains, limits, backoff, energy ratio, tail ratio and agreement count were chosen on the tuning draws only. The first held-out set was run under the earlier rule and has been seen since. The second was drawn after the tail test was chosen and is the unseen one. Every figure comes from ``python3 -m model.lock_study`` at commit eb6aa51, which runs all sets in about ten minutes.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Held-out draws, both technologies
+   * - Second held-out set, both technologies
      - LTE, 55.6 dB
      - NR, 55.6 dB
      - LTE, 9.6 dB
@@ -306,31 +306,31 @@ The lock time and the window accuracy are measured with the reference model on e
      - 120 of 120
      - 120 of 120
      - 120 of 120
-   * - measurements valid
-     - 97.9%
-     - 98.3%
-     - 96.7%
-     - 97.4%
+   * - measurements valid, and valid and prominent
+     - 98.0%, 95.1%
+     - 98.3%, 87.6%
+     - 96.8%, 93.6%
+     - 97.3%, 85.3%
    * - lock time, median
-     - 6 symbols (12,672 samples)
-     - 6 symbols (6,640 samples)
-     - 6 symbols (13,149 samples)
-     - 6 symbols (6,484 samples)
+     - 8 symbols (15,627 samples)
+     - 10 symbols (10,399 samples)
+     - 9 symbols (19,594 samples)
+     - 13 symbols (14,157 samples)
    * - lock time, 90th percentile
-     - 11 symbols (22,799 samples)
-     - 13 symbols (14,194 samples)
-     - 13 symbols (27,460 samples)
-     - 14 symbols (14,928 samples)
+     - 18 symbols (39,635 samples)
+     - 30 symbols (32,710 samples)
+     - 23 symbols (48,646 samples)
+     - 32 symbols (34,614 samples)
    * - lock time, worst
-     - 41 symbols (89,177 samples)
-     - 19 symbols (20,812 samples)
-     - 41 symbols (89,177 samples)
-     - 29 symbols (31,560 samples)
+     - 27 symbols (58,755 samples)
+     - 70 symbols (76,312 samples)
+     - 39 symbols (83,665 samples)
+     - 63 symbols (68,927 samples)
    * - windows after lock
-     - 8,373
-     - 17,588
-     - 8,295
-     - 17,573
+     - 7,951
+     - 16,601
+     - 7,750
+     - 16,429
    * - windows outside their symbol
      - 0
      - 0
@@ -342,61 +342,57 @@ The lock time and the window accuracy are measured with the reference model on e
      - 0
      - 0
    * - rounded estimate minus delay
-     - -11 to 8 samples
-     - -12 to 8 samples
-     - -11 to 13 samples
-     - -11 to 13 samples
+     - -10 to 13 samples
+     - -11 to 7 samples
+     - -9 to 11 samples
+     - -9 to 9 samples
    * - standard deviation of that error
-     - 2.17 samples
-     - 2.03 samples
-     - 2.27 samples
-     - 2.23 samples
+     - 2.13 samples
+     - 1.98 samples
+     - 2.36 samples
+     - 2.13 samples
 
-With one technology absent, the tracker of the other technology locked in every held-out draw, within 11 LTE or 14 NR symbols, with no window outside its symbol and no unlock. The tracker of the absent technology should never lock. It does so in some draws, mostly the NR tracker on LTE-only traffic, because LTE on part of the band keeps a residual correlation at the NR lag that overlaps the ratio of true NR peaks on equal-power traffic.
+On the first held-out set the worst lock times are 42 LTE and 37 NR symbols at 55.6 dB and 42 and 49 at 9.6 dB, the errors lie within -11 to 11 samples, and no window lies outside its symbol. The earlier rule, without the tail test and locking at four measurements, gave a worst of 24 LTE and 18 NR symbols on the second held-out set at 55.6 dB, so the tail test makes the worst NR lock time 3.7 times longer. The document Tracker lock study compares the rules on every set.
+
+With one technology absent, the tracker of the other technology locked in every draw of both held-out sets, within 15 LTE or 19 NR symbols, with no window outside its symbol and no unlock. The tracker of the absent technology should never lock.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Held-out draws, tracker of the absent technology
+   * - Tracker of the absent technology, draws with a lock and windows requested
      - LTE on NR only, 55.6 dB
      - NR on LTE only, 55.6 dB
-     - LTE on NR only, noise of 9.6 dB
-     - NR on LTE only, noise of 9.6 dB
-   * - draws with a lock
-     - 1 of 120
-     - 19 of 120
-     - 0 of 120
-     - 17 of 120
-   * - locks
-     - 1
-     - 20
-     - 0
-     - 20
-   * - share of the tracked time locked
-     - 0.08%
-     - 1.95%
-     - 0
-     - 2.19%
-   * - share in the worst draw
-     - 9.8%
-     - 34.1%
-     - 0
-     - 34.1%
-   * - windows requested
-     - 7
-     - 361
-     - 0
-     - 399
-   * - measurements valid
-     - 28.9%
-     - 70.3%
-     - 17.0%
-     - 66.9%
+     - LTE on NR only, 9.6 dB
+     - NR on LTE only, 9.6 dB
+   * - tuning draws
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - first held-out set
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 1, 43
+   * - second held-out set
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - measurements valid, and valid and prominent, second held-out set
+     - 28.5%, 20.4%
+     - 70.6%, 44.3%
+     - 17.7%, 13.2%
+     - 66.7%, 42.4%
+
+This target is not fully met. One draw of the first held-out set (seed 2115) locks the NR tracker on LTE-only traffic at 9.6 dB for 30% of its tracked time and requests 43 windows, which with the test cases' thresholds would count 769 NR blocks in 35 symbols. Before the tail test the NR tracker locked on LTE-only traffic in 19 of 120 draws of the first held-out set and 15 of the second at 55.6 dB, and their windows would have counted 3,917 and 2,326 NR blocks. The remaining lock is the chance agreement of five random peaks of the LTE residual, and ``python3 -m model.lock_study`` exits with a failure for it.
 
 The single-technology draws have the noise of the two-technology draws, so their SNR is 52 to 53 dB and 6 to 7 dB.
 
-Lock time is counted from the enable to the measurement that locks, and in symbols as the nominal symbol ends of the technology in between. A window lies inside its symbol when it starts no earlier than the first prefix sample and ends no later than the last sample, at the draw's delay. The backoff of 24 samples is 1.5 times the worst late error of the tuning draws (13 samples), rounded up to a multiple of 8. On the held-out draws it leaves at least 11 samples to the symbol end and 36 samples to the start of a short NR prefix (109 for LTE). These are observed figures over 120 draws a set, not bounds. The long tail of the LTE lock time comes from runs of stray peaks that keep restarting the agreement count, and the document Tracker lock study describes the study and its limits. The study has a static delay, so it does not show the transient after a timing step that the Interface describes.
+Lock time is counted from the enable to the measurement that locks, and in symbols as the nominal symbol ends of the technology in between. A window lies inside its symbol when it starts no earlier than the first prefix sample and ends no later than the last sample, at the draw's delay. The backoff of 24 samples is 1.5 times the worst late error of the tuning draws under the earlier rule (13 samples), rounded up to a multiple of 8. Under the tail test the worst late error of the tuning draws is 11 samples, so the backoff stays. On the second held-out set it leaves at least 11 samples to the symbol end and 37 samples to the start of a short NR prefix (110 for LTE). These are observed figures over 120 draws a set, not bounds. The long tail of the lock time comes from runs of stray or non-prominent peaks that keep restarting the agreement count.
+
+The tail test also rejects true peaks of a weak technology. On the tuning draws, a technology received 3 dB below the other locks in 112 (LTE) and 118 (NR) of 120 draws within six subframes, against 120 and 120 without the test, and at 5 dB below in 56 and 69, against 107 and 118. The study with a timing step of -30, +30 and +60 samples gives the windows outside their symbol that the Interface states, the same under both rules. The document Tracker lock study describes the studies and their limits.
 
 FFT scheduler
 ~~~~~~~~~~~~~
