@@ -103,8 +103,8 @@ Cases
      - ``rx_rst_n`` in mid-packet, between two AxCs' window ends, and released while ``rx_fclk`` is stopped, then a packet in the first period after it
    * - ``core_reset``
      - 303
-     - 1.99 ms
-     - ``core_rst_n`` with an LTE symbol open in the classifier, stale buffer contents, the frame after the reset. Then, on constant samples that the testbench adds after the case's stream, a core reset of 16 cycles, the three tables loaded again and RUN set 12,288 samples before the next marker. No tracker may lock before that marker, and every NR tracker must lock within 7,168 samples after it.
+     - 2.04 ms
+     - ``core_rst_n`` with an LTE symbol open in the classifier, stale buffer contents, the frame after the reset. Then, in samples that the testbench adds after the case's stream, a core reset of 16 cycles, the three tables loaded again, RUN set 13,781 samples before the next marker, and that marker one NR slot (15,360 samples) after the reset. These samples carry NR alone: QPSK of plus or minus 2,048 on I and Q from a 32-bit LFSR, different on each AxC, in NR symbols of 1,112 and 1,096 samples on the marker's timeline, each prefix a copy of the last 88 or 72 samples of its symbol. No tracker may lock before the marker, every NR tracker must lock within 7,168 samples after it, and no LTE tracker may lock in that time.
    * - ``both_resets``
      - 404
      - 1.18 ms
@@ -146,7 +146,9 @@ Cases
      - 2.15 ms
      - AxC 1 carries LTE alone and AxC 2 NR alone, AxCs 0 and 3 carry both. The NR tracker of AxC 1 and the LTE tracker of AxC 2 never lock (their status outputs are 0 at 16 periods, 4,096 apart, and in every frame's status word) and request no window, so AxC 1 counts only LTE symbols and AxC 2 only NR symbols (14 and 28 in the frame of the whole second subframe), and the energy and correlation thresholds scale with three AxCs. The other six trackers lock, with their lock flags as in ``dss_traffic``, and every frame word by word.
 
-Every case also checks the common rules of the table above. All traffic is equal-power LTE and NR, as the radio model draws it, except on the two AxCs of ``one_absent`` that carry one technology alone. The seed of ``one_absent`` was drawn once at random. A case draws all its data again from its seed when its length changes, so ``offsets`` and ``open_slot`` hold new draws of their seeds since they were lengthened for the prominence rule of the prefix trackers.
+Every case also checks the common rules of the table above. All traffic is equal-power LTE and NR, as the radio model draws it, except on the two AxCs of ``one_absent`` that carry one technology alone and in the NR samples after the stream of ``core_reset``. The seed of ``one_absent`` was drawn once at random. A case draws all its data again from its seed when its length changes, so ``offsets`` and ``open_slot`` hold new draws of their seeds since they were lengthened for the prominence rule of the prefix trackers.
+
+The NR samples after the stream of ``core_reset`` have no noise, so an NR tracker can lock at the earliest point that the rule allows. Its first measurement is that of NR symbol 1, since symbol 0 has a long prefix, and the fifth, which locks, is that of symbol 5, applied 6,727 samples after the marker. The window of 7,168 samples therefore holds exactly the five measurements of symbols 1 to 5 and not a sixth, so a single lost measurement fails the check. An LTE tracker applies at most two measurements in that window (LTE symbols 1 and 2), so it cannot lock there. The marker falls one NR slot after the core reset, so the prefixes also suit a timeline that restarts at the reset, and a tracker that runs on such a timeline before the marker locks.
 
 Timing of ``r12_collision``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,7 +162,7 @@ The cross-map meeting is the one that needs a count already in the word. The fra
 Results
 -------
 
-The table gives ``make bench`` on the RTL with the prominence rule of the prefix trackers and the cases of this document, one run after another on one core (390 s in all). Every run but ``core_reset`` ends in ``BENCH PASS``. The check counts and probe meetings are those that each log prints, and the times are the Verilator wall times in each log, which vary by about 15% from one run to the next on the same files. The sign-off command, its coverage and its mutants were not run on this RTL.
+The table gives ``make bench`` on the RTL with the prominence rule of the prefix trackers and the cases of this document, one run after another on one core (390 s in all). Every run ends in ``BENCH PASS``. The check counts and probe meetings are those that each log prints, and the times are the Verilator wall times in each log, which vary by about 15% from one run to the next on the same files. The sign-off command, its coverage and its mutants were not run on this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -175,77 +177,78 @@ The table gives ``make bench`` on the RTL with the prominence rule of the prefix
      - pass
      - 33
      - 0, 0
-     - 32.8 s
+     - 32.6 s
    * - ``rx_reset``
      - pass
      - 42
      - 0, 0
-     - 22.3 s
+     - 29.5 s
    * - ``core_reset``
-     - fail
-     - 40 of 41
+     - pass
+     - 42
      - 0, 0
-     - 31.9 s
+     - 33.6 s
    * - ``both_resets``
      - pass
      - 215
      - 0, 0
-     - 18.9 s
+     - 20.0 s
    * - ``tables``
      - pass
      - 34
      - 0, 0
-     - 18.7 s
+     - 22.5 s
    * - ``unlocked``
      - pass
      - 25
      - 0, 0
-     - 20.4 s
+     - 21.4 s
    * - ``weak_interleaved``
      - pass
      - 25
      - 0, 0
-     - 16.6 s
+     - 19.5 s
    * - ``offsets``
      - pass
      - 32
      - 0, 0
-     - 34.5 s
+     - 37.0 s
    * - ``open_slot``
      - pass
      - 25
      - 0, 0
-     - 31.0 s
+     - 24.5 s
    * - ``dss_traffic``
      - pass
      - 92
      - 0, 0
-     - 44.3 s
+     - 38.8 s
    * - ``ecc_inject``
      - pass
      - 51
      - 0, 0
-     - 40.0 s
+     - 34.0 s
    * - ``r12_collision``
      - pass
      - 617
      - 1, 1
-     - 43.9 s
+     - 41.6 s
    * - ``one_absent``
      - pass
      - 132
      - 0, 0
-     - 33.3 s
+     - 34.2 s
 
-``workload`` prints ``FIGURE axc_symbols_per_ms 42``, which meets the specification's minimum of 42. ``core_reset`` fails only the check that the testbench adds after the case's stream:
+``workload`` prints ``FIGURE axc_symbols_per_ms 42``, which meets the specification's minimum of 42. In ``core_reset`` every NR tracker locks 6,728 lines after the marker that follows the last core reset, one line after the earliest point of the rule (section Cases), and no LTE tracker locks:
 
 .. code-block:: text
 
-   BENCH FAIL status_nr_locked is 0000 at the end, 7168 lines after the marker at line 53994, expected 1111
-   40 passed, 1 failed
-   BENCH FAIL
+   core reset at line 40127, RUN at line 41705, first marker at line 55487
+   note: every NR tracker locked 6728 lines after the marker at line 55487
+   42 passed, 0 failed
+   BENCH PASS
 
-The samples there are a constant, so the metric is as large L samples after the peak as at the peak, no measurement is prominent and no tracker can lock. The reference model gives the same on a constant stream (valid measurements, none prominent, no lock), so the RTL agrees with the model and the testbench's expectation no longer holds. ``r12_collision`` passes fewer checks than before (617 against 990) because fewer of its counters race a frame and are summed over frames. The longer runs come from the lengthened cases: the committed ``offsets`` files of the earlier rule took 16.9 s on the same binary, and ``open_slot`` grew by 2,048 of 46,262 lane periods.
+Before its samples after the stream became NR symbols the case failed this check, with 40 of 41 checks passed, because the samples there were a constant, on which no measurement is prominent and no tracker can lock. The reference model gives the same on a constant stream. The check that no LTE tracker locks after the marker is new, so the case now has 42 checks. ``r12_collision`` passes fewer checks than before (617 against 990) because fewer of its counters race a frame and are summed over frames. The longer runs come from the lengthened cases: the committed ``offsets`` files of the earlier rule took 16.9 s on the same binary, and ``open_slot`` grew by 2,048 of 46,262 lane periods.
 
 On the frozen RTL (028a055), with the cases as they stood at d9a97e9, all twelve earlier runs passed in the sign-off command's bench group (234 s in all), with coverage at 98.56% of the lines and 96.99% of the branches.
 
@@ -317,7 +320,7 @@ Earlier runs left the mutants below alive, and a case or the design was changed 
    * - ``ctrl_decode``, ``timeline_valid`` not cleared by the core reset
      - ``ecc_inject``, by the frame that would start after its core reset
 
-The ``timeline_valid`` mutant is caught at the end of ``ecc_inject`` only through the framer, which sends no frame without a valid timeline. Since d9a97e9, the core reset at the end of ``core_reset`` catches it at the trackers as well. With ``timeline_valid`` left at 1 through the reset, the trackers run on the stale timeline as soon as RUN is set and lock on the constant samples before the marker. In a scratch copy of d9a97e9 with ``rst`` removed from the clear of ``timeline_valid`` in ``ctrl_decode``, ``core_reset`` failed with all four NR trackers locked at line 46,768 of the stream, before the marker at line 53,994:
+The ``timeline_valid`` mutant is caught at the end of ``ecc_inject`` only through the framer, which sends no frame without a valid timeline. Since d9a97e9, the core reset at the end of ``core_reset`` catches it at the trackers as well. With ``timeline_valid`` left at 1 through the reset, the trackers run as soon as RUN is set, on the timeline that the reset restarted. At d9a97e9 the samples there were a constant, on which the trackers of the frozen RTL locked before the marker. In a scratch copy of d9a97e9 with ``rst`` removed from the clear of ``timeline_valid`` in ``ctrl_decode``, ``core_reset`` failed with all four NR trackers locked at line 46,768 of the stream, before the marker at line 53,994:
 
 .. code-block:: text
 
@@ -325,7 +328,16 @@ The ``timeline_valid`` mutant is caught at the end of ``ecc_inject`` only throug
    40 passed, 1 failed
    BENCH FAIL
 
-On the frozen RTL the case passed 41 checks (the table above). The mutant check of run13 (``make signoff`` on a clean checkout of 7df06e0, runs/signoff_run13.rst) caught 29 of 30 mutants over all modules and 20 of 20 in control logic, with the same survivor and the same mutant set aside as run11, and the ``timeline_valid`` mutant (number 95, ``rst`` stuck at 0 in ``rst || link_lost``) was caught by ``core_reset``.
+On the frozen RTL the case passed 41 checks. Under the prominence rule no measurement on a constant is prominent, so those samples could no longer catch the mutant, and they are now NR symbols whose prefixes suit the restarted timeline as well as the marker's. In a scratch copy of the RTL with the prominence rule and the same change to ``ctrl_decode``, ``core_reset`` with these samples failed with all four NR trackers locked at line 47,936, 7,809 lines after the core reset and before the marker at line 55,487:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 1725794, line 47936, before the first marker after the core reset: status_lte_locked 0000 status_nr_locked 1111
+   BENCH FAIL trackers were locked in 271824 cycles after the core reset at line 40127 and before the first marker at line 55487
+   41 passed, 1 failed
+   BENCH FAIL
+
+The mutant check of run13 (``make signoff`` on a clean checkout of 7df06e0, runs/signoff_run13.rst) caught 29 of 30 mutants over all modules and 20 of 20 in control logic, with the same survivor and the same mutant set aside as run11, and the ``timeline_valid`` mutant (number 95, ``rst`` stuck at 0 in ``rst || link_lost``) was caught by ``core_reset``.
 
 Misses and open points
 ----------------------
@@ -369,7 +381,7 @@ Further open points:
 - The timing of ``r12_collision`` rests on the RTL and the lock rule as they stood at the measurement. A change of the accumulator, classifier, framer or tracker timing has to be followed by a new ``+map_log`` run.
 - In the last sign-off run (d9a97e9) the twelve runs took 234 s in all, well above the 40 s that the sign-off command recommends for gate-level simulation and mutants. The longest, ``r12_collision``, took 32.5 s of the 150 s that a run is allowed. The cases are not shortened, because a shorter case gives fewer frames from the model, and each frame is checked word by word. The figure of ``workload`` comes from the last of its three frames, the endings of ``dss_traffic`` and ``ecc_inject`` are what catch the miss-count and ``timeline_valid`` mutants, and the timing of ``r12_collision`` is set to the cycle.
 - ``make bench`` runs ``open_slot`` without ``+test_clocks``; the sign-off bench runs it with.
-- ``one_absent`` is a thirteenth run. ``make bench`` runs it, but the sign-off bench holds twelve runs, the most that the design check allows, so it is not in the sign-off bench, its coverage or its mutants.
-- The check after the stream of ``core_reset`` expects every NR tracker to lock on constant samples, which the prominence rule never allows. It fails until that check is given a stimulus with prefixes that end.
+- ``one_absent`` is a thirteenth run. The design file holds twelve runs, the most that the design check allows, so sign-off runs it as an extra bench, which counts for coverage and mutants except at a release. A release run judges coverage and mutants on the twelve runs alone.
+- The NR samples after the stream of ``core_reset`` suit a timeline that restarts within 64 samples of the core reset. A fault that kept the whole earlier timeline through the reset, its count included, would meet their prefixes only by chance. A timeline kept valid in that way is still seen by the frame check at the end of ``ecc_inject``. These samples have no noise and no LTE, so they show that the trackers work again after a core reset, not their lock time on DSS traffic.
 - A bench case with a marker that restarts the timeline at a lower subframe number (review case S8), and one with a marker in mid-subframe while the trackers are locked, were not added, since the bench has no run left.
 - The map probe finds the occupancy maps by the instance path ``occ_accum`` and counts only under Verilator; the four-state check under Icarus does not use it.

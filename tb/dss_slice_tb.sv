@@ -29,9 +29,14 @@ module dss_slice_tb;
   localparam real PI = 3.14159265358979;
   localparam int RESTART_RESET_CYCLES = 16;
   localparam int RESTART_IDLE_LINES = 24;
-  localparam int RESTART_QUIET_LINES = 12288;
   localparam int RESTART_LOCK_LINES = 7168;
   localparam logic [15:0] RESTART_LEVEL = 16'h0800;
+  localparam int NR_FFT_SIZE = 1024;
+  localparam int NR_SLOT_SAMPLES = 15360;
+  localparam int NR_SYMBOLS_PER_SLOT = 14;
+  localparam int NR_LONG_LENGTH = 1112;
+  localparam int NR_SHORT_LENGTH = 1096;
+  localparam logic [31:0] LFSR_TAPS = 32'h8020_0003;
 
   logic        core_clk = 1'b0;
   logic        core_rst_n;
@@ -158,14 +163,17 @@ module dss_slice_tb;
   int          figure_value = -1;
 
   // core reset followed by RUN long before the next marker
-  logic [31:0] restart_ctrl [$];
-  logic [15:0] restart_payload [$];
+  logic [31:0]  restart_ctrl [$];
+  logic [127:0] restart_samples [$];
+  logic [15:0]  restart_payload [$];
+  logic [31:0]  lfsr = 32'h0000_0001;
   int          restart_start = -1;
   int          restart_run_line = 0;
   int          restart_marker_line = 0;
   bit          restart_run_checked = 1'b0;
   int          early_locks = 0;
   int          nr_lock_line = -1;
+  int          late_lte_locks = 0;
 
   // both resets fall just after time 0, so their synchronizers see an edge from a random start
   logic power_up = 1'b1;
@@ -216,7 +224,7 @@ module dss_slice_tb;
     if (line < line_count)
       return lanes[line];
     if (restart_start >= 0 && line >= restart_start)
-      return {restart_ctrl[line - restart_start], {8{RESTART_LEVEL}}};
+      return {restart_ctrl[line - restart_start], restart_samples[line - restart_start]};
     return {SYNC_WORD, 128'h0};
   endfunction
 
@@ -347,10 +355,38 @@ module dss_slice_tb;
     add_packet(16'h1000);
   endtask
 
+  // qpsk with nr prefixes, slot by slot from the first sample after the stream
+  function automatic logic [15:0] random_level();
+    lfsr = lfsr[0] ? (lfsr >> 1) ^ LFSR_TAPS : lfsr >> 1;
+    return lfsr[0] ? -RESTART_LEVEL : RESTART_LEVEL;
+  endfunction
+
+  task automatic add_nr_samples(input int count);
+    logic [31:0] body [4][NR_FFT_SIZE];
+    int symbol = 0;
+    int length;
+    int prefix;
+    logic [127:0] word;
+
+    while (restart_samples.size() < count) begin
+      length = symbol % NR_SYMBOLS_PER_SLOT == 0 ? NR_LONG_LENGTH : NR_SHORT_LENGTH;
+      prefix = length - NR_FFT_SIZE;
+      for (int n = 0; n < NR_FFT_SIZE; n++)
+        for (int axc = 0; axc < 4; axc++)
+          body[axc][n] = {random_level(), random_level()};
+      for (int n = 0; n < length && restart_samples.size() < count; n++) begin
+        for (int axc = 0; axc < 4; axc++)
+          word[32 * axc +: 32] = body[axc][(n - prefix + NR_FFT_SIZE) % NR_FFT_SIZE];
+        restart_samples.push_back(word);
+      end
+      symbol++;
+    end
+  endtask
+
   task automatic plan_restart();
     real angle;
 
-    // the samples are a constant, so every prefix correlates at any timing
+    // the marker falls one nr slot after the core reset, so a timeline restarted by the reset would find the prefixes too
     restart_start = stream_lines;
     if (event_count >= MAX_EVENTS) begin
       fail_check("no event entry left for the core reset before RUN");
@@ -379,18 +415,19 @@ module dss_slice_tb;
     restart_run_line = restart_start + restart_ctrl.size() - 1;
 
     // more than ten NR symbols without a marker, then a marker and time for every NR tracker to lock
-    repeat (RESTART_QUIET_LINES)
+    while (restart_ctrl.size() < NR_SLOT_SAMPLES)
       restart_ctrl.push_back(SYNC_WORD);
     restart_marker_line = restart_start + restart_ctrl.size();
     restart_ctrl.push_back(32'h8000_0000);
     repeat (RESTART_LOCK_LINES)
       restart_ctrl.push_back(SYNC_WORD);
+    add_nr_samples(restart_ctrl.size());
     stream_lines += restart_ctrl.size();
     $display("core reset at line %0d, RUN at line %0d, first marker at line %0d",
              restart_start, restart_run_line, restart_marker_line);
   endtask
 
-  // no tracker runs before the first marker after the core reset, and every NR tracker locks after it
+  // no tracker runs before the first marker after the core reset, every NR tracker locks after it and no LTE tracker does
   task automatic watch_restart();
     if (restart_start < 0 || core_holds > 0 || driven_line < restart_start
         || core_release_cycle < line_start_cycle[restart_start])
@@ -409,10 +446,18 @@ module dss_slice_tb;
               $sformatf("just before the marker at line %0d status_running is %b and status_table_valid %b, expected 1 and 111",
                         restart_marker_line, status_running, status_table_valid));
       end
-    end else if (nr_lock_line < 0 && status_nr_locked === 4'hF) begin
-      nr_lock_line = completed_line;
-      $display("note: every NR tracker locked %0d lines after the marker at line %0d", nr_lock_line - restart_marker_line,
-               restart_marker_line);
+    end else begin
+      if (nr_lock_line < 0 && status_nr_locked === 4'hF) begin
+        nr_lock_line = completed_line;
+        $display("note: every NR tracker locked %0d lines after the marker at line %0d", nr_lock_line - restart_marker_line,
+                 restart_marker_line);
+      end
+      if (status_lte_locked !== 4'h0) begin
+        if (late_lte_locks < 4)
+          report_failure($sformatf("at cycle %0d, line %0d, after the marker at line %0d on NR alone: status_lte_locked %b",
+                                   cycle, completed_line, restart_marker_line, status_lte_locked));
+        late_lte_locks++;
+      end
     end
   endtask
 
@@ -424,6 +469,9 @@ module dss_slice_tb;
     check(nr_lock_line >= 0,
           $sformatf("status_nr_locked is %b at the end, %0d lines after the marker at line %0d, expected 1111",
                     status_nr_locked, RESTART_LOCK_LINES, restart_marker_line));
+    check(late_lte_locks == 0,
+          $sformatf("LTE trackers were locked in %0d cycles after the marker at line %0d, on NR alone",
+                    late_lte_locks, restart_marker_line));
   endtask
 
   // subframe starts and strobe phase
