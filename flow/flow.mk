@@ -32,7 +32,8 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/lib/place.tcl flow/lib
 	$(FLOW_ENV) $(OPENROAD) flow/lib/place.tcl > $(FLOW_LOGS)/3_place.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_place.log; exit 1)
 	cat $(FLOW_DIR)/3_place.rpt
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc flow/lib/lane_slack.tcl
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/lib/cts.tcl flow/lib/mirror.tcl flow/$(DESIGN)/clock.tcl constraints/func.sdc \
+  flow/lib/lane_slack.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/lib/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 || (tail -20 $(FLOW_LOGS)/4_cts.log; exit 1)
 	cat $(FLOW_DIR)/4_cts.rpt
 

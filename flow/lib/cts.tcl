@@ -33,7 +33,19 @@ puts "repair: [expr {[clock seconds] - $started}] s"
 
 # legal placement
 detailed_placement
-optimize_mirroring
+
+# optimize_mirroring takes nets of equal wire length in the order of their addresses, which in this session
+# differ from run to run even with address randomization off, so it runs in a session of its own straight after
+# reading the database, where they repeat, and the orientations that it chose are set here
+save_stage 4_1_repair
+set ::env(MIRROR_STAGE) 4_1_repair
+puts [exec openroad -exit -no_splash -threads $::env(NUM_CORES) flow/lib/mirror.tcl 2>@1]
+set mirrored [open $build_dir/4_1_repair_mirrored.txt]
+while {[gets $mirrored line] >= 0} {
+  lassign $line name orient
+  [find_inst $name] setLocationOrient $orient
+}
+close $mirrored
 check_placement -verbose
 estimate_parasitics -placement
 # double spacing on the trunk and the upper levels, whose nets drive only clock buffers and gates; the width
