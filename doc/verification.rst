@@ -116,7 +116,7 @@ Cases
    * - ``unlocked``
      - 707
      - 1.15 ms
-     - an AxC of noise that never locks, and an AxC disabled in mid-subframe
+     - an AxC of noise that never locks, and an AxC disabled in mid-subframe. AxC 3 is disabled 540 samples after the nominal end of LTE symbol 11, when its LTE tracker has requested the windows of symbols 9 to 11 and before the first LTE windows of AxCs 0 and 1, those of symbol 12. LTE slot 1 of subframe 0 is therefore decided without its symbols 7 and 8, with reference symbol 11 from AxC 3 alone, and its counts in symbol 9 are checked in frame 1.
    * - ``weak_interleaved``
      - 808
      - 1.15 ms
@@ -162,7 +162,7 @@ The cross-map meeting is the one that needs a count already in the word. The fra
 Results
 -------
 
-The table gives ``make bench`` on the RTL with the prominence rule of the prefix trackers and the cases of this document, one run after another on one core (390 s in all). Every run ends in ``BENCH PASS``. The check counts and probe meetings are those that each log prints, and the times are the Verilator wall times in each log, which vary by about 15% from one run to the next on the same files. The sign-off command, its coverage and its mutants were not run on this RTL.
+The table gives ``make bench`` on the RTL with the prominence rule of the prefix trackers and the cases of this document, one run after another on one core (414 s in all, with ``unlocked`` as laid out in section Cases). Every run ends in ``BENCH PASS``. The check counts and probe meetings are those that each log prints, and the times are the Verilator wall times in each log, which vary by about 15% from one run to the next on the same files. The sign-off command was not run on these cases (section Mutants).
 
 .. list-table::
    :header-rows: 1
@@ -177,67 +177,67 @@ The table gives ``make bench`` on the RTL with the prominence rule of the prefix
      - pass
      - 33
      - 0, 0
-     - 32.6 s
+     - 40.6 s
    * - ``rx_reset``
      - pass
      - 42
      - 0, 0
-     - 29.5 s
+     - 30.1 s
    * - ``core_reset``
      - pass
      - 42
      - 0, 0
-     - 33.6 s
+     - 36.2 s
    * - ``both_resets``
      - pass
      - 215
      - 0, 0
-     - 20.0 s
+     - 19.0 s
    * - ``tables``
      - pass
      - 34
      - 0, 0
-     - 22.5 s
+     - 17.9 s
    * - ``unlocked``
      - pass
      - 25
      - 0, 0
-     - 21.4 s
+     - 22.7 s
    * - ``weak_interleaved``
      - pass
      - 25
      - 0, 0
-     - 19.5 s
+     - 18.1 s
    * - ``offsets``
      - pass
      - 32
      - 0, 0
-     - 37.0 s
+     - 34.7 s
    * - ``open_slot``
      - pass
      - 25
      - 0, 0
-     - 24.5 s
+     - 26.5 s
    * - ``dss_traffic``
      - pass
      - 92
      - 0, 0
-     - 38.8 s
+     - 44.7 s
    * - ``ecc_inject``
      - pass
      - 51
      - 0, 0
-     - 34.0 s
+     - 35.5 s
    * - ``r12_collision``
      - pass
      - 617
      - 1, 1
-     - 41.6 s
+     - 49.3 s
    * - ``one_absent``
      - pass
      - 132
      - 0, 0
-     - 34.2 s
+     - 38.0 s
 
 ``workload`` prints ``FIGURE axc_symbols_per_ms 42``, which meets the specification's minimum of 42. In ``core_reset`` every NR tracker locks 6,728 lines after the marker that follows the last core reset, one line after the earliest point of the rule (section Cases), and no LTE tracker locks:
 
@@ -339,6 +339,20 @@ On the frozen RTL the case passed 41 checks. Under the prominence rule no measur
 
 The mutant check of run13 (``make signoff`` on a clean checkout of 7df06e0, runs/signoff_run13.rst) caught 29 of 30 mutants over all modules and 20 of 20 in control logic, with the same survivor and the same mutant set aside as run11, and the ``timeline_valid`` mutant (number 95, ``rst`` stuck at 0 in ``rst || link_lost``) was caught by ``core_reset``.
 
+A later mutant check of the sign-off command's function groups, on the cases generated for the prominence rule, left one control mutant alive (number 90): bit 1 of ``symbol + 4'd1`` held at 1 in the LTE ``rb_engine``, where its SCAN state steps past a symbol that the slot record does not hold. From a missing symbol 0 the step then goes to symbol 3, and from a missing symbol 3 to symbol 6, so the decision drops the counts of symbols 1 and 2, or 4 and 5, of its slot. Only a slot that holds a reference symbol, which gives the presence byte, and lacks an earlier symbol shows it. In run13 ``unlocked`` caught it. Under the prominence rule the LTE trackers of AxCs 0 and 1 lock on the measurement of symbol 11, so their first slot holds symbols 12 and 13 without a reference symbol, and AxC 3 was disabled before its first LTE window, so no case decided such a slot. ``unlocked`` now disables AxC 3 after its LTE windows of symbols 9 to 11 (section Cases). The reference model with the same step in its decision differs from the expected frames in 43 unmasked words of frame 1, the LTE words of symbol 9.
+
+In a scratch copy of the RTL with that step changed to ``(symbol + 4'd1) | 4'd2`` in the LTE engine alone, ``unlocked`` with its earlier files passed all 25 checks, and with the new files it fails:
+
+.. code-block:: text
+
+   BENCH FAIL frame 1 word 473 expected 00010000 got 00000000 (mask ffffffff)
+   BENCH FAIL frame 1 word 474 expected 00010001 got 00000000 (mask ffffffff)
+   BENCH FAIL frame 1: 43 words differ from expected.hex
+   24 passed, 1 failed
+   BENCH FAIL
+
+On the RTL the case passes its 25 checks, also with the sign-off command's options ``+verilator+seed+1 +verilator+rand+reset+1``. The mutant check itself was not run again after the change.
+
 Misses and open points
 ----------------------
 
@@ -380,6 +394,7 @@ Further open points:
 - In ``r12_collision`` the meeting on one map falls on a word that the frame before had cleared, so a clear that failed to empty the word under the increment would give the same count. Both meetings with an earlier count in the word need a third subframe (about 3.2 ms of traffic) or two meetings in one frame, which the timing of this seed does not allow.
 - The timing of ``r12_collision`` rests on the RTL and the lock rule as they stood at the measurement. A change of the accumulator, classifier, framer or tracker timing has to be followed by a new ``+map_log`` run.
 - In the last sign-off run (d9a97e9) the twelve runs took 234 s in all, well above the 40 s that the sign-off command recommends for gate-level simulation and mutants. The longest, ``r12_collision``, took 32.5 s of the 150 s that a run is allowed. The cases are not shortened, because a shorter case gives fewer frames from the model, and each frame is checked word by word. The figure of ``workload`` comes from the last of its three frames, the endings of ``dss_traffic`` and ``ecc_inject`` are what catch the miss-count and ``timeline_valid`` mutants, and the timing of ``r12_collision`` is set to the cycle.
+- The slot of ``unlocked`` that catches the scan step rests on the lock times of the drawn data: AxC 3's LTE tracker locks on the measurement of symbol 8 and those of AxCs 0 and 1 on that of symbol 11. The generator prints a ``MISS`` when that slot is decided with symbol 7 or 8, without symbol 11, or with too few settled counts in symbol 9.
 - ``make bench`` runs ``open_slot`` without ``+test_clocks``; the sign-off bench runs it with.
 - ``one_absent`` is a thirteenth run. The design file holds twelve runs, the most that the design check allows, so sign-off runs it as an extra bench, which counts for coverage and mutants except at a release. A release run judges coverage and mutants on the twelve runs alone.
 - The NR samples after the stream of ``core_reset`` suit a timeline that restarts within 64 samples of the core reset. A fault that kept the whole earlier timeline through the reset, its count included, would meet their prefixes only by chance. A timeline kept valid in that way is still seen by the frame check at the end of ``ecc_inject``. These samples have no noise and no LTE, so they show that the trackers work again after a core reset, not their lock time on DSS traffic.

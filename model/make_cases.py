@@ -667,7 +667,8 @@ def case_unlocked():
     period = builder.configure(CONFIG_START, standard_config(builder))
     marker = period + 40
     builder.radio(0, marker, 0, links)
-    disable = marker + int(SYMBOL_END[LTE][8]) + 540
+    # axc 3 disabled after its lte window of symbol 11, so lte slot 1 is decided without symbols 7 and 8
+    disable = marker + int(SYMBOL_END[LTE][11]) + 540
     builder.write(disable, control.CONTROL, control.control_value(True, 0b0111))
     lanes = marker + SAMPLES_PER_SUBFRAME + 2048 + 64
 
@@ -678,6 +679,15 @@ def case_unlocked():
         counts = builder.model.frames[1].symbols
         intent(min(counts[:2]) >= FIRST_SUBFRAME_SYMBOLS and counts[2] == 0, f"symbols {counts}")
         intent(0 < counts[3] < FIRST_SUBFRAME_SYMBOLS, f"symbols {counts}")
+
+        # lte slot 1 decided past its missing symbols 7 and 8
+        model = builder.model
+        decided = [sorted(entry[5]) for entry in model.slot_log if entry[1:4] == (LTE, 0, 1)]
+        intent(len(decided) == 1 and 11 in decided[0] and not {7, 8} & set(decided[0]),
+               f"{builder.name}: LTE slot 1 of subframe 0 decided with symbols {decided}")
+        words = slice(MAP_GROUPS[LTE] * 9, MAP_GROUPS[LTE] * 10)
+        settled = model.map_values[LTE][1, words][~model.map_uncertain[LTE][1, words]]
+        intent(settled.sum() > 20, f"{builder.name}: only {settled.sum()} settled counts of LTE symbol 9 in frame 1")
 
     builder.checks.append(check)
     builder.build(lanes)
