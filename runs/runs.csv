@@ -49,3 +49,4 @@ tx-lane-report,5cd16b0,"stage reports of run12 (4_cts, 5_1_grt, 6_final) in repo
 run13-first,e26bf74,"clean checkout, make signoff SIGNOFF_ARGS=--record: stopped in the tree stage after 17 minutes (DPL-0033, the upper leg's spine buffer across a macro's edge and an end cap)","92,477 (placement)",,-44.5 (ideal clocks),,,,,signoff_run13.rst
 run13,7df06e0,"clean checkout, make signoff SIGNOFF_ARGS=--record, 3 h 50 min: SIGNOFF PASS (28 passed) and every own check passes; core_clk skew 72.5 ps SS, 73.2 ps FF; hold ECO 10 func + 19 shift delay cells, ECO routing 0 violations (one DRT-1231 retry)","104,734","15,648 cells + 34,596 macros",+9.6 (tx lanes),0,+7.2 (tx lanes),0,0,signoff_run13.rst
 release-1.1,be3b695,"signoff run --release -j 14 on run13's build: SIGNOFF PASS, 29 passed, 5 not applicable","104,734","15,648 cells + 34,596 macros",+9.6 (tx lanes),0,+7.2 (tx lanes),0,0,release_1.1.rst
+flow-repeat,bbd1cef,"tree stage three times from run13's 3_place, then shift hold, global route, flavour swaps and func hold ECO twice each: every database the same in each build (4_cts differed in five builds before, in three ways, at optimize_mirroring)","104,700 (5_1_grt)","15,645 cells + 34,596 macros",-1.8 (5_1_grt),-5.4,+7.1,0,,flow_repeat.rst
