@@ -130,7 +130,40 @@ Wall times
 
 The extra session of the fixed tree stage lies within the spread of the builds before the fix. The later stages run the same scripts as before the fix, so their times are those of the stage itself. Both ECO stages ran while two other builds of 8 threads each shared the machine, so their times include that load.
 
+Two clean builds of a361af9
+---------------------------
+
+Run14's commit, a361af9, was built twice from two clean checkouts with empty build folders, side by side at 8 threads each: run14 by ``make signoff`` and a second build by ``make NUM_CORES=8 global-route`` and then ``make NUM_CORES=8 gds``, stopped once its detailed routing had been saved. Every database was the same in both builds (first 16 hex digits of the sha256):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - both builds
+   * - ``1_synth.v``
+     - the same file
+   * - ``2_floorplan.odb``
+     - ``078d4198f3bfce2e``
+   * - ``3_1_global_place.odb``
+     - ``614e6dd208474e6a``
+   * - ``3_place.odb``
+     - ``14db12fa72784195``
+   * - ``4_1_tree.odb``
+     - ``e837d02018cdd0f5``
+   * - ``4_1_repair.odb``
+     - ``22f3ee13924e95a3``
+   * - ``4_cts.odb``
+     - ``bc068aec8351d5a8``
+   * - ``4_2_shift.odb``
+     - ``894e20cd51647870``
+   * - ``5_1_grt.odb``
+     - ``839fc93fbdcec6f8``
+   * - ``5_route.odb``
+     - ``46af951da7fcb6ac``
+
+Detailed routing took 34 min 42 s in run14 with the second build on the machine beside it, against 38 min 36 s alone in run13. The ECO stages and the final stage were run in run14 only.
+
 Not checked
 -----------
 
-The placement stage runs ``optimize_mirroring`` in its own session after the repair, as the tree stage did, and was not run again here. Detailed routing of the fixed flow's ``5_1_grt`` was not run, nor were the skew ECO, the shift half of the hold ECO, the ECO routing or the final stage. The tree stage was built three times and each later stage twice, which shows repetition in those builds only. All runs were on one machine with one installed OpenROAD.
+The placement stage runs ``optimize_mirroring`` in the same session as its repair, as the tree stage did; it gave the same database in both builds of a361af9 but was not moved to a session of its own. The skew ECO, the shift half of the hold ECO, the ECO routing and the final stage were not run twice. The tree stage was built three times and each later stage twice, which shows repetition in those builds only. All runs were on one machine with one installed OpenROAD.
