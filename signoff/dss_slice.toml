@@ -135,7 +135,7 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 
 [[crossing]]
 scheme = "other"
-from = ["u_lane_cdc.entry_data"]
+from = ["u_lane_rx.u_capture.rise_bit[3]"]
 to = ["scan_out"]
-reason = "the rx_fclk chain ends on a FIFO entry, and scan_out carries it only while the chains shift; in func mode nothing samples scan_out"
+reason = "the rx_fclk chain ends on the register that comes last in its placement order, in this layout a capture flip-flop of the lane receiver; scan_out carries it only while the chains shift, and in func mode nothing samples scan_out"
 
