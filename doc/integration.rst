@@ -835,43 +835,43 @@ The constraints define no capture mode. The chains and their lengths are traced 
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 2097
+     - 2099
      - 0
      - 0
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 2097
+     - 2099
      - 0
      - 0
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 2097
+     - 2099
      - 0
      - 0
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 2097
+     - 2099
      - 0
      - 0
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 2097
+     - 2099
      - 0
      - 0
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 2097
+     - 2099
      - 0
      - 0
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 2096
+     - 2100
      - 0
      - 0
 
@@ -1834,7 +1834,7 @@ runs/lane_skew.rst is written from ``scripts/clock_report.tcl`` on the final dat
 Figures of the closure run
 --------------------------
 
-The figures below come from the final database of run13 (a clean checkout of commit 7df06e0 through ``make signoff``), with the parasitics extracted from its layout (runs/signoff_run13.rst).
+The figures below come from the final database of run14 (a clean checkout of commit a361af9 through ``make signoff``), with the parasitics extracted from its layout (runs/signoff_run14.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1845,28 +1845,28 @@ The figures below come from the final database of run13 (a clean checkout of com
      - FF
      - Limit
    * - core_clk insertion, latest register
-     - 339.2 ps
-     - 253.3 ps
+     - 337.9 ps
+     - 250.4 ps
      - 350 ps
    * - core_clk skew
-     - 72.5 ps
-     - 73.2 ps
+     - 72.2 ps
+     - 73.3 ps
      - 80 ps
    * - rx_fclk insertion and skew at the capture flip-flops
-     - 61.8 ps, 1.4 ps
-     - 36.0 ps, 1.4 ps
+     - 61.8 ps, 1.1 ps
+     - 36.0 ps, 1.2 ps
      - 350 ps, 80 ps
    * - receive lanes, data delay less clock insertion, worst lane
-     - -12.7 ps
-     - -11.1 ps
+     - -12.9 ps
+     - -11.2 ps
      - ±50 ps
    * - tx_fclk insertion at its pin
-     - 257.1 ps
-     - 142.1 ps
+     - 262.9 ps
+     - 147.5 ps
      - 420 ps
    * - transmit lanes less tx_fclk at the pins, worst lane
-     - -12.7 ps
-     - -4.1 ps
+     - -11.8 ps
+     - -3.7 ps
      - ±50 ps
    * - power at the workload (estimate)
      - 158.2 mW in all, about 226 mA a rail at 0.7 V
@@ -1877,12 +1877,12 @@ The figures below come from the final database of run13 (a clean checkout of com
      - 
      - 3%
    * - largest difference between the Liberty models and the flat netlist, transmit window aside
-     - 1.98 ps (``status_ecc_error``)
-     - 1.72 ps (``status_lte_locked[3]``)
+     - 1.92 ps (``status_packet_error``)
+     - 1.63 ps (``status_packet_error``)
      - 2 ps or 2%
    * - transmit window of the Liberty models against the flat netlist
-     - 1.24 ps narrower
-     - 0.26 ps narrower
+     - 1.17 ps narrower
+     - 0.28 ps narrower
      - 2 ps or 2%
    * - LEF and SDC checks
      - pass

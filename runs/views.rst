@@ -422,3 +422,25 @@ Views of run13
 (the tx arc lines at SS; the lane lines at SS, then at FF; flat, model, difference in ps)
 
 The model's transmit window lies within 1.24 ps of the flat netlist's at SS and 0.26 ps at FF. The largest other difference is the late clock-to-output delay of ``status_ecc_error`` at SS, 597.82 ps flat and 595.84 ps in the model (1.98 ps), and of ``status_lte_locked[3]`` at FF (1.72 ps).
+
+Views of run14
+--------------
+
+``make signoff`` of run14 (a clean checkout of commit a361af9, runs/signoff_run14.rst) built the views of its final database and ran their checks, 4 threads, beside the sign-off command.
+
+.. code-block:: text
+
+   views: build/dss_slice/views/dss_slice.lef, 83 pins, obstructions on M1 M2 M3 M4 M5 M6 M7 M8 M9
+   views: tx arcs from tx_launch_clock at tx_clock_leaf_tap/Y, 109.06 ps late
+   views: tx arcs from tx_launch_clock at tx_clock_leaf_tap/Y, 102.55 ps early
+   tx_data[0]                 lane_minus_clock tx_fclk  max      -1.69     -2.81   -1.12  pass
+   tx_data[1]                 lane_minus_clock tx_fclk  max       -1.7     -2.77   -1.07  pass
+   tx_data[0]                 lane_minus_clock tx_fclk  max      -0.25     -0.47   -0.22  pass
+   tx_data[1]                 lane_minus_clock tx_fclk  max      -0.29     -0.46   -0.17  pass
+   LEF CHECK PASS
+   LIBERTY CHECK PASS: every figure within 2.0 ps or 2.0%
+   SDC CHECK PASS: PASS func, PASS shift
+
+(the tx arc lines at SS; the lane lines at SS, then at FF; flat, model, difference in ps)
+
+The model's transmit window lies within 1.17 ps of the flat netlist's at SS and 0.28 ps at FF. The largest other difference is the late clock-to-output delay of ``status_packet_error``, 539.53 ps flat and 537.61 ps in the model at SS (1.92 ps), and 1.63 ps at FF.

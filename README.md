@@ -76,7 +76,7 @@ Other targets: `make bench` runs every bench case on the RTL with Verilator, `ma
 
 ## Status
 
-The RTL is frozen at commit 028a055, the last change to `rtl/`. It brings prefix trackers that average before they steer and test each measurement against the signal energy (doc/tracker_lock.rst), a corrected-error status (`status_ecc_corrected`, frame word 3 bit 15), the slot rule settled in the interface, and frames only while the timeline is valid. Synthesis of the frozen RTL gave 82,742 cells (synth-9). The twelve bench runs pass on it with `make bench` (990 checks, run on 028a055); doc/verification.rst describes them. In run13 the sign-off command's mutant check caught 29 of 30 mutants and 20 of 20 in control logic, and coverage reached 98.56% of lines and 96.99% of branches. A later change to the RTL needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit be7acbd, the last change to `rtl/`. Against the freeze of release 1.1 (028a055) it changes only the prefix trackers: while it acquires, a tracker takes a measurement only when the metric L samples after the peak is at most half the peak's metric, and it locks at the fifth agreeing measurement (doc/interface.rst "Prefix trackers", doc/tracker_lock.rst). Synthesis gives 83,814 cells against 82,742 for 028a055 (Yosys's count; 1,072 more, 16 of them flip-flops, an agreement-count bit and the tail flag in each of the eight trackers, the rest the tail compare's operand selection and the position compares). The thirteen bench cases pass on it with `make bench`; doc/verification.rst describes them. With the function groups of the sign-off command at 20a8837, coverage reached 98.6% of lines and 97.0% of branches and the mutant check caught 29 of 30 and 19 of 20 in control logic, and the one control survivor then got a better test (bench `unlocked`). A later change to the RTL needs a reason from a report, a review or a failing test.
 
 The outline is fixed with the freeze. It was derived from 53% utilization of the synthesized area (11,129 um2 of cells and 34,596 um2 of macros):
 
@@ -89,11 +89,15 @@ The outline is fixed with the freeze. It was derived from 53% utilization of the
 
 The design is one flat level, so the flat timing check across a hierarchy does not apply.
 
-`make signoff` rebuilds the level from a clean checkout to GDS and then runs the sign-off command side by side with the hand-off views, the view checks and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv). Run13 did so from a clean checkout of 7df06e0 in 3 h 50 min on 15 cores (runs/signoff_run13.rst); `python3 scripts/lane_skew_report.py RUN COMMIT` writes runs/lane_skew.rst from the clock report of such a run. The repair after the clock tree does not repeat exactly from one build to the next, so a rebuild routes a slightly different block; the ECO stages close the block that they are given, and run13 is the build that was signed off. `signoff/pending` is empty. Open, outside the sign-off command and the project's own checks:
+`make signoff` rebuilds the level from a clean checkout to GDS and then runs the sign-off command side by side with the hand-off views, the view checks and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv). `python3 scripts/lane_skew_report.py RUN COMMIT` writes runs/lane_skew.rst from the clock report of such a run. A build repeats exactly at a given thread count: the tree stage runs `optimize_mirroring` in a session of its own, since in the repair's session it took nets of equal wire length in the order of their heap addresses (runs/flow_repeat.rst).
 
-- The NR tracker still locks falsely on LTE-only traffic in 19 of 120 held-out draws, and a technology more than about 5 dB below the other cannot lock (doc/tracker_lock.rst, doc/design_review.rst "Tracker review").
-- The slice is 82,742 cells after synthesis against the plan's 50,000, mostly in the FFT multipliers and the trackers.
-- The bench runs take 282 s together in the sign-off command (run13), above the 40 s it recommends. No case was shortened, since each is a stream from the reference model whose frames are all checked word by word (doc/verification.rst).
+Open, outside the sign-off command and the project's own checks:
+
+- The NR tracker locks on LTE-only traffic in 1 of 120 draws of the first held-out set at 9.6 dB, and `python3 -m model.lock_study` fails on it (0 of 120 on the tuning and second held-out sets at both SNRs; `signoff/pending` lists it). The tail test lengthens the worst lock time on equal-power traffic (70 NR symbols against 18 on the second held-out set) and a technology 3 dB below the other no longer locks in every draw (doc/tracker_lock.rst).
+- A timing step of about 25 to 30 samples can leave a locked tracker following the step for many measurements, with up to 14 windows outside their symbol, as the Interface now states. The rule of the locked tracker is unchanged.
+- The slice is 83,814 cells after synthesis against the plan's 50,000, mostly in the FFT multipliers and the trackers.
+- The bench runs take about 400 s together with `make bench`, above the 40 s that the sign-off command recommends. No case was shortened, since each is a stream from the reference model whose frames are all checked word by word (doc/verification.rst).
 - The synchronizer MTBF rests on an assumed resolution time constant, since the kit gives none (doc/specification.rst).
+- The placement stage also runs `optimize_mirroring` after its repair in one session; two clean builds gave the same placed database, but it was not moved to a session of its own.
 
 Closed since release 1.0: the core_clk skew, by the skew ECO stage on the routed database (runs/clock_skew_eco.rst, 72.5 ps at SS in run13). The hold ECO now repairs output ports, and the ECO stages stop with the name of any instance they cannot find. The flow times the transmit lanes one corner a session, so every stage report gives the block's true worst slack (runs/tx_lane_timing.rst). The bench's core-reset run catches a timeline kept through the core reset (doc/verification.rst). The Liberty models' transmit window was 5.60 ps wider than the flat netlist's, so the Liberty view check failed. The models now carry the clock point that the lanes and tx_fclk share as an internal clock pin, and on run11's database the window agrees within 1.14 ps at SS and 0.26 ps at FF, so the three view checks pass (runs/views.rst).
