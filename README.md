@@ -2,36 +2,37 @@
 
 TARWEED-DSS is one slice of a fronthaul test instrument ASIC: an LTE/NR dynamic spectrum sharing analyzer for one 4T4R radio under test. Four antenna-carrier streams of 16-bit IQ at 30.72 Msps arrive from the die-to-die PHY on a forwarded-clock DDR link. The slice tracks the LTE and NR symbol timing of each stream from its cyclic prefixes, transforms every LTE and NR symbol in one shared 2,048/1,024-point FFT, classifies every resource block of every symbol by its energy and its reference-signal correlation, and sends occupancy counts on two DDR transmit lanes. It is one flat level, `dss_slice`, in ASAP7 at 1,105.92 MHz with 19 SRAM macros, on an L-shaped outline around the PHY's notch.
 
-![routed layout](runs/images/routed_run13.png)
+![routed layout](runs/images/routed_run14.png)
 
-**Release 1.1** is made from run13, the first run that goes from a clean checkout of one commit (7df06e0) through `make signoff SIGNOFF_ARGS=--record` to the verdict: **SIGNOFF PASS** (28 checks passed, 6 not applicable), and every one of the project's own checks passes (views, four-state reset check, floorplan, scan shift, clock and per-lane skew report; runs/signoff_run13.rst). Every target of the specification is met in that run, the core_clk skew included (72.5 ps at SS against 80 ps), and `signoff/pending` is empty. Release 1.1 (commit d09b7a5) is signed off: `signoff run signoff/dss_slice.toml --release` on run13's build, from a clone of be3b695, ends in **SIGNOFF PASS** (29 checks passed, 5 not applicable; runs/release_1.1.rst). The table gives each target of the specification against the figures of run13.
+**Run14** implements the RTL frozen at be7acbd, whose prefix trackers no longer lock on a technology that is absent in the lock study's tuning and unseen held-out draws (doc/tracker_lock.rst). It goes from a clean checkout of a361af9 through `make signoff SIGNOFF_ARGS=--record` in 3 h 28 min, and a second clean build of that commit gives the same database at every stage through detailed routing (runs/flow_repeat.rst). Every check of the sign-off command passed except `crossings`, whose list still named run13's last register of the receive scan chain. The entry was corrected in 8b20c83 and `signoff run --only crossings` on run14's build passes (runs/signoff_run14.rst). Every one of the project's own checks passes (views, four-state reset check, floorplan, scan shift, clock and per-lane skew report). The table gives each target of the specification against the figures of run14.
 
-**Release 1.0** (commit 0206ed2, runs/release_1.0.rst) was signed off on run11 with the core_clk skew (104.8 ps against 80 ps) as a listed miss.
+**Release 1.1** (commit d09b7a5, runs/release_1.1.rst) was signed off on run13 with the RTL frozen at 028a055, and **release 1.0** (commit 0206ed2, runs/release_1.0.rst) on run11.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, TT and FF, 5% OCV, 30 ps uncertainty | slack >= 0 at 904.2 ps | met in func: +9.6 ps at SS, +13.1 ps at TT, +14.5 ps at FF (the transmit lanes; core_clk registers +11.6 ps in the flow); shift met by more than 1.2 ns | run13 |
-| hold at SS, TT and FF | slack >= 0 | met: func +7.2 / +21.4 / +7.5 ps, shift +34.5 / +19.3 / +7.5 ps at SS / TT / FF | run13 |
-| TX lanes against tx_fclk at the pins | within 50 ps | tx_fclk 12.4 and 12.7 ps after the lanes at SS, 4.0 and 4.1 ps at FF | run13 (runs/lane_skew.rst) |
-| RX lanes, data delay to capture minus capture clock | within 50 ps | 12.7 ps at SS and 11.1 ps at FF, worst lane | run13 (runs/lane_skew.rst) |
-| core_clk insertion and skew, SRAM clock pins included | 350 ps, 80 ps | 339.2 ps and 72.5 ps at SS; 253.3 ps and 73.2 ps at FF | run13 |
-| rx_fclk insertion and skew, whole domain | 350 ps, 80 ps | 276.7 ps and 74.1 ps at SS; 209.9 ps and 64.9 ps at FF | run13 |
-| rx_fclk at the capture flip-flops | 350 ps, 80 ps | 61.8 ps and 1.4 ps at SS; 36.0 ps and 1.4 ps at FF | run13 |
-| tx_fclk insertion | 420 ps | 257.1 ps at SS, 142.1 ps at FF | run13 |
-| clock-pin slew at TT (sign-off) | 60 ps | met (clocks passes) | run13 |
-| slew at every pin (sign-off) | 320 ps | no pin over in either mode at any corner (electrical passes) | run13 |
-| routing | no overflow, no violation | global route overflow 0; detailed route 0 violations, and 0 after the ECO's incremental routing | run13 |
-| DRC and LVS | no marker beyond a stock block's; every pin on its net | DRC: nothing outside the 17 rules that stock blocks break too, on the 238 windows drawn; LVS: every pin and port on its net (no device extraction in the kit) | run13 |
-| equivalence, structure, crossings, size | pass | pass | run13 |
-| static IR drop per rail, 3 mW a macro | 3% | 2.38% on VDD, 2.61% on VSS (estimate, since the SRAM power is Liberty's only) | run13 |
+| setup at SS, TT and FF, 5% OCV, 30 ps uncertainty | slack >= 0 at 904.2 ps | met in func: +3.2 ps at SS (a tracker's adder), +12.7 ps at TT, +14.2 ps at FF; shift met by more than 1.2 ns | run14 |
+| hold at SS, TT and FF | slack >= 0 | met: func +8.1 / +20.1 / +7.4 ps, shift +26.6 / +15.6 / +5.8 ps at SS / TT / FF | run14 |
+| TX lanes against tx_fclk at the pins | within 50 ps | tx_fclk 11.8 ps after both lanes at SS, 3.6 and 3.7 ps at FF | run14 (runs/lane_skew.rst) |
+| RX lanes, data delay to capture minus capture clock | within 50 ps | 12.9 ps at SS and 11.2 ps at FF, worst lane | run14 (runs/lane_skew.rst) |
+| core_clk insertion and skew, SRAM clock pins included | 350 ps, 80 ps | 337.9 ps and 72.2 ps at SS; 250.4 ps and 73.3 ps at FF | run14 |
+| rx_fclk insertion and skew, whole domain | 350 ps, 80 ps | 264.1 ps and 58.6 ps at SS; 185.3 ps and 43.5 ps at FF | run14 |
+| rx_fclk at the capture flip-flops | 350 ps, 80 ps | 61.8 ps and 1.1 ps at SS; 36.0 ps and 1.2 ps at FF | run14 |
+| tx_fclk insertion | 420 ps | 262.9 ps at SS, 147.5 ps at FF | run14 |
+| clock-pin slew at TT (sign-off) | 60 ps | 49.3 ps (clocks passes) | run14 |
+| slew at every pin (sign-off) | 320 ps | no pin over in either mode at any corner (electrical passes) | run14 |
+| routing | no overflow, no violation | global route overflow 0; detailed route 0 violations, and 0 after the ECO's incremental routing | run14 |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | DRC and LVS pass (no device extraction in the kit) | run14 |
+| equivalence, structure, crossings, size | pass | pass; crossings passes with the corrected entry (8b20c83) | run14 |
+| static IR drop per rail, 3 mW a macro | 3% | 2.38% on VDD, 2.61% on VSS (estimate, since the SRAM power is Liberty's only) | run14 |
 | latency from a sample's last lane bit to its buffer write | 12 core_clk cycles | presented within 8 cycles on every subframe marker (bench timestamp check), written within 4 more (RTL assertion) | bench, all runs |
-| throughput, symbols classified a millisecond, lowest AxC | at least 42 | 42 | run13 (bench `workload`) |
-| SLVT share | at most 25% of cells | 4.3% | run13 (scripts/check_floorplan.tcl) |
-| utilization | 53% at the start | 56.9% over the L after placement, 58.2% final (fill left out) | run13 |
-| cells | about 50,000 (limit 100,000) | 82,742 synthesized (miss against the plan), 104,734 final | run13 |
-| bench, gate-level simulation, coverage (sign-off) | every run passes; 90% of lines and branches | pass, pass on both netlists, pass | run13 |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor in the FFT rotator's constant) | run13 |
-| power on the workload | (reported) | 158.2 mW (estimate) | run13 |
+| tracker of an absent technology never locks (lock study) | 0 draws | 0 of 120 on the tuning and second held-out sets at 55.6 and 9.6 dB; 1 of 120 NR on LTE-only in the first held-out set at 9.6 dB (miss, in `signoff/pending`) | `python3 -m model.lock_study` at eb6aa51 |
+| throughput, symbols classified a millisecond, lowest AxC | at least 42 | 42 | run14 (bench `workload`) |
+| SLVT share | at most 25% of cells | 3.4% | run14 (scripts/check_floorplan.tcl) |
+| utilization | 53% at the start | 58.3% over the L final (fill left out) | run14 |
+| cells | about 50,000 (limit 100,000) | 83,795 synthesized by the sign-off command's count (83,814 by Yosys's; miss against the plan), 105,166 final | run14 |
+| bench, gate-level simulation, coverage (sign-off) | every run passes; 90% of lines and branches | pass, pass on both netlists, 98.57% of lines and 97.01% of branches | run14 |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor in the FFT rotator's constant) | run14 |
+| power on the workload | (reported) | 158.0 mW (estimate) | run14 |
 
 ## Documents
 
@@ -99,5 +100,7 @@ Open, outside the sign-off command and the project's own checks:
 - The bench runs take about 400 s together with `make bench`, above the 40 s that the sign-off command recommends. No case was shortened, since each is a stream from the reference model whose frames are all checked word by word (doc/verification.rst).
 - The synchronizer MTBF rests on an assumed resolution time constant, since the kit gives none (doc/specification.rst).
 - The placement stage also runs `optimize_mirroring` after its repair in one session; two clean builds gave the same placed database, but it was not moved to a session of its own.
+
+Closed since release 1.1: the NR tracker's false locks on LTE-only traffic, 19 and 15 of 120 draws of the two held-out sets at 55.6 dB before the tail test and none after (one draw of the seen set at 9.6 dB remains, above); builds that did not repeat after the clock tree (runs/flow_repeat.rst); the bench's core-reset tail, which a constant stream no longer served; and a surviving mutant of the LTE engine's slot sweep, which the bench case `unlocked` catches again.
 
 Closed since release 1.0: the core_clk skew, by the skew ECO stage on the routed database (runs/clock_skew_eco.rst, 72.5 ps at SS in run13). The hold ECO now repairs output ports, and the ECO stages stop with the name of any instance they cannot find. The flow times the transmit lanes one corner a session, so every stage report gives the block's true worst slack (runs/tx_lane_timing.rst). The bench's core-reset run catches a timeline kept through the core reset (doc/verification.rst). The Liberty models' transmit window was 5.60 ps wider than the flat netlist's, so the Liberty view check failed. The models now carry the clock point that the lanes and tx_fclk share as an internal clock pin, and on run11's database the window agrees within 1.14 ps at SS and 0.26 ps at FF, so the three view checks pass (runs/views.rst).
