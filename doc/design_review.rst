@@ -121,7 +121,7 @@ Second reading
    * - S5
      - serious
      - On DSS traffic with LTE and NR at equal power in one symbol, the single-symbol peak of ``|Re S| + |Im S|`` lands within one sample of the boundary in about a quarter of the symbols, and three consecutive agreeing measurements are rare, so the trackers as specified seldom lock (the reference model locked in none of 12 trials).
-     - The metric is ``max(|Re S|, |Im S|) + min / 2``. The measured offsets are filtered into an estimate with a clamped error, the tracker locks after four agreeing measurements and unlocks after six misses, and each window ends 24 samples before the rounded estimate (Interface, "Prefix trackers"). A measurement is valid only at a quarter of the energy of the same samples (F2 below). The test cases no longer select the data of a symbol by its peaks.
+     - The metric is ``max(|Re S|, |Im S|) + min / 2``. The measured offsets are filtered into an estimate with a clamped error, the tracker locks after four agreeing measurements (five since the tail test, section "Tail test review") and unlocks after six misses, and each window ends 24 samples before the rounded estimate (Interface, "Prefix trackers"). A measurement is valid only at a quarter of the energy of the same samples (F2 below). The test cases no longer select the data of a symbol by its peaks.
      - lock study (``python3 -m model.lock_study``: every held-out draw locks, no window outside its symbol, no unlock, figures in the Specification section "Prefix trackers"); unit test of ``cp_tracker`` (steps, broken prefixes, disable, core reset, timeline restart, each tracker alone with the other technology). The bench cases cover it once they are generated from this model (F1).
    * - S6
      - minor

@@ -128,7 +128,7 @@ Tail test
 
 While it acquires, the tracker takes a valid measurement only when the metric L samples after the peak is at most half the peak's metric, and it locks at the fifth agreeing measurement. The measurement is applied at e + 64 + L, once the tail sample is in. The test costs one more pass of the tracker's adder and two registers, and no multiplier or buffer read. A locked tracker keeps the energy test alone, so that a tail sample that catches the start of the next prefix or a stray peak does not unlock it.
 
-The ratio, the agreement count and the agreement limit were chosen on the tuning draws only, on stored measurements outside the repository, and only the choice is kept. Tail ratios of 1/1.5, 1/1.75, 1/2, 1/2.5 and 1/3, a difference of peak and tail against a quarter to an eighth of P, agreement counts of four and five and agreement limits of 8, 12 and 16 samples were tried, with the test in acquisition alone and at all times. At all times it unlocked trackers on equal-power traffic. With four agreeing measurements each ratio still let one or more NR draws lock on LTE alone at one of the two SNRs. The ratio 1/2 with five measurements and the limit of 16 samples locked no absent technology at either SNR, locked every other draw without an unlock, and kept the window error range. The committed script confirms the choice on the tuning draws. The second held-out set was drawn after the choice from seeds that no earlier run had used, and it changed nothing.
+The ratio, the agreement count and the agreement limit were chosen on the tuning draws only, on stored measurements outside the repository, and only the choice is kept. Tail ratios of 1/1.5, 1/1.75, 1/2, 1/2.5 and 1/3, a difference of peak and tail against a quarter to an eighth of P, agreement counts of four and five and agreement limits of 8, 12 and 16 samples were tried, with the test in acquisition alone and at all times. At all times it unlocked trackers on equal-power traffic. With four agreeing measurements and the limit of 16 samples, every setting still let one or more NR draws lock on LTE alone at one of the two SNRs. Two settings locked no absent technology at either SNR, locked every other draw without an unlock and kept the window error range: the ratio 1/2 with five measurements and the limit of 16 samples, and a difference of peak and tail of at least a sixth of P with four measurements and a limit of 12 samples. The ratio was taken, because it needs one compare of the peak with the tail sample, while the difference needs the energy at the peak kept until the tail sample and a factor of six. The committed script confirms the choice on the tuning draws. The second held-out set was drawn after the choice from seeds that no earlier run had used, and it changed nothing.
 
 Tuning and held-out draws
 -------------------------
