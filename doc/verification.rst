@@ -274,6 +274,13 @@ On the RTL with the prominence rule ``make unit`` passes all ten unit tests (131
    lte-only axc: nr tracker 0 locks (first at stream samples 0, 0 and 0) and 0 windows; lte tracker 3 locks (first at 46289, 197697 and 243785) and 85 windows
    UNIT PASS
 
+Unit test of power-up with a stopped rx_fclk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dss_slice_power_up_tb`` drives the slice at its ports from random flip-flop and memory contents (Verilator ``--x-initial unique``, run with ``+verilator+rand+reset+2``), one draw for each of the seeds 1 to 32. With ``rx_fclk`` stopped, ``core_rst_n`` and ``rx_rst_n`` are held for their minimum lengths and released, and ``rx_fclk`` starts 0.1 ns to 2 us later, drawn from the seed. Zero control words lead until ``status_ready`` is 1, so the receiver's first match is a single sync word, which is followed at once by a send command. A W256 table load is sent once ``status_link_up`` is seen. A FIFO entry delivered without having been written holds random contents, which set a sticky flag, and a first word dropped loses the command.
+
+A run fails when any of the three sticky flags, ``status_running`` or a lock flag rises after the resets, when ``status_link_up`` rises before ``rx_fclk`` starts, is not 1 within 64 core_clk cycles of the sync word's last lane bit or falls again, when no frame begins within 64 cycles of the command's last lane bit or its status word is not 0x4000, and when ``status_table_valid`` is not 001 within 64 cycles of the load's last lane bit or changes before it.
+
 Mutants
 ~~~~~~~
 
