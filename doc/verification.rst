@@ -360,6 +360,40 @@ In a scratch copy of the RTL with that step changed to ``(symbol + 4'd1) | 4'd2`
 
 On the RTL the case passes its 25 checks, also with the sign-off command's options ``+verilator+seed+1 +verilator+rand+reset+1``. The mutant check itself was not run again after the change.
 
+Four-state reset check
+----------------------
+
+``make xcheck`` (``scripts/xcheck.sh``) simulates the synthesized netlist in Icarus with the kit's cell models, every flip-flop starting unknown, on an idle link (sync words on the control lane, data lanes at 0). It runs once for each power-up order below, and each run judges ``tx_data``, ``tx_fclk`` and every status output at each core_clk falling edge from the release of ``core_rst_n`` to 500 core_clk cycles after the last release or the start of ``rx_fclk``. An order fails when a judged output is unknown in any of those cycles, and the check fails when any order fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Order
+     - ``rx_fclk``
+     - ``core_rst_n``
+     - ``rx_rst_n``
+   * - ``together``
+     - running
+     - 40 core_clk cycles
+     - released with ``core_rst_n``
+   * - ``core_first``
+     - running
+     - 16 core_clk cycles
+     - 40 core_clk cycles
+   * - ``rx_first``
+     - running
+     - 40 core_clk cycles
+     - 8 rx_fclk cycles
+   * - ``core_alone``
+     - running
+     - 16 core_clk cycles
+     - not asserted
+   * - ``stopped``
+     - stopped through both resets, started 5 ns after the later release
+     - 16 core_clk cycles
+     - 8 x 2,034.5 ps
+
 Misses and open points
 ----------------------
 

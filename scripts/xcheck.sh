@@ -33,5 +33,17 @@ if ! iverilog -g2012 -I "$out" -o "$out/sim" -s dss_slice_x_tb \
   echo "XCHECK FAIL: build"
   exit 1
 fi
-vvp -n "$out/sim" "$@" | tee "$out/run.log" | tail -3
-grep -qx "XCHECK PASS" "$out/run.log"
+
+# one run a power-up order, each judged on its own
+failed=""
+for order in together core_first rx_first core_alone stopped; do
+  vvp -n "$out/sim" +order=$order "$@" > "$out/$order.log" 2>&1
+  grep -E "^order |^  |^XCHECK" "$out/$order.log"
+  grep -qx "XCHECK PASS order $order" "$out/$order.log" || failed="$failed $order"
+done
+
+if [ -n "$failed" ]; then
+  echo "XCHECK FAIL:$failed"
+  exit 1
+fi
+echo "XCHECK PASS"
