@@ -4,9 +4,9 @@ TARWEED-DSS is one slice of a fronthaul test instrument ASIC: an LTE/NR dynamic 
 
 ![routed layout](runs/images/routed_run14.png)
 
-**Run14** implements the RTL frozen at be7acbd, whose prefix trackers no longer lock on a technology that is absent in the lock study's tuning and unseen held-out draws (doc/tracker_lock.rst). It goes from a clean checkout of a361af9 through `make signoff SIGNOFF_ARGS=--record` in 3 h 28 min, and a second clean build of that commit gives the same database at every stage through detailed routing (runs/flow_repeat.rst). Every check of the sign-off command passed except `crossings`, whose list still named run13's last register of the receive scan chain. The entry was corrected in 8b20c83 and `signoff run --only crossings` on run14's build passes (runs/signoff_run14.rst). Every one of the project's own checks passes (views, four-state reset check, floorplan, scan shift, clock and per-lane skew report). The table gives each target of the specification against the figures of run14.
+**Run14** implements the RTL frozen at be7acbd, whose prefix trackers no longer lock on a technology that is absent in the lock study's tuning and unseen held-out draws (doc/tracker_lock.rst). It goes from a clean checkout of a361af9 through `make signoff SIGNOFF_ARGS=--record` in 3 h 28 min, and a second clean build of that commit gives the same database at every stage through detailed routing (runs/flow_repeat.rst). Every check of the sign-off command passed except `crossings`, whose list still named run13's last register of the receive scan chain. The entry was corrected in 8b20c83 and `signoff run --only crossings` on run14's build passes (runs/signoff_run14.rst). Every one of the project's own checks passed in that run (views, four-state reset check with rx_fclk running, floorplan, scan shift, clock and per-lane skew report). The table gives each target of the specification against the figures of run14.
 
-**Release 1.2** (commit 24f00bc) is signed off: `signoff run signoff/dss_slice.toml --release` on run14's build, from a clone of 1cb0299 (a361af9 with the corrected crossing entry and run14's figures), ends in **SIGNOFF PASS** (29 checks passed, 5 not applicable; runs/release_1.2.rst). `signoff/pending` holds one project-own row, the lock study's remaining false lock.
+**Release 1.2** (commit 24f00bc) is signed off: `signoff run signoff/dss_slice.toml --release` on run14's build, from a clone of 1cb0299 (a361af9 with the corrected crossing entry and run14's figures), ends in **SIGNOFF PASS** (29 checks passed, 5 not applicable; runs/release_1.2.rst). `signoff/pending` holds two project-own rows, the lock study's remaining false lock and the four-state reset check's order with rx_fclk stopped.
 
 **Release 1.1** (commit d09b7a5, runs/release_1.1.rst) was signed off on run13 with the RTL frozen at 028a055, and **release 1.0** (commit 0206ed2, runs/release_1.0.rst) on run11.
 
@@ -101,6 +101,7 @@ Open, outside the sign-off command and the project's own checks:
 - The slice is 83,814 cells after synthesis against the plan's 50,000, mostly in the FFT multipliers and the trackers.
 - The bench runs take about 400 s together with `make bench`, above the 40 s that the sign-off command recommends. No case was shortened, since each is a stream from the reference model whose frames are all checked word by word (doc/verification.rst).
 - The synchronizer MTBF rests on an assumed resolution time constant, since the kit gives none (doc/specification.rst).
+- The four-state reset check fails its order `stopped` on the netlist of be7acbd. With rx_fclk stopped through both resets at their minimum lengths and started 5 ns after their release, `tx_data` and eight status outputs are unknown from 60.6 ns to the end of the run at 12.0 us, because the crossing's write pointer is never initialized (`signoff/pending` lists it). The four orders with rx_fclk running pass (doc/verification.rst).
 - The placement stage also runs `optimize_mirroring` after its repair in one session; two clean builds gave the same placed database, but it was not moved to a session of its own.
 
 Closed since release 1.1: the NR tracker's false locks on LTE-only traffic, 19 and 15 of 120 draws of the two held-out sets at 55.6 dB before the tail test and none after (one draw of the seen set at 9.6 dB remains, above); builds that did not repeat after the clock tree (runs/flow_repeat.rst); the bench's core-reset tail, which a constant stream no longer served; and a surviving mutant of the LTE engine's slot sweep, which the bench case `unlocked` catches again.
