@@ -6,7 +6,7 @@ TARWEED-DSS is one slice of a fronthaul test instrument ASIC: an LTE/NR dynamic 
 
 **Run14** implements the RTL frozen at be7acbd, whose prefix trackers no longer lock on a technology that is absent in the lock study's tuning and unseen held-out draws (doc/tracker_lock.rst). It goes from a clean checkout of a361af9 through `make signoff SIGNOFF_ARGS=--record` in 3 h 28 min, and a second clean build of that commit gives the same database at every stage through detailed routing (runs/flow_repeat.rst). Every check of the sign-off command passed except `crossings`, whose list still named run13's last register of the receive scan chain. The entry was corrected in 8b20c83 and `signoff run --only crossings` on run14's build passes (runs/signoff_run14.rst). Every one of the project's own checks passed in that run (views, four-state reset check with rx_fclk running, floorplan, scan shift, clock and per-lane skew report). The table gives each target of the specification against the figures of run14.
 
-**Release 1.2** (commit 24f00bc) is signed off: `signoff run signoff/dss_slice.toml --release` on run14's build, from a clone of 1cb0299 (a361af9 with the corrected crossing entry and run14's figures), ends in **SIGNOFF PASS** (29 checks passed, 5 not applicable; runs/release_1.2.rst). `signoff/pending` holds two project-own rows, the lock study's remaining false lock and the four-state reset check's order with rx_fclk stopped.
+**Release 1.2** (commit 24f00bc) is signed off: `signoff run signoff/dss_slice.toml --release` on run14's build, from a clone of 1cb0299 (a361af9 with the corrected crossing entry and run14's figures), ends in **SIGNOFF PASS** (29 checks passed, 5 not applicable; runs/release_1.2.rst). `signoff/pending` holds one project-own row, the lock study's remaining false lock.
 
 **Release 1.1** (commit d09b7a5, runs/release_1.1.rst) was signed off on run13 with the RTL frozen at 028a055, and **release 1.0** (commit 0206ed2, runs/release_1.0.rst) on run11.
 
