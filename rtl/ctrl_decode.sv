@@ -14,7 +14,7 @@ module ctrl_decode
   output logic [14:0]            sample_index,
   output logic [3:0]             subframe_number,
   output logic                   timeline_valid,
-  output logic [1:0]             link_epoch,
+  output logic                   link_drop,
   output logic                   run,
   output logic [3:0]             axc_enable,
   output logic [8:0]             lte_cell_id,
@@ -151,11 +151,12 @@ module ctrl_decode
     end
   end
 
+  // windows discarded by a link loss, in the cycle that the timeline becomes invalid
   always_ff @(posedge clk) begin
     if (rst) begin
-      link_epoch <= '0;
-    end else if (link_lost) begin
-      link_epoch <= link_epoch + 1'b1;
+      link_drop <= 1'b0;
+    end else begin
+      link_drop <= link_lost;
     end
   end
 

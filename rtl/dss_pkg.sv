@@ -32,7 +32,7 @@ package dss_pkg;
   typedef struct packed {
     logic       tech;
     logic [1:0] axc;
-    logic [1:0] epoch;
+    logic       live;
     logic [3:0] subframe;
     logic [4:0] symbol;
   } window_tag_t;

@@ -63,7 +63,11 @@ module dss_slice
     .rst_out   (core_rst)
   );
 
-  reset_sync u_rx_reset_sync (
+  // the rx side stays in reset for eight edges after rx_fclk starts, so that the crossing clears its
+  // write pointer even when both resets were released while rx_fclk was stopped
+  reset_sync #(
+    .STAGES (8)
+  ) u_rx_reset_sync (
     .clk       (rx_clk_int),
     .rst_in_n  (rx_rst_in_n),
     .test_mode (test_mode),
@@ -116,7 +120,7 @@ module dss_slice
   logic [14:0] sample_index;
   logic [3:0]  subframe_number;
   logic        timeline_valid;
-  logic [1:0]  link_epoch;
+  logic        link_drop;
   logic        run;
   logic [3:0]  axc_enable;
   logic [8:0]  lte_cell_id;
@@ -150,7 +154,7 @@ module dss_slice
     .sample_index        (sample_index),
     .subframe_number     (subframe_number),
     .timeline_valid      (timeline_valid),
-    .link_epoch          (link_epoch),
+    .link_drop           (link_drop),
     .run                 (run),
     .axc_enable          (axc_enable),
     .lte_cell_id         (lte_cell_id),
@@ -250,6 +254,7 @@ module dss_slice
   logic        fft_in_first;
   logic        fft_in_size;
   window_tag_t fft_in_tag;
+  logic        sched_busy;
   logic        fft_out_valid;
   logic [31:0] fft_out_data;
   logic [10:0] fft_out_bin;
@@ -264,7 +269,7 @@ module dss_slice
     .clk          (core_clk_int),
     .rst          (core_rst),
     .run          (run),
-    .link_epoch   (link_epoch),
+    .link_drop    (link_drop),
     .req_valid    (win_req),
     .req_start    (win_start),
     .req_subframe (win_subframe),
@@ -276,12 +281,14 @@ module dss_slice
     .out_data     (fft_in_data),
     .out_first    (fft_in_first),
     .out_size     (fft_in_size),
-    .out_tag      (fft_in_tag)
+    .out_tag      (fft_in_tag),
+    .busy         (sched_busy)
   );
 
   fft_engine u_fft_engine (
     .clk         (core_clk_int),
     .rst         (core_rst),
+    .link_drop   (link_drop),
     .in_valid    (fft_in_valid),
     .in_data     (fft_in_data),
     .in_first    (fft_in_first),
@@ -299,6 +306,24 @@ module dss_slice
     .table_addr  (table_addr),
     .table_wdata (table_wdata)
   );
+
+  // windows of a technology stop when none of its trackers is locked or requesting and no window
+  // is queued, read or transformed, so that the classifier can decide the slot it holds
+  logic [1:0] windows_stopped;
+
+  for (genvar tech = 0; tech < 2; tech++) begin : g_stop
+    logic [AXC_COUNT-1:0] tech_locked;
+    logic [AXC_COUNT-1:0] tech_request;
+
+    for (genvar axc = 0; axc < AXC_COUNT; axc++) begin : g_axc
+      assign tech_locked[axc]  = tracker_locked[2 * axc + tech];
+      assign tech_request[axc] = win_req[2 * axc + tech];
+    end
+
+    always_ff @(posedge core_clk_int) begin
+      windows_stopped[tech] <= !(|tech_locked) && !(|tech_request) && !sched_busy && !fft_busy;
+    end
+  end
 
   // classifier and accumulator
   logic        inc_valid;
@@ -320,7 +345,8 @@ module dss_slice
   rb_classifier u_rb_classifier (
     .clk              (core_clk_int),
     .rst              (core_rst),
-    .link_epoch       (link_epoch),
+    .link_drop        (link_drop),
+    .windows_stopped  (windows_stopped),
     .in_valid         (fft_out_valid),
     .in_data          (fft_out_data),
     .in_bin           (fft_out_bin),

@@ -3,6 +3,7 @@ module fft_engine
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        link_drop,
   input  logic        in_valid,
   input  logic [31:0] in_data,
   input  logic        in_first,
@@ -116,10 +117,16 @@ module fft_engine
   end
 
   // tag queue
+  // a link loss marks every window inside the engine, and the classifier drops them
   always_ff @(posedge clk) begin
     if (window_in) begin
       tag_queue[queue_tail]  <= in_tag;
       size_queue[queue_tail] <= in_size;
+    end
+    if (link_drop) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        tag_queue[entry].live <= 1'b0;
+      end
     end
   end
 
@@ -162,6 +169,10 @@ module fft_engine
     out_bin  <= bin;
     out_size <= size;
     out_tag  <= tag;
+    if (link_drop) begin
+      tag.live     <= 1'b0;
+      out_tag.live <= 1'b0;
+    end
   end
 
   // window count check

@@ -6,7 +6,7 @@ module fft_sched
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          run,
-  input  logic [1:0]                    link_epoch,
+  input  logic                          link_drop,
   input  logic [2*AXC_COUNT-1:0]        req_valid,
   input  logic [2*AXC_COUNT-1:0][11:0]  req_start,
   input  logic [2*AXC_COUNT-1:0][3:0]   req_subframe,
@@ -18,7 +18,8 @@ module fft_sched
   output logic [31:0]                   out_data,
   output logic                          out_first,
   output logic                          out_size,
-  output window_tag_t                   out_tag
+  output window_tag_t                   out_tag,
+  output logic                          busy
 );
 
   localparam int REQUESTERS = 2 * AXC_COUNT;
@@ -28,7 +29,6 @@ module fft_sched
   logic [REQUESTERS-1:0][11:0]  held_start;
   logic [REQUESTERS-1:0][3:0]   held_subframe;
   logic [REQUESTERS-1:0][4:0]   held_symbol;
-  logic [REQUESTERS-1:0][1:0]   held_epoch;
   logic [REQUESTERS-1:0]        group_queue [GROUPS];
   logic [2:0]                   group_head;
   logic [2:0]                   group_tail;
@@ -43,8 +43,6 @@ module fft_sched
   logic [11:0]                  next_start;
   logic [3:0]                   next_subframe;
   logic [4:0]                   next_symbol;
-  logic [1:0]                   next_epoch;
-  logic                         next_current;
   logic                         active;
   logic [10:0]                  count;
   logic                         size;
@@ -70,13 +68,13 @@ module fft_sched
         held_start[i]    <= req_start[i];
         held_subframe[i] <= req_subframe[i];
         held_symbol[i]   <= req_symbol[i];
-        held_epoch[i]    <= link_epoch;
       end
     end
   end
 
   // requests of one cycle form one group, served lowest index first
-  assign push       = run & (|req_valid);
+  // a request in the cycle after a link loss comes from a sample written before it, so it is dropped
+  assign push       = run & (|req_valid) & ~link_drop;
   assign head_group = group_queue[group_head];
 
   always_comb begin
@@ -104,7 +102,7 @@ module fft_sched
 
   // group queue
   always_ff @(posedge clk) begin
-    if (rst || !run) begin
+    if (rst || !run || link_drop) begin
       group_head <= '0;
       group_tail <= '0;
       groups     <= '0;
@@ -119,15 +117,13 @@ module fft_sched
     end
   end
 
-  // next window, dropped when the link was lost after its request
-  assign next_current = (next_epoch == link_epoch);
-
+  // next window, dropped by a link loss
   always_ff @(posedge clk) begin
-    if (rst || !run) begin
+    if (rst || !run || link_drop) begin
       next_valid <= 1'b0;
     end else if (pop) begin
-      next_valid <= (held_epoch[chosen_index] == link_epoch);
-    end else if (begin_window || !next_current) begin
+      next_valid <= 1'b1;
+    end else if (begin_window) begin
       next_valid <= 1'b0;
     end
   end
@@ -138,13 +134,13 @@ module fft_sched
       next_start    <= held_start[chosen_index];
       next_subframe <= held_subframe[chosen_index];
       next_symbol   <= held_symbol[chosen_index];
-      next_epoch    <= held_epoch[chosen_index];
     end
   end
 
   // window read, one sample a cycle in bit-reversed order
   assign last_read    = active & (count == {size, 10'h3ff});
-  assign begin_window = run & next_valid & next_current & (~active | last_read);
+  assign begin_window = run & next_valid & ~link_drop & (~active | last_read);
+  assign busy         = (groups != 4'd0) | next_valid | active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -156,6 +152,7 @@ module fft_sched
     end
   end
 
+  // a window being read when the link is lost is marked, and the classifier drops it
   always_ff @(posedge clk) begin
     if (begin_window) begin
       axc          <= next_index[INDEX_BITS-1:1];
@@ -163,9 +160,12 @@ module fft_sched
       size         <= ~next_index[0];
       tag.tech     <= next_index[0];
       tag.axc      <= 2'(next_index[INDEX_BITS-1:1]);
-      tag.epoch    <= next_epoch;
+      tag.live     <= 1'b1;
       tag.subframe <= next_subframe;
       tag.symbol   <= next_symbol;
+    end
+    if (link_drop) begin
+      tag.live <= 1'b0;
     end
   end
 
@@ -232,6 +232,9 @@ module fft_sched
     if (read_valid[2] && read_first[2]) begin
       out_size <= size;
       out_tag  <= tag;
+    end
+    if (link_drop) begin
+      out_tag.live <= 1'b0;
     end
   end
 

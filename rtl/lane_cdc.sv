@@ -23,9 +23,9 @@ module lane_cdc (
   logic                        flush;
   logic                        flush_rx;
   logic [CLEAR_DELAY-1:0]      reset_age;
+  logic [2:0]                  wr_gray;
   logic [2:0]                  wr_ptr;
   logic [2:0]                  wr_ptr_next;
-  logic [2:0]                  wr_gray;
   logic [2:0]                  wr_gray_core;
   logic [2:0]                  wr_ptr_core;
   logic [2:0]                  gray_previous;
@@ -56,12 +56,10 @@ module lane_cdc (
   end
 
   // flush state seen by the rx side
-  // this synchronizer has no reset, because the rx side must see the flush while rx_rst holds it
   sync_2ff #(
     .WIDTH (1)
   ) u_flush_sync (
     .clk      (rx_clk),
-    .rst      (1'b0),
     .data_in  (flush),
     .data_out (flush_rx)
   );
@@ -72,18 +70,18 @@ module lane_cdc (
   end
 
   // write pointer
-  // the pointer holds in reset and is cleared only when the flush is seen after CLEAR_DELAY
-  // edges, because a jump seen by a read side still out of flush would deliver phantom words
+  // one gray register holds the pointer, so that any power-up value is a consistent pointer. it is
+  // cleared only when the flush is seen after CLEAR_DELAY edges in reset, because a jump seen by a
+  // read side still out of flush would deliver phantom words
+  assign wr_ptr      = {wr_gray[2], wr_gray[2] ^ wr_gray[1], wr_gray[2] ^ wr_gray[1] ^ wr_gray[0]};
   assign wr_ptr_next = wr_ptr + 3'd1;
 
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
       if (reset_age[CLEAR_DELAY-1] && flush_rx) begin
-        wr_ptr  <= '0;
         wr_gray <= '0;
       end
     end else if (wr_valid && !flush_rx) begin
-      wr_ptr  <= wr_ptr_next;
       wr_gray <= wr_ptr_next ^ (wr_ptr_next >> 1);
     end
   end
@@ -93,7 +91,6 @@ module lane_cdc (
     .WIDTH (3)
   ) u_pointer_sync (
     .clk      (core_clk),
-    .rst      (core_rst),
     .data_in  (wr_gray),
     .data_out (wr_gray_core)
   );
@@ -104,7 +101,6 @@ module lane_cdc (
     .WIDTH (2)
   ) u_state_sync (
     .clk      (core_clk),
-    .rst      (core_rst),
     .data_in  ({rx_aligned, rx_rst}),
     .data_out ({rx_ready_core, rx_reset_core})
   );
@@ -123,7 +119,7 @@ module lane_cdc (
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst || !pointer_stable) begin
+    if (core_rst || rx_down || !pointer_stable) begin
       stable_count <= '0;
     end else if (stable_count != 2'd2) begin
       stable_count <= stable_count + 1'b1;

@@ -3,7 +3,8 @@ module rb_classifier
 (
   input  logic        clk,
   input  logic        rst,
-  input  logic [1:0]  link_epoch,
+  input  logic        link_drop,
+  input  logic [1:0]  windows_stopped,
   input  logic        in_valid,
   input  logic [31:0] in_data,
   input  logic [10:0] in_bin,
@@ -74,6 +75,9 @@ module rb_classifier
     a_last  <= in_last;
     a_size  <= in_size;
     a_tag   <= in_tag;
+    if (link_drop) begin
+      a_tag.live <= 1'b0;
+    end
   end
 
   // metrics memory sweep after reset
@@ -95,25 +99,19 @@ module rb_classifier
   end
 
   // window acceptance
-  logic [1:0] epoch_q;
-  logic       epoch_change;
-  logic       epoch_match;
+  // a window marked by a link loss is dropped, and one under classification is cut off
   logic       window_live;
   logic       a_start;
   logic       a_live;
 
-  assign epoch_change = link_epoch != epoch_q;
-  assign epoch_match  = a_tag.epoch == link_epoch;
-  assign a_start      = a_valid && a_first && epoch_match && ready && !epoch_change;
-  assign a_live       = a_valid && epoch_match && !epoch_change && (a_first ? a_start : window_live);
+  assign a_start = a_valid && a_first && a_tag.live && ready && !link_drop;
+  assign a_live  = a_valid && a_tag.live && !link_drop && (a_first ? a_start : window_live);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      epoch_q     <= '0;
       window_live <= 1'b0;
     end else begin
-      epoch_q <= link_epoch;
-      if (epoch_change || (a_valid && a_last)) begin
+      if (link_drop || (a_valid && a_last)) begin
         window_live <= 1'b0;
       end else if (a_start) begin
         window_live <= 1'b1;
@@ -302,7 +300,8 @@ module rb_classifier
       .window_symbol    (a_tag.symbol),
       .window_axc       (a_tag.axc),
       .window_end       (a_live && a_last && a_tag.tech == 1'(tech)),
-      .discard          (epoch_change),
+      .discard          (link_drop),
+      .windows_stopped  (windows_stopped[tech]),
       .energy_threshold (energy_threshold),
       .energy_triple    (energy_triple),
       .corr_threshold   (corr_threshold),

@@ -9,6 +9,7 @@ module rb_engine #(
   input  logic [1:0]  window_axc,
   input  logic        window_end,
   input  logic        discard,
+  input  logic        windows_stopped,
   input  logic [15:0] energy_threshold,
   input  logic [17:0] energy_triple,
   input  logic [15:0] corr_threshold,
@@ -313,6 +314,14 @@ module rb_engine #(
               end else begin
                 state <= FINISH;
               end
+            end
+          end else if (windows_stopped && record_valid && !open_valid) begin
+            // no window of this technology can come, so the collected slot is decided now
+            group <= '0;
+            if (record_presence) begin
+              state <= PRESENCE_READ;
+            end else begin
+              state <= FINISH;
             end
           end
         end

@@ -1,4 +1,6 @@
-module reset_sync (
+module reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
@@ -15,10 +17,33 @@ module reset_sync (
   always_ff @(posedge clk or negedge rst_in_gated_n) begin
     if (!rst_in_gated_n) begin
       stage_first <= 1'b0;
-      stage_last  <= 1'b0;
     end else begin
       stage_first <= 1'b1;
-      stage_last  <= stage_first;
+    end
+  end
+
+  if (STAGES > 2) begin : g_hold
+    logic [STAGES-3:0] stage_hold;
+
+    always_ff @(posedge clk or negedge rst_in_gated_n) begin
+      if (!rst_in_gated_n) begin
+        stage_hold <= '0;
+        stage_last <= 1'b0;
+      end else begin
+        stage_hold[0] <= stage_first;
+        for (int index = 1; index < STAGES - 2; index++) begin
+          stage_hold[index] <= stage_hold[index-1];
+        end
+        stage_last <= stage_hold[STAGES-3];
+      end
+    end
+  end else begin : g_direct
+    always_ff @(posedge clk or negedge rst_in_gated_n) begin
+      if (!rst_in_gated_n) begin
+        stage_last <= 1'b0;
+      end else begin
+        stage_last <= stage_first;
+      end
     end
   end
 
