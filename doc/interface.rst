@@ -188,11 +188,11 @@ NR (DMRS)      2, 16                 even k, i = k / 2                          
 
 A symbol's sums are taken across the AxCs whose windows for it arrived. With n such AxCs, the energy flag of a block is set when the sum of E is at least ``n x 256 x ENERGY_THRESHOLD``, and the reference flag when the sum of the correlation metric is at least ``n x CORR_THRESHOLD``.
 
-Each technology has one open symbol. A window for a different symbol of the same technology closes it, and so does a deadline 16,384 cycles after its first window reached the classifier. Windows of the other technology never close it. A link loss discards the open symbols and every window requested before the loss, so a symbol is counted for all AxCs or for none.
+Each technology has one open symbol. A window for a different symbol of the same technology closes it, and so does a deadline 16,384 cycles after its first window reached the classifier. Windows of the other technology never close it. A link loss discards the open symbols and every window whose sample was written before the loss, whether queued, being read or in the transform, and for any number of losses, so a symbol is counted for all AxCs or for none.
 
 Closed symbols are collected by slot, the slot being given by the subframe number and the symbol number of the tag. A resource block is present for a technology in a slot when its reference flag was set in any reference symbol of that slot. The occupancy count of symbol l and block r is incremented when the slot is decided, if the energy flag of (l, r) is set and r is present in l's slot. An LTE count therefore needs the cell reference signal in the same block and slot, and an NR count the demodulation reference signal.
 
-Each technology collects one slot at a time. It is decided when its last symbol closes, or when a symbol of any other slot of that technology opens. The order of two slots cannot be told from their numbers, because the subframe number wraps from 9 to 0 and a marker can restart the timeline at any number, so a symbol of a lower-numbered slot decides the collected slot just as one of a higher-numbered slot does. A link loss keeps the symbols that had already closed, and they are decided by the same rule. A symbol that closes a second time in the collected slot (a window that arrives after the symbol's deadline, or a restart at the same subframe number) replaces the energy flags of its first close, and its reference flags are added to the slot's. A symbol of a slot that has already been decided starts a new decision of that slot, which holds only the symbols that close from then on.
+Each technology collects one slot at a time. It is decided when its last symbol closes, when a symbol of any other slot of that technology opens, or when the windows of that technology stop: no tracker of it is locked, no window is queued, being read or in the transform, and its open symbol has closed or been discarded. Clearing RUN or every AXC_ENABLE bit, or a link loss, therefore decides the collected slot without waiting for analysis to restart. The order of two slots cannot be told from their numbers, because the subframe number wraps from 9 to 0 and a marker can restart the timeline at any number, so a symbol of a lower-numbered slot decides the collected slot just as one of a higher-numbered slot does. A link loss keeps the symbols that had already closed. A symbol that closes a second time in the collected slot (a window that arrives after the symbol's deadline, or a restart at the same subframe number) replaces the energy flags of its first close, and its reference flags are added to the slot's. A symbol of a slot that has already been decided starts a new decision of that slot, which holds only the symbols that close from then on.
 
 Counters are 16 bits and saturate. The LTE map holds word ``13 l + r / 8`` (l 0 to 13) and the NR map word ``7 m + q / 8`` (m 0 to 27). Counter ``r mod 8`` sits in bits ``16 (r mod 8) + 15`` to ``16 (r mod 8)``. Counters beyond the last block are always 0.
 

@@ -50,7 +50,7 @@ Rates and parameters
      - 4
      - parameter ``AXC_COUNT`` of ``dss_slice``, 2 to 4 accepted
 
-The package ``dss_pkg`` holds these constants and the window tag ``window_tag_t``, which carries ``tech``, ``axc``, ``epoch`` (the link epoch at request time), ``subframe`` and ``symbol`` from the tracker request to the classifier.
+The package ``dss_pkg`` holds these constants and the window tag ``window_tag_t``, which carries ``tech``, ``axc``, ``live`` (cleared by a link loss), ``subframe`` and ``symbol`` from the tracker request to the classifier.
 
 Units
 -----
@@ -141,20 +141,20 @@ The words are taken from the history registers without a further register stage.
 Lane crossing
 ~~~~~~~~~~~~~
 
-The rx side encodes each data word with a Hsiao (39,32) code (data in bits 31:0, check bits in 38:32) and writes the four encoded words and the control word (188 bits) into a FIFO of four entries. The pointers are Gray coded and cross through two-flop synchronizers. The read side compares the synchronized write pointer with its read pointer without a register (the empty check) and reads one entry in the same cycle. ``rd_valid`` pulses for one cycle and ``rd_data`` and ``rd_ctrl`` hold until the next word. No full flag is needed: a word is read within 4 core_clk cycles of its pointer update and the next write follows 16 rx_fclk cycles later, so at most one entry is occupied.
+The rx side encodes each data word with a Hsiao (39,32) code (data in bits 31:0, check bits in 38:32) and writes the four encoded words and the control word (188 bits) into a FIFO of four entries. The write pointer is one Gray-coded register, from which the binary pointer is decoded, so any power-up value is a consistent pointer. The pointers cross through two-flop synchronizers. The read side compares the synchronized write pointer with its read pointer without a register (the empty check) and reads one entry in the same cycle. ``rd_valid`` pulses for one cycle and ``rd_data`` and ``rd_ctrl`` hold until the next word. No full flag is needed: a word is read within 4 core_clk cycles of its pointer update and the next write follows 16 rx_fclk cycles later, so at most one entry is occupied.
 
 The FIFO is one reset domain with a flush state on the read side. In the flush state the read pointer follows the synchronized write pointer and nothing is delivered. The rules are:
 
 1. The read side enters the flush state when ``core_rst`` is asserted or when the reset-done flag of the rx side, seen through a synchronizer, is 0. The flag is 1 while the rx side is out of reset and aligned.
 2. The flush state is returned to the rx side through a synchronizer. While it shows flush, the write side discards words, and only then may the write pointer be cleared. This synchronizer is not reset by the rx reset, because it must carry the flush state during that reset.
-3. The read side leaves the flush state when the synchronized reset-done flag is 1 and the synchronized write pointer has not changed for 3 core cycles.
+3. The read side leaves the flush state when the synchronized reset-done flag has been 1 and the synchronized write pointer has not changed for 3 core cycles.
 
-A pointer change of several Gray bits at once, such as a cleared write pointer or the first edge after ``rx_rst_n`` is released with ``rx_fclk`` stopped, therefore reaches the read side only while it flushes, and cannot be read as entries. ``link_up`` is 1 while the read side is out of the flush state, and ``link_lost`` pulses for one cycle when it falls.
+A pointer change of several Gray bits at once, which only the clear makes, therefore reaches the read side only while it flushes, and cannot be read as entries. ``link_up`` is 1 while the read side is out of the flush state, and ``link_lost`` pulses for one cycle when it falls.
 
 Control decoder and timeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timeline outputs are registered one cycle after ``rd_valid``. ``sample_strobe`` marks a new sample and is issued only while ``link_up`` is 1. ``sample_addr`` is a free-running sample counter modulo 4,096 and is the buffer address of that sample. ``sample_index`` (0 to 30,719) and ``subframe_number`` follow the markers as the Interface section "Timeline" defines, and ``timeline_valid`` is 1 from the first marker after the link comes up until the next link loss. ``link_epoch`` is a 2-bit count of ``link_lost`` pulses, used to discard windows that were requested before a link loss.
+The timeline outputs are registered one cycle after ``rd_valid``. ``sample_strobe`` marks a new sample and is issued only while ``link_up`` is 1. ``sample_addr`` is a free-running sample counter modulo 4,096 and is the buffer address of that sample. ``sample_index`` (0 to 30,719) and ``subframe_number`` follow the markers as the Interface section "Timeline" defines, and ``timeline_valid`` is 1 from the first marker after the link comes up until the next link loss. ``link_drop`` pulses one cycle after ``link_lost``, in the first cycle in which ``timeline_valid`` is 0, and discards every window requested before the loss.
 
 Because samples arrive through a synchronizer, the interval between two strobes is 36 cycles on average and can lie between 34 and 38 cycles when a synchronizer resolves late. Units that work in the sample slot must finish their work in 34 cycles.
 
@@ -397,7 +397,7 @@ The tail test also rejects true peaks of a weak technology. On the tuning draws,
 FFT scheduler
 ~~~~~~~~~~~~~
 
-Each tracker has one request register, and a queue of eight entries holds the order of the cycles in which requests arrived. Requests of one cycle are served in index order ``2a + tech``. A tracker requests again at least about 34,800 cycles after its previous request, and the longest wait in the queue is about 14,300 cycles, so one register a tracker is enough. For each window the scheduler reads N samples from the buffer of AxC ``axc``, one a cycle, at address ``(start + bitrev(j)) mod 4096`` for j = 0 to N - 1, where bitrev reverses the log2(N) bits of j. It drives the one-hot ``rd_en`` and the shared ``rd_addr``. Samples with j >= N/2, which have an odd time index, are negated in I and Q. The output to the engine follows the fixed read latency, with ``out_first`` on j = 0, ``out_size`` (1 for 2,048 points) and ``out_tag``, whose epoch is ``link_epoch`` at request time. Queued windows follow each other with no gap. When ``run`` is 0 the queue is emptied and no new window starts, but a window already being read is finished.
+Each tracker has one request register, and a queue of eight entries holds the order of the cycles in which requests arrived. Requests of one cycle are served in index order ``2a + tech``. A tracker requests again at least about 34,800 cycles after its previous request, and the longest wait in the queue is about 14,300 cycles, so one register a tracker is enough. For each window the scheduler reads N samples from the buffer of AxC ``axc``, one a cycle, at address ``(start + bitrev(j)) mod 4096`` for j = 0 to N - 1, where bitrev reverses the log2(N) bits of j. It drives the one-hot ``rd_en`` and the shared ``rd_addr``. Samples with j >= N/2, which have an odd time index, are negated in I and Q. The output to the engine follows the fixed read latency, with ``out_first`` on j = 0, ``out_size`` (1 for 2,048 points) and ``out_tag``. Queued windows follow each other with no gap. When ``run`` is 0 the queue is emptied and no new window starts, but a window already being read is finished. ``link_drop`` empties the queue and cancels the next window, and a request presented in its cycle is not taken, because the tracker computed it from a sample written before the loss. The window being read is finished with ``live`` cleared in its tag, so that the engine stays in step. ``busy`` is 1 while a request is queued, a next window is held or a window is read.
 
 FFT engine
 ~~~~~~~~~~
@@ -406,12 +406,12 @@ The engine is a radix-2\ :sup:`2` single-path delay feedback pipeline with decim
 
 In 1,024-point mode the last radix-2 stage passes its data through its delay-1,024 memory as a plain delay, with its butterfly and W2048 multiplier idle. Both sizes then have the same latency, and windows of either size follow each other in any order without a collision at the output.
 
-Each butterfly output is halved with rounding, ``(a + b + 1) >>> 1``, and I and Q stay 16 bits. The output is therefore the DFT divided by N. Twiddle products are rounded as ``(p + 2^14) >>> 15``. W16 and W64 are constants in logic. W256 (full circle), W1024 (first quadrant) and W2048 (first octant) come from the three twiddle tables, and the engine applies W = cos - j sin. The W2048 table holds m = 1 to 256, and m = 0 is unity in logic. Multipliers have 2 or 3 register stages and table read data is registered before use. ``busy`` is 1 while any valid sample is inside the engine. The engine clocks every cycle, and invalid cycles carry zero data.
+Each butterfly output is halved with rounding, ``(a + b + 1) >>> 1``, and I and Q stay 16 bits. The output is therefore the DFT divided by N. Twiddle products are rounded as ``(p + 2^14) >>> 15``. W16 and W64 are constants in logic. W256 (full circle), W1024 (first quadrant) and W2048 (first octant) come from the three twiddle tables, and the engine applies W = cos - j sin. The W2048 table holds m = 1 to 256, and m = 0 is unity in logic. Multipliers have 2 or 3 register stages and table read data is registered before use. ``busy`` is 1 while any valid sample is inside the engine. The engine clocks every cycle, and invalid cycles carry zero data. ``link_drop`` clears ``live`` in every tag that the engine holds.
 
 Classifier
 ~~~~~~~~~~
 
-The classifier implements the Interface section "Transform and classification". Two squarers form the bin energies, and the reference correlation uses the Gold sequence generated in the unit. The x1 register after 1,600 steps is a constant, and x2 is advanced by 1,600 steps before the first reference bin of a symbol arrives. Sums across antennas are kept in the per-RB metrics memory. Each technology has one open symbol with its tag, an antenna mask and a deadline. Per-symbol energy flags and per-slot reference flags are kept in the free words of the metrics memory until the slot decision, which then sends increments (``inc_valid``, ``inc_tech``, ``inc_addr``, ``inc_mask``) to the accumulator. ``symbol_done`` pulses with ``symbol_mask`` when a symbol closes with at least one AxC, and ``slot_done`` pulses after the last increment of a slot. Windows whose tag epoch differs from ``link_epoch`` are discarded, and a change of ``link_epoch`` discards the open symbols.
+The classifier implements the Interface section "Transform and classification". Two squarers form the bin energies, and the reference correlation uses the Gold sequence generated in the unit. The x1 register after 1,600 steps is a constant, and x2 is advanced by 1,600 steps before the first reference bin of a symbol arrives. Sums across antennas are kept in the per-RB metrics memory. Each technology has one open symbol with its tag, an antenna mask and a deadline. Per-symbol energy flags and per-slot reference flags are kept in the free words of the metrics memory until the slot decision, which then sends increments (``inc_valid``, ``inc_tech``, ``inc_addr``, ``inc_mask``) to the accumulator. ``symbol_done`` pulses with ``symbol_mask`` when a symbol closes with at least one AxC, and ``slot_done`` pulses after the last increment of a slot. Windows whose tag is not live are discarded, and ``link_drop`` cuts off the window being classified and discards the open symbols. A window is therefore dropped wherever it is when the link is lost, for any number of losses. ``windows_stopped`` is registered for each technology from its trackers' lock and request flags and the scheduler's and engine's ``busy``. While it is 1 and no symbol of that technology is open, the collected slot is decided.
 
 The windows end 24 samples inside the prefix (section "Prefix trackers"), which turns the phase of bin b by 2 pi (b - N/2) 24 / N. The reference elements of a block lie several bins apart, so their correlation no longer adds in phase. On a fully allocated reference symbol, ``|C|`` falls by 1.13 dB for the NR DMRS and by 0.21 dB for the LTE cell reference signal, and by 2.49 dB and 0.46 dB when the window ends 35 samples early (the backoff and the worst early error of the held-out lock study draws). The lowest NR block's ``|Re C| + |Im C|`` is then 0.765 of its value at zero timing error. CORR_THRESHOLD must therefore lie at least 2.5 dB below the correlation of the weakest NR block that is to count as present. These figures come from ``python3 -m model.lock_study`` at commit e03e2bf.
 
@@ -508,7 +508,7 @@ rx_fclk is asynchronous to core_clk. The only paths between the two domains are 
 Resets
 ------
 
-``core_rst_n`` resets the core_clk domain and, through the AND with ``rx_rst_n`` in ``dss_slice``, the rx_fclk domain. ``rx_rst_n`` from the PHY resets the rx_fclk domain only. Each enters a ``reset_sync`` in its domain, which asserts its output asynchronously and releases it on the second clock edge after the input rises. Because the functional flip-flops see the reset synchronously, the release sequence alone gives them two clean reset edges. In shift mode ``test_mode`` holds both resets released.
+``core_rst_n`` resets the core_clk domain and, through the AND with ``rx_rst_n`` in ``dss_slice``, the rx_fclk domain. ``rx_rst_n`` from the PHY resets the rx_fclk domain only. Each enters a ``reset_sync`` in its domain, which asserts its output asynchronously. The core one releases it on the second core_clk edge after the input rises, and the rx one on the eighth rx_fclk edge. Because the functional flip-flops see the reset synchronously, the release sequence alone gives them two clean reset edges in the core_clk domain and eight in the rx_fclk domain. The crossing clears its write pointer after six rx_fclk edges in reset with the flush seen, so it is cleared even when both resets were released while ``rx_fclk`` was stopped. In shift mode ``test_mode`` holds both resets released.
 
 .. list-table::
    :header-rows: 1

@@ -111,21 +111,21 @@ sources.VSS = [["M9", 240.238, 11.370], ["M9", 240.238, 18.370], ["M9", 240.238,
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_last", "u_rx_reset_sync.stage_first", "u_rx_reset_sync.stage_last"]
+to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_last", "u_rx_reset_sync.stage_first", "u_rx_reset_sync.g_hold.stage_hold", "u_rx_reset_sync.stage_last"]
 modes = ["func"]
 reason = "core_rst_n asserts both domains' resets asynchronously and each is released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n"]
-to = ["u_rx_reset_sync.stage_first", "u_rx_reset_sync.stage_last"]
+to = ["u_rx_reset_sync.stage_first", "u_rx_reset_sync.g_hold.stage_hold", "u_rx_reset_sync.stage_last"]
 modes = ["func"]
-reason = "rx_rst_n from the PHY resets the rx_fclk domain through its synchronizer"
+reason = "rx_rst_n from the PHY resets the rx_fclk domain through its synchronizer, whose later stages only stretch the release"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_cdc.flush", "u_lane_cdc.wr_gray", "u_lane_cdc.wr_ptr[2]", "u_lane_rx.aligned", "u_rx_reset_sync.stage_last"]
-reason = "the FIFO's Gray write pointer (its top bit is the binary pointer's, which synthesis merged), the flush state, the aligned flag and the rx-side reset state each enter a two-flop synchronizer"
+from = ["u_lane_cdc.flush", "u_lane_cdc.wr_gray", "u_lane_rx.aligned", "u_rx_reset_sync.stage_last"]
+reason = "the FIFO's Gray write pointer, the flush state, the aligned flag and the rx-side reset state each enter a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -135,7 +135,7 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 
 [[crossing]]
 scheme = "other"
-from = ["u_lane_rx.u_capture.rise_bit[3]"]
+from = ["u_lane_rx.aligned"]
 to = ["scan_out"]
-reason = "the rx_fclk chain ends on the register that comes last in its placement order, in this layout a capture flip-flop of the lane receiver; scan_out carries it only while the chains shift, and in func mode nothing samples scan_out"
+reason = "the rx_fclk chain ends on the lane receiver's aligned flag; scan_out carries it only while the chains shift, and in func mode nothing samples scan_out"
 

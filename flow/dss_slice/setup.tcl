@@ -102,6 +102,7 @@ set scan_out_port scan_out
 set lockup_latch DLLx1_ASAP7_75t_R
 set scan_in_delay_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set synchronizer_first_stage *stage_first*
+set scan_rx_chain_end u_lane_rx.aligned
 
 # placement
 set place_density 0.62

@@ -195,7 +195,14 @@ proc stitch_scan_chains {} {
       lappend rx_rising $inst
     }
   }
-  set chains [list [concat [placement_order $rx_falling $band] [placement_order $rx_rising $band]]]
+  set rx_order [concat [placement_order $rx_falling $band] [placement_order $rx_rising $band]]
+
+  # the rx_fclk chain ends on a named register, so that the crossing into scan_out does not follow placement
+  set rx_end [lsearch -exact [instance_names $rx_order] $::scan_rx_chain_end]
+  if {$rx_end < 0} {
+    error "the rx_fclk chain has no register $::scan_rx_chain_end to end on"
+  }
+  set chains [list [concat [lreplace $rx_order $rx_end $rx_end] [list [lindex $rx_order $rx_end]]]]
 
   set core [placement_order $core $band]
   set core_chains [expr {$::scan_chain_count - 1}]
