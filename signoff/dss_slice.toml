@@ -111,20 +111,20 @@ sources.VSS = [["M9", 240.238, 11.370], ["M9", 240.238, 18.370], ["M9", 240.238,
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_last", "u_rx_reset_sync.stage_first", "u_rx_reset_sync.g_hold.stage_hold", "u_rx_reset_sync.stage_last"]
+to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_hold_n", "u_rx_reset_sync.stage_first", "u_rx_reset_sync.stage_hold_n"]
 modes = ["func"]
 reason = "core_rst_n asserts both domains' resets asynchronously and each is released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n"]
-to = ["u_rx_reset_sync.stage_first", "u_rx_reset_sync.g_hold.stage_hold", "u_rx_reset_sync.stage_last"]
+to = ["u_rx_reset_sync.stage_first", "u_rx_reset_sync.stage_hold_n"]
 modes = ["func"]
 reason = "rx_rst_n from the PHY resets the rx_fclk domain through its synchronizer, whose later stages only stretch the release"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_cdc.flush", "u_lane_cdc.wr_gray", "u_lane_rx.aligned", "u_rx_reset_sync.stage_last"]
+from = ["u_lane_cdc.flush", "u_lane_cdc.wr_gray", "u_lane_rx.aligned", "u_rx_reset_sync.stage_hold_n[6]"]
 reason = "the FIFO's Gray write pointer, the flush state, the aligned flag and the rx-side reset state each enter a two-flop synchronizer"
 
 [[crossing]]

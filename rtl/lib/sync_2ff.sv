@@ -6,12 +6,16 @@ module sync_2ff #(
   output logic [WIDTH-1:0] data_out
 );
 
-  // no reset, so that nothing sits between the stages and the second one has the whole cycle to resolve
+  // no reset, and the second stage holds the complement, so that the first stage's inverted output drives
+  // the second stage's input with nothing between them and the second stage has the whole cycle to resolve
   logic [WIDTH-1:0] stage_first;
+  logic [WIDTH-1:0] stage_last_n;
 
   always_ff @(posedge clk) begin
-    stage_first <= data_in;
-    data_out    <= stage_first;
+    stage_first  <= data_in;
+    stage_last_n <= ~stage_first;
   end
+
+  assign data_out = ~stage_last_n;
 
 endmodule
