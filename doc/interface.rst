@@ -11,7 +11,7 @@ Port                         Dir    Width Function
 ============================ ====== ===== ==========================================================
 ``core_clk``                 in     1     core clock, 1,105.92 MHz
 ``core_rst_n``               in     1     core reset, active low, asserted asynchronously
-``rx_fclk``                  in     1     forwarded receive clock, 491.52 MHz, asynchronous to core_clk
+``rx_fclk``                  in     1     forwarded receive clock, 491.52 MHz, asynchronous to core_clk; at most 2% fast, so that a sample period lasts at least 34 core_clk cycles, and cycle jitter within the 30 ps of clock uncertainty
 ``rx_rst_n``                 in     1     receive reset from the PHY, active low
 ``rx_data``                  in     4     DDR data lanes, one antenna-carrier stream (AxC) each
 ``rx_ctrl``                  in     1     DDR control lane
@@ -35,7 +35,7 @@ Port                         Dir    Width Function
 ``scan_out``                 out    8     scan chain outputs
 ============================ ====== ===== ==========================================================
 
-Every status output is registered on core_clk. ``time_strobe`` and ``time_count`` are sampled on core_clk. In functional mode ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1 every register, the ``tx_fclk`` divider included, runs on ``scan_clk``.
+Every status output is registered on core_clk. ``time_strobe`` and ``time_count`` are sampled on core_clk. With ``AXC_COUNT`` below 4, ``rx_data`` and the AXC_ENABLE bit of an AxC beyond ``AXC_COUNT`` are ignored, and its status bits and word 4 byte are 0. In functional mode ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1 every register, the ``tx_fclk`` divider included, runs on ``scan_clk``.
 
 Receive lanes
 -------------
@@ -44,7 +44,7 @@ Each lane carries one 32-bit word a sample period (30.72 Msps, 16 rx_fclk cycles
 
 A data lane word is ``{I[15:0], Q[15:0]}`` in two's complement. Lane ``rx_data[a]`` carries AxC ``a``.
 
-After ``rx_rst_n`` or ``core_rst_n`` is released the receiver searches the control lane for the sync word ``0x1ACFFC1D`` at every bit position. The first match fixes the word boundary for all lanes, and the boundary then holds until the next reset. The word after the matching sync word is the first word delivered.
+After ``rx_rst_n`` or ``core_rst_n`` is released the receiver searches the control lane for the sync word ``0x1ACFFC1D`` at every bit position. The search starts on the eighth rx_fclk edge after both resets are released. The first match fixes the word boundary for all lanes, and the boundary then holds until the next reset. The word after the matching sync word is the first word delivered, and ``status_link_up`` rises within 10 core_clk cycles of that sync word's last bit.
 
 Control words
 ~~~~~~~~~~~~~
@@ -67,14 +67,14 @@ Packets
 
 A packet is a sequence of halfwords. Halfword 0 is the header (bits 15:12 type, bits 11:8 target, bits 7:0 zero), halfword 1 is the payload length L in halfwords, halfwords 2 to L+1 are the payload and halfword L+2 is a CRC-16 (polynomial 0x1021, initial value 0xFFFF, no reflection, no final inversion) over halfwords 0 to L+1, most significant bit first. A packet takes effect only when its CRC matches, except for the table load, which writes as it arrives.
 
-A halfword with S set starts a new packet and aborts one in progress. A link loss aborts a packet in progress. Every abort, CRC mismatch, unknown type or target, wrong length and refused request sets ``status_packet_error``.
+A halfword with S set starts a new packet and aborts one in progress. A halfword with S clear outside a packet is ignored. Control words with P clear may come between the halfwords of a packet. A link loss aborts a packet in progress. Every abort, CRC mismatch, unknown type or target, wrong length and refused request sets ``status_packet_error``. A header whose bits 7:0 are not zero is unknown, as is a target other than 0 on a register write or a command and one above 2 on a table load. The status outputs that a packet changes take their new values within 10 core_clk cycles of the last lane bit of its CRC halfword, and ``status_packet_error`` rises within 9 cycles of the last lane bit of the halfword that shows the error.
 
 ==== ================ ===== ========================================================================
 Type Name             L     Payload
 ==== ================ ===== ========================================================================
 1    register write   2     register address, then value
 2    table load       512   256 entries of cosine then sine halfword; the target selects the table
-3    command          1     1: send a frame now; 2: clear the three sticky error flags
+3    command          1     1: send a frame now; 2: clear the three sticky error flags; other values are refused
 ==== ================ ===== ========================================================================
 
 Twiddle tables
@@ -95,7 +95,7 @@ A table load is refused as a whole while CONTROL.RUN is 1 or a window is still i
 Registers
 ~~~~~~~~~
 
-Registers are 16 bits wide. Writes to registers other than CONTROL are refused while RUN is 1. A write that sets RUN while any table flag is 0 is refused and RUN stays 0.
+Registers are 16 bits wide. Writes to registers other than CONTROL are refused while RUN is 1. A write that sets RUN while any table flag is 0 is refused and RUN stays 0. A write to another address is refused.
 
 ======= ==================== ======== =========================================================
 Address Name                 Reset    Fields
@@ -109,7 +109,7 @@ Address Name                 Reset    Fields
 0x06    READOUT_PERIOD       0x0001   subframes a frame; 0 sends frames on command only
 ======= ==================== ======== =========================================================
 
-Changes of AXC_ENABLE take effect at once: a disabled AxC's trackers unlock and issue no further window. Clearing RUN stops the trackers and discards queued windows, and a window already being read is finished. A table load is refused while RUN is 1 or a window is still in the transform.
+Changes of AXC_ENABLE take effect at once: a disabled AxC's trackers unlock and issue no further window. A tracker that a CONTROL write enables takes its first sample from the sample period that carries the write's CRC halfword. Clearing RUN stops the trackers and discards queued windows, and a window already being read is finished. A window is being read once the scheduler has started it, at least 2 cycles after its request, and it is in the transform until 2,084 cycles after its last read. A table load is refused while RUN is 1 or a window is still in the transform.
 
 Timeline
 --------
@@ -158,7 +158,7 @@ locked      valid and far                        E = E + step with g = 4, M = M 
 locked      invalid                              M = M + 1
 =========== ==================================== ================================================================
 
-A locked tracker unlocks when M reaches 6, and A is then 0. When the enable falls, the tracker unlocks and E, A, M, S and P are cleared. A marker that restarts the timeline while the tracker is enabled has the same effect, because E refers to the old timeline, and the tracker then starts again from the marker's sample as after an enable. A request made before the restart stays queued. E stays within -4,096 to 4,096.
+A locked tracker unlocks when M reaches 6, and A is then 0. ``status_lte_locked`` and ``status_nr_locked`` follow a lock or an unlock within 27 core_clk cycles of the last lane bit of the sample at ``e + 64 + L`` that applies the deciding measurement. When the enable falls, the tracker unlocks and E, A, M, S and P are cleared. A marker that restarts the timeline while the tracker is enabled has the same effect, because E refers to the old timeline, and the tracker then starts again from the marker's sample as after an enable. A request made before the restart stays queued. E stays within -4,096 to 4,096.
 
 For example, prominent offsets 10, 30, 31, 29, 30 and 30 after the enable give E = 640, 1,920 (not agreeing, so a new start), 1,952, 1,928, 1,927 and 1,926, and the tracker locks on the sixth. Six consecutive measurements that are each invalid or far then unlock it.
 
@@ -172,7 +172,7 @@ The window target is ``t = floor((E + 32) / 64) - 24``, the estimate rounded to 
 Transform and classification
 ----------------------------
 
-Windows are transformed in request order. Requests made in the same cycle are taken in the order AxC 0 LTE, AxC 0 NR, AxC 1 LTE and so on. The transform output bin b is the frequency ``b - N/2`` in subcarrier spacings, with 16-bit I and Q equal to the DFT divided by N, rounded at each radix-2 stage.
+Windows are transformed in request order. Requests made in the same cycle are taken in the order AxC 0 LTE, AxC 0 NR, AxC 1 LTE and so on. The transform output bin b is the frequency ``b - N/2`` in subcarrier spacings, with 16-bit I and Q equal to the DFT divided by N, rounded at each radix-2 stage. Each bin's I and Q lie within 4 LSB of the exact DFT divided by N for inputs of magnitude up to 23,170, so a block whose energy or correlation lies within the effect of that error of its threshold may be flagged either way.
 
 LTE subcarrier k (0 to 1,199, resource block ``k / 12``) is bin ``424 + k`` below k = 600 and ``425 + k`` from k = 600, so DC (bin 1,024) is skipped. NR subcarrier k (0 to 611, resource block ``k / 12``) is bin ``206 + k``.
 
@@ -199,7 +199,7 @@ Counters are 16 bits and saturate. The LTE map holds word ``13 l + r / 8`` (l 0 
 Transmit lanes
 --------------
 
-``tx_fclk`` toggles on every core_clk rising edge, and both lanes change on every core_clk rising edge, so each lane bit is one tx_fclk unit interval and every tx_fclk edge is aligned with a data transition. Words of 32 bits are sent in 16 cycles. In cycle i of a word, ``tx_data[1]`` carries bit ``31 - 2i`` and ``tx_data[0]`` carries bit ``30 - 2i``. Between frames both lanes are 0.
+``tx_fclk`` toggles on every core_clk rising edge, and both lanes change on every core_clk rising edge, so each lane bit is one tx_fclk unit interval and every tx_fclk edge is aligned with a data transition. Words of 32 bits are sent in 16 cycles. ``tx_fclk`` and both lanes are 0 from the first core_clk edge after ``core_rst_n`` falls, and ``tx_fclk`` toggles from the third edge after it rises (the fourth when the reset synchronizer's first stage resolves late). In cycle i of a word, ``tx_data[1]`` carries bit ``31 - 2i`` and ``tx_data[0]`` carries bit ``30 - 2i``. Between frames both lanes are 0.
 
 Frames
 ~~~~~~
@@ -208,18 +208,18 @@ Frames
 Word                  Contents
 ===================== ================================================================================
 0                     sync word 0x1ACFFC1D
-1                     bits 31:16 frame number from 0 after reset; bits 15:0 subframes since the last frame
+1                     bits 31:16 frame number from 0 after reset; bits 15:0 subframes started since the previous frame started or since the reset, saturating at 65,535
 2                     time_count on the pins in the cycle in which sample 0 of the frame's subframe is presented to the symbol buffers
-3                     bits 31:16 count of time_strobe pulses up to that cycle; bits 15:0 status (below)
-4                     byte a: symbols counted with AxC a since the last frame, saturating at 255
+3                     bits 31:16 count of time_strobe pulses up to that cycle, modulo 65,536; bits 15:0 status (below)
+4                     byte a (bits 8a + 7 to 8a): symbols counted with AxC a since the last frame, saturating at 255
 5 to 732              LTE map words 0 to 181, bits 127:96 first
 733 to 1,516          NR map words 0 to 195, bits 127:96 first
 1,517                 CRC-32 (polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection, no final inversion) over words 1 to 1,516
 ===================== ================================================================================
 
-Status bits in word 3: bit 15 ECC corrected, bit 14 link up, bit 13 running, bits 12:10 table valid, bits 9:6 NR locked, bits 5:2 LTE locked, bit 1 packet error, bit 0 ECC error. Each is the value of the status output of that name.
+The frame's subframe is the last one that started before the frame starts. Word 2 and bits 31:16 of word 3 are 0 when none has started since the reset. Strobes are counted from the third core_clk edge after ``core_rst_n`` rises (the fourth when the reset synchronizer's first stage resolves late), a strobe in the cycle of word 2's timestamp included. Status bits in word 3: bit 15 ECC corrected, bit 14 link up, bit 13 running, bits 12:10 table valid, bits 9:6 NR locked, bits 5:2 LTE locked, bit 1 packet error, bit 0 ECC error. Each is the value of the status output of that name in the last cycle of word 2.
 
-Each map word is read and cleared as it is sent. With READOUT_PERIOD = P above 0, a frame starts when the timeline reaches sample 2,048 of a subframe and P subframes have started since the last frame. A send command starts a frame at once unless one is in progress. No frame is sent before the reset sweep ends.
+Each map word is read and cleared as it is sent. With READOUT_PERIOD = P above 0, a frame starts when the timeline reaches sample 2,048 of a subframe and P subframes have started since the last frame. A send command starts a frame at once. It is ignored, and sets no error, while a frame is in progress or before the reset sweep ends, one cycle before ``status_ready`` rises. No frame is sent before the reset sweep ends. The first bit of the sync word leaves within 11 core_clk cycles of the trigger's last lane bit (that of sample 2,048, or of a send command's CRC halfword).
 
 Symbol buffer errors
 --------------------
