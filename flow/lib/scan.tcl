@@ -197,8 +197,9 @@ proc stitch_scan_chains {} {
   }
   set rx_order [concat [placement_order $rx_falling $band] [placement_order $rx_rising $band]]
 
-  # the rx_fclk chain ends on a named register, so that the crossing into scan_out does not follow placement
-  set rx_end [lsearch -exact [instance_names $rx_order] $::scan_rx_chain_end]
+  # the rx_fclk chain ends on a named register, so that the crossing into scan_out does not follow placement;
+  # synthesis appends the cell type to a register's name after a dollar sign
+  set rx_end [lsearch -glob [instance_names $rx_order] "$::scan_rx_chain_end\$*"]
   if {$rx_end < 0} {
     error "the rx_fclk chain has no register $::scan_rx_chain_end to end on"
   }
