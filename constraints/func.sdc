@@ -65,10 +65,10 @@ set_false_path -hold -from [get_clocks rx_fclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fclk]
 
 # synchronizer stages
-# a second stage has the rest of the period to resolve only while nothing but a wire follows the first one, so
-# the path between them is held far inside the period, which keeps repair and placement from spending it
 set sync_first [get_cells {u_lane_cdc.u_*_sync.stage_first* u_core_reset_sync.stage_first* u_rx_reset_sync.stage_first*}]
 set sync_second [get_pins {u_lane_cdc.u_*_sync.stage_last_n*/D u_core_reset_sync.stage_hold_n*/D u_rx_reset_sync.stage_hold_n?0?*/D}]
+# a second stage has the rest of the period to resolve only while nothing but a wire follows the first one, so
+# the path between them is held far inside the period, which keeps repair and placement from spending it
 set_max_delay 200 -from $sync_first -to $sync_second
 
 # scan outputs follow the last flop of each chain and take the status budget
