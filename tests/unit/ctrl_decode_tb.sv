@@ -19,7 +19,7 @@ module ctrl_decode_tb #(
   logic [14:0]          sample_index;
   logic [3:0]           subframe_number;
   logic                 timeline_valid;
-  logic [1:0]           link_epoch;
+  logic                 link_drop;
   logic                 run;
   logic [3:0]           axc_enable;
   logic [8:0]           lte_cell_id;
@@ -63,7 +63,7 @@ module ctrl_decode_tb #(
     .sample_index        (sample_index),
     .subframe_number     (subframe_number),
     .timeline_valid      (timeline_valid),
-    .link_epoch          (link_epoch),
+    .link_drop           (link_drop),
     .run                 (run),
     .axc_enable          (axc_enable),
     .lte_cell_id         (lte_cell_id),
@@ -103,6 +103,7 @@ module ctrl_decode_tb #(
   int          table_writes [3];
   int          requests = 0;
   logic [31:0] loaded [256];
+  logic        link_lost_before = 1'b0;
 
   task automatic fail(string message);
     $display("ERROR %s at %0t", message, $realtime);
@@ -119,7 +120,14 @@ module ctrl_decode_tb #(
   end
 
   // monitors
+  always @(posedge clk) begin
+    link_lost_before <= !rst && link_lost;
+  end
+
   always @(negedge clk) begin
+    if (link_drop !== link_lost_before) begin
+      fail($sformatf("link_drop %b one cycle after link_lost %b", link_drop, link_lost_before));
+    end
     if (!rst && table_we != '0) begin
       if (!$onehot(table_we)) begin
         fail("table_we not one-hot");
@@ -247,7 +255,7 @@ module ctrl_decode_tb #(
     repeat (2) @(negedge clk);
     check_state("reset values");
     if (status_link_up !== 1'b1 || status_ready !== 1'b0 || timeline_valid !== 1'b0
-        || link_epoch !== 2'd0 || status_ecc_error !== 1'b0 || status_ecc_corrected !== 1'b0) begin
+        || link_drop !== 1'b0 || status_ecc_error !== 1'b0 || status_ecc_corrected !== 1'b0) begin
       fail("reset status");
     end
 
@@ -299,8 +307,11 @@ module ctrl_decode_tb #(
     link_up   = 1'b0;
     @(negedge clk);
     link_lost = 1'b0;
+    if (link_drop !== 1'b1 || timeline_valid) begin
+      fail("link_drop not in the first cycle without a timeline");
+    end
     @(negedge clk);
-    if (timeline_valid || link_epoch !== 2'd1 || status_link_up) begin
+    if (timeline_valid || link_drop || status_link_up) begin
       fail("link loss");
     end
     link_up = 1'b1;
