@@ -42,7 +42,9 @@ module lane_cdc_tb;
     .rst_out   (core_rst)
   );
 
-  reset_sync u_rx_reset_sync (
+  reset_sync #(
+    .STAGES (8)
+  ) u_rx_reset_sync (
     .clk       (rx_fclk),
     .rst_in_n  (rx_rst_n & core_rst_n),
     .test_mode (1'b0),

@@ -2,7 +2,6 @@ module sync_2ff #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk,
-  input  logic             rst,
   input  logic [WIDTH-1:0] data_in,
   output logic [WIDTH-1:0] data_out
 );
@@ -15,13 +14,8 @@ module sync_2ff #(
   always_ff @(posedge clk) begin
     automatic logic [WIDTH-1:0] late = WIDTH'($urandom) & (data_in ^ previous_in);
     previous_in <= data_in;
-    if (rst) begin
-      stage_first <= '0;
-      data_out    <= '0;
-    end else begin
-      stage_first <= (data_in & ~late) | (stage_first & late);
-      data_out    <= stage_first;
-    end
+    stage_first <= (data_in & ~late) | (stage_first & late);
+    data_out    <= stage_first;
   end
 
 endmodule
