@@ -15,7 +15,7 @@ module fft_sched_tb;
   logic                                clk = 1'b0;
   logic                                rst = 1'b1;
   logic                                run = 1'b0;
-  logic [1:0]                          link_epoch = '0;
+  logic                                link_drop = 1'b0;
   logic [REQUESTERS-1:0]               req_valid = '0;
   logic [REQUESTERS-1:0][11:0]         req_start = '0;
   logic [REQUESTERS-1:0][3:0]          req_subframe = '0;
@@ -28,6 +28,7 @@ module fft_sched_tb;
   logic                                out_first;
   logic                                out_size;
   window_tag_t                         out_tag;
+  logic                                busy;
 
   logic [31:0]                         buffer [AXC_COUNT][4096];
   logic [AXC_COUNT-1:0][31:0]          read_pipe [READ_LATENCY];
@@ -38,6 +39,8 @@ module fft_sched_tb;
   int                                  position = -1;
   int                                  cycle = 0;
   int                                  first_cycles [$];
+  bit                                  dropped = 1'b0;
+  logic                                busy_before = 1'b0;
 
   fft_sched #(
     .AXC_COUNT (AXC_COUNT)
@@ -45,7 +48,7 @@ module fft_sched_tb;
     .clk          (clk),
     .rst          (rst),
     .run          (run),
-    .link_epoch   (link_epoch),
+    .link_drop    (link_drop),
     .req_valid    (req_valid),
     .req_start    (req_start),
     .req_subframe (req_subframe),
@@ -57,7 +60,8 @@ module fft_sched_tb;
     .out_data     (out_data),
     .out_first    (out_first),
     .out_size     (out_size),
-    .out_tag      (out_tag)
+    .out_tag      (out_tag),
+    .busy         (busy)
   );
 
   always #1 clk = ~clk;
@@ -94,14 +98,15 @@ module fft_sched_tb;
     window.start        = start;
     window.tag.tech     = 1'(requester % 2);
     window.tag.axc      = 2'(requester / 2);
-    window.tag.epoch    = link_epoch;
+    window.tag.live     = 1'b1;
     window.tag.subframe = 4'(subframe);
     window.tag.symbol   = 5'(symbol);
     return window;
   endfunction
 
-  // one cycle of requests; expect lists the requesters whose windows must be transformed
-  task automatic request(logic [REQUESTERS-1:0] mask, logic expect_served);
+  // one cycle of requests, optionally with link_drop; windows expected once the requests are taken
+  task automatic request(logic [REQUESTERS-1:0] mask, logic expect_served, logic drop = 1'b0);
+    window_t taken [$];
     @(negedge clk);
     for (int r = 0; r < REQUESTERS; r++) begin
       if (mask[r]) begin
@@ -114,27 +119,69 @@ module fft_sched_tb;
         req_start[r]    = 12'(start);
         req_subframe[r] = 4'(subframe);
         req_symbol[r]   = 5'(symbol);
-        if (expect_served) begin
-          expected.push_back(make_window(r, start, subframe, symbol));
-        end
+        taken.push_back(make_window(r, start, subframe, symbol));
       end
     end
     req_valid = mask;
+    link_drop = drop;
     @(negedge clk);
     req_valid = '0;
+    link_drop = 1'b0;
+    if (expect_served) begin
+      expected = {expected, taken};
+    end
   endtask
 
   task automatic wait_idle();
     int quiet;
-    quiet = 0;
-    while (quiet < 20) begin
+    int waited;
+    quiet  = 0;
+    waited = 0;
+    while (quiet < 20 && waited < 40000) begin
       @(negedge clk);
       quiet = (out_valid || expected.size() != 0 || position >= 0) ? 0 : quiet + 1;
+      waited++;
+    end
+    if (quiet < 20) begin
+      errors++;
+      $display("ERROR: %0d windows not sent", expected.size());
+      expected.delete();
+    end
+    if (busy) begin
+      errors++;
+      $display("ERROR: busy with no window queued or read");
     end
   endtask
 
+  // a link loss clears live in the window being read or sent
+  always @(posedge clk) begin
+    if (link_drop) begin
+      dropped = 1'b1;
+    end
+  end
+
+  // busy from a taken request to the last read of its window
+  always @(negedge clk) begin
+    if (!rst && expected.size() != 0 && !busy) begin
+      errors++;
+      $display("ERROR: busy low with %0d windows taken and not sent", expected.size());
+    end
+    if (!rst && rd_en != '0 && !busy_before) begin
+      errors++;
+      $display("ERROR: busy low in the cycle before a read");
+    end
+    busy_before = busy;
+  end
+
   // output check
   always @(negedge clk) begin
+    if (dropped) begin
+      current.tag.live = 1'b0;
+      foreach (expected[w]) begin
+        expected[w].tag.live = 1'b0;
+      end
+      dropped = 1'b0;
+    end
     if (!rst && out_valid) begin
       int          points;
       int          sample;
@@ -153,9 +200,15 @@ module fft_sched_tb;
         end
         position = 0;
         first_cycles.push_back(cycle);
-        if (out_tag != current.tag || out_size != (current.tag.tech == TECH_LTE)) begin
+        if (out_size != (current.tag.tech == TECH_LTE)) begin
           errors++;
-          $display("ERROR: window %0d tag %h size %0b, expected tag %h", windows_seen, out_tag, out_size, current.tag);
+          $display("ERROR: window %0d size %0b, expected tag %h", windows_seen, out_size, current.tag);
+        end
+      end
+      if (out_tag != current.tag) begin
+        errors++;
+        if (errors < 10) begin
+          $display("ERROR: window %0d sample %0d tag %h expected %h", windows_seen, position, out_tag, current.tag);
         end
       end
       if (position < 0) begin
@@ -209,16 +262,16 @@ module fft_sched_tb;
     @(negedge clk);
     req_start[3] = 12'd4090;
     req_valid    = 8'b0000_1000;
-    expected.push_back(make_window(3, 4090, int'(req_subframe[3]), int'(req_symbol[3])));
     @(negedge clk);
     req_valid = '0;
+    expected.push_back(make_window(3, 4090, int'(req_subframe[3]), int'(req_symbol[3])));
     wait_idle();
     @(negedge clk);
     req_start[2] = 12'd100 - 12'd1;
     req_valid    = 8'b0000_0100;
-    expected.push_back(make_window(2, 99, int'(req_subframe[2]), int'(req_symbol[2])));
     @(negedge clk);
     req_valid = '0;
+    expected.push_back(make_window(2, 99, int'(req_subframe[2]), int'(req_symbol[2])));
     wait_idle();
 
     // all trackers in one cycle are served in index order, back to back
@@ -252,18 +305,52 @@ module fft_sched_tb;
     request(8'b0000_0001, 1'b1);
     wait_idle();
 
-    // a link loss drops queued windows, the one being read is finished with its old epoch
+    // a link loss drops queued windows, the one being read is finished and not live
     request(8'b0000_0110, 1'b0);
     expected.push_back(make_window(1, int'(req_start[1]), int'(req_subframe[1]), int'(req_symbol[1])));
     repeat (500) @(negedge clk);
-    link_epoch = link_epoch + 2'd1;
+    request(8'b0000_0000, 1'b0, 1'b1);
     request(8'b0100_0000, 1'b1);
     wait_idle();
+
+    // one to eight losses during an lte read, with requests between them and in each link_drop cycle:
+    // only the window being read is sent, not live, and the request after the last loss is served
+    for (int losses = 1; losses <= 8; losses++) begin
+      int errors_before;
+      errors_before = errors;
+      request(8'b0000_0001, 1'b1);
+      request(8'b0000_0110, 1'b0);
+      repeat (100) @(negedge clk);
+      for (int loss = 0; loss < losses; loss++) begin
+        request(8'(1 << (2 + loss % 6)) | 8'b0000_0010, 1'b0);
+        repeat (40) @(negedge clk);
+        request(8'(1 << (7 - loss % 6)), 1'b0, 1'b1);
+        repeat (100) @(negedge clk);
+      end
+      request(8'b0010_0001, 1'b1);
+      wait_idle();
+      if (errors != errors_before) begin
+        $display("ERROR: in the run of %0d link losses", losses);
+      end
+    end
+
+    // a loss from the first read of a window to just after its first output
+    for (int delay = 0; delay < 5; delay++) begin
+      request(8'b0000_0100, 1'b1);
+      do begin
+        @(negedge clk);
+      end while (rd_en == '0);
+      repeat (delay) @(negedge clk);
+      link_drop = 1'b1;
+      @(negedge clk);
+      link_drop = 1'b0;
+      wait_idle();
+    end
 
     served = windows_seen;
     repeat (20) @(negedge clk);
     $display("windows %0d", served);
-    if (errors == 0 && served == 21) begin
+    if (errors == 0 && served == 50) begin
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL");
