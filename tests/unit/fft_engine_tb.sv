@@ -18,6 +18,7 @@ module fft_engine_tb;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
+  logic        link_drop = 1'b0;
   logic        in_valid = 1'b0;
   logic [31:0] in_data = '0;
   logic        in_first = 1'b0;
@@ -43,10 +44,13 @@ module fft_engine_tb;
   int          cycle = 0;
   int          first_in_cycle [$];
   int          latency = -1;
+  int          windows_entered = 0;
+  int          windows_marked = 0;
 
   fft_engine u_dut (
     .clk         (clk),
     .rst         (rst),
+    .link_drop   (link_drop),
     .in_valid    (in_valid),
     .in_data     (in_data),
     .in_first    (in_first),
@@ -69,6 +73,16 @@ module fft_engine_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // a link loss marks every window that has entered
+  always @(posedge clk) begin
+    if (in_valid && in_first) begin
+      windows_entered++;
+    end
+    if (link_drop) begin
+      windows_marked = windows_entered;
+    end
   end
 
   function automatic int quantize(real value);
@@ -118,8 +132,9 @@ module fft_engine_tb;
     table_we = '0;
   endtask
 
-  // one window, fed in bit-reversed order with odd time indices negated as fft_sched does
-  task automatic send_window(int size, int kind, int tone, int gap);
+  // one window, fed in bit-reversed order with odd time indices negated as fft_sched does,
+  // optionally live and with link_drop beside sample drop_at
+  task automatic send_window(int size, int kind, int tone, int gap, bit live = 1'b0, int drop_at = -1);
     int          points;
     int          bits;
     int          sample_real [];
@@ -134,6 +149,9 @@ module fft_engine_tb;
     cosine = new[points];
     sine   = new[points];
     tag    = window_tag_t'($urandom);
+    if (live) begin
+      tag.live = 1'b1;
+    end
     for (int n = 0; n < points; n++) begin
       cosine[n] = $cos(2.0 * PI * real'(n) / real'(points));
       sine[n]   = $sin(2.0 * PI * real'(n) / real'(points));
@@ -153,9 +171,10 @@ module fft_engine_tb;
 
     repeat (gap) begin
       @(negedge clk);
-      in_valid = 1'b0;
-      in_first = 1'b0;
-      in_data  = '0;
+      link_drop = 1'b0;
+      in_valid  = 1'b0;
+      in_first  = 1'b0;
+      in_data   = '0;
     end
     if (gap > 2100 && busy) begin
       errors++;
@@ -177,11 +196,12 @@ module fft_engine_tb;
         errors++;
         $display("ERROR: busy low while a window enters");
       end
-      in_valid = 1'b1;
-      in_first = (j == 0);
-      in_size  = 1'(size);
-      in_tag   = tag;
-      in_data  = {real_part, imag_part};
+      link_drop = (j == drop_at);
+      in_valid  = 1'b1;
+      in_first  = (j == 0);
+      in_size   = 1'(size);
+      in_tag    = tag;
+      in_data   = {real_part, imag_part};
       if (j == 0) begin
         first_in_cycle.push_back(cycle);
       end
@@ -222,6 +242,9 @@ module fft_engine_tb;
         $display("ERROR: output with no window outstanding");
       end else begin
         entry = expected.pop_front();
+        if (windows_seen < windows_marked) begin
+          entry.tag.live = 1'b0;
+        end
         error_real = difference(out_data[31:16], entry.expected_real);
         error_imag = difference(out_data[15:0], entry.expected_imag);
         worst = (error_real > worst) ? error_real : worst;
@@ -292,10 +315,27 @@ module fft_engine_tb;
     send_window(0, 0, 0, 700);
     send_window(0, 0, 0, 0);
 
+    // a link loss with four windows inside, then one after it
+    send_window(0, 0, 0, 2200, 1'b1);
+    send_window(0, 0, 0, 0, 1'b1);
+    send_window(0, 0, 0, 0, 1'b1);
+    send_window(0, 0, 0, 0, 1'b1, 10);
+    send_window(0, 0, 0, 0, 1'b1);
+
+    // a link loss as a window enters, and in the four cycles before the first output of the one
+    // before it, in its cycle and in the next
+    send_window(1, 0, 0, 0, 1'b1);
+    send_window(0, 0, 0, 0, 1'b1, 0);
+    for (int offset = -4; offset <= 1; offset++) begin
+      send_window(1, 0, 0, 0, 1'b1);
+      send_window(0, 0, 0, 0, 1'b1, latency - 2048 + offset);
+    end
+
     @(negedge clk);
-    in_valid = 1'b0;
-    in_first = 1'b0;
-    in_data  = '0;
+    link_drop = 1'b0;
+    in_valid  = 1'b0;
+    in_first  = 1'b0;
+    in_data   = '0;
     repeat (2200) @(negedge clk);
     repeat (4) @(negedge clk);
 
@@ -309,7 +349,7 @@ module fft_engine_tb;
     end
     $display("windows %0d, bins checked %0d, worst error %0d lsb (tolerance %0d), latency %0d cycles", windows_seen,
              checked, worst, TOLERANCE, latency);
-    if (errors == 0 && windows_seen == 12) begin
+    if (errors == 0 && windows_seen == 31) begin
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL");
