@@ -9,7 +9,8 @@ module rb_classifier_tb;
 
   logic        clk = 1'b0;
   logic        rst;
-  logic [1:0]  link_epoch;
+  logic        link_drop;
+  logic [1:0]  windows_stopped;
   logic        in_valid;
   logic [31:0] in_data;
   logic [10:0] in_bin;
@@ -174,7 +175,6 @@ module rb_classifier_tb;
   int      expected_done_axc [4];
   int      expected_done_events;
   int      expected_slot_events [2];
-  int      model_epoch;
 
   longint  window_energy [MAX_RB];
   longint  window_real [MAX_RB];
@@ -253,9 +253,9 @@ module rb_classifier_tb;
     end
   endfunction
 
-  function automatic void model_start(input bit tech, input int axc, input int subframe, input int symbol, input int epoch, input int now);
+  function automatic void model_start(input bit tech, input int axc, input int subframe, input int symbol, input bit live, input int now);
     expire(now);
-    window_accepted = epoch == model_epoch;
+    window_accepted = live;
     for (int r = 0; r < MAX_RB; r++) begin
       window_energy[r] = 0;
       window_real[r]   = 0;
@@ -299,7 +299,6 @@ module rb_classifier_tb;
   endfunction
 
   function automatic void model_link_loss();
-    model_epoch = (model_epoch + 1) % 4;
     open_valid[0] = 1'b0;
     open_valid[1] = 1'b0;
   endfunction
@@ -354,7 +353,7 @@ module rb_classifier_tb;
     end
   endtask
 
-  task automatic stream_window(input bit tech, input int axc, input int subframe, input int symbol, input int epoch,
+  task automatic stream_window(input bit tech, input int axc, input int subframe, input int symbol, input bit live,
                                input int energy_scale);
     int size;
     int k;
@@ -369,7 +368,7 @@ module rb_classifier_tb;
     make_gold(c_init_of(tech, subframe, symbol, tech ? NR_CELL : LTE_CELL), 1'b0);
     make_gold(c_init_of(tech, subframe, symbol, tech ? NR_CELL + 1 : LTE_CELL + 1), 1'b1);
     @(posedge clk);
-    model_start(tech, axc, subframe, symbol, epoch, int'(cycle));
+    model_start(tech, axc, subframe, symbol, live, int'(cycle));
     for (int bin = 0; bin < size; bin++) begin
       k       = subcarrier_of(tech, bin);
       i_value = random_range(-3, 3);
@@ -411,7 +410,7 @@ module rb_classifier_tb;
       in_size      <= !tech;
       in_tag.tech     <= tech;
       in_tag.axc      <= 2'(axc);
-      in_tag.epoch    <= 2'(epoch);
+      in_tag.live     <= live;
       in_tag.subframe <= 4'(subframe);
       in_tag.symbol   <= 5'(symbol);
       if (bin != size - 1) begin
@@ -423,8 +422,10 @@ module rb_classifier_tb;
 
   task automatic link_loss();
     @(posedge clk);
-    link_epoch <= link_epoch + 2'd1;
+    link_drop <= 1'b1;
     model_link_loss();
+    @(posedge clk);
+    link_drop <= 1'b0;
   endtask
 
   // keeps window starts well clear of a deadline so the model needs no cycle accuracy
@@ -450,23 +451,23 @@ module rb_classifier_tb;
     end
   endtask
 
-  task automatic window(input bit tech, input int axc, input int subframe, input int symbol, input int epoch, input int energy_scale);
+  task automatic window(input bit tech, input int axc, input int subframe, input int symbol, input bit live, input int energy_scale);
     clear_of_deadlines();
-    stream_window(tech, axc, subframe, symbol, epoch, energy_scale);
+    stream_window(tech, axc, subframe, symbol, live, energy_scale);
   endtask
 
   // one lte symbol period: nr symbol 2k on its own, then lte k and nr 2k+1 interleaved
-  task automatic symbol_period(input int subframe, input int k, input bit [3:0] axcs, input int epoch);
+  task automatic symbol_period(input int subframe, input int k, input bit [3:0] axcs, input bit live);
     for (int a = 0; a < 4; a++) begin
       if (axcs[a]) begin
-        window(1'b1, a, subframe, 2 * k, epoch, 4 - a);
+        window(1'b1, a, subframe, 2 * k, live, 4 - a);
       end
     end
     idle(DEADLINE + 200);
     for (int a = 0; a < 4; a++) begin
       if (axcs[a]) begin
-        window(1'b0, a, subframe, k, epoch, 1 + 2 * a);
-        window(1'b1, a, subframe, 2 * k + 1, epoch, 4 - a);
+        window(1'b0, a, subframe, k, live, 1 + 2 * a);
+        window(1'b1, a, subframe, 2 * k + 1, live, 4 - a);
       end
     end
     idle(DEADLINE + 200);
@@ -475,7 +476,8 @@ module rb_classifier_tb;
   initial begin
     errors           = 0;
     rst              = 1'b1;
-    link_epoch       = '0;
+    link_drop        = 1'b0;
+    windows_stopped  = '0;
     in_valid         = 1'b0;
     in_data          = '0;
     in_bin           = '0;
@@ -487,7 +489,6 @@ module rb_classifier_tb;
     nr_cell_id       = 10'(NR_CELL);
     energy_threshold = 16'(ENERGY_SETTING);
     corr_threshold   = 16'(CORR_SETTING);
-    model_epoch      = 0;
     last_increment   = '{-100, -100};
     repeat (8) @(posedge clk);
     rst <= 1'b0;
@@ -506,58 +507,58 @@ module rb_classifier_tb;
 
     // subframe 0: all antennas, then antenna 2 missing in slot 1
     for (int k = 0; k < 7; k++) begin
-      symbol_period(0, k, 4'b1111, 0);
+      symbol_period(0, k, 4'b1111, 1'b1);
     end
     for (int k = 7; k < 14; k++) begin
-      symbol_period(0, k, 4'b1011, 0);
+      symbol_period(0, k, 4'b1011, 1'b1);
     end
 
     // subframe 1: link loss between two antennas' windows of lte symbol 2,
-    // the windows requested before it still arrive with the old epoch
-    symbol_period(1, 0, 4'b1111, 0);
-    symbol_period(1, 1, 4'b1111, 0);
-    window(1'b1, 0, 1, 4, 0, 3);
-    window(1'b1, 1, 1, 4, 0, 3);
-    window(1'b0, 0, 1, 2, 0, 2);
-    window(1'b0, 1, 1, 2, 0, 2);
+    // the windows requested before it still arrive, not live
+    symbol_period(1, 0, 4'b1111, 1'b1);
+    symbol_period(1, 1, 4'b1111, 1'b1);
+    window(1'b1, 0, 1, 4, 1'b1, 3);
+    window(1'b1, 1, 1, 4, 1'b1, 3);
+    window(1'b0, 0, 1, 2, 1'b1, 2);
+    window(1'b0, 1, 1, 2, 1'b1, 2);
     link_loss();
-    window(1'b0, 2, 1, 2, 0, 2);
-    window(1'b1, 2, 1, 4, 0, 3);
+    window(1'b0, 2, 1, 2, 1'b0, 2);
+    window(1'b1, 2, 1, 4, 1'b0, 3);
     idle(DEADLINE + 200);
     // antenna 3 late by 15,000 cycles still joins lte symbol 3
     for (int a = 0; a < 4; a++) begin
-      window(1'b1, a, 1, 6, 1, 4 - a);
+      window(1'b1, a, 1, 6, 1'b1, 4 - a);
     end
     idle(DEADLINE + 200);
     begin
       int opened;
       opened = int'(cycle) + 1;
       for (int a = 0; a < 3; a++) begin
-        window(1'b0, a, 1, 3, 1, 1 + 2 * a);
-        window(1'b1, a, 1, 7, 1, 4 - a);
+        window(1'b0, a, 1, 3, 1'b1, 1 + 2 * a);
+        window(1'b1, a, 1, 7, 1'b1, 4 - a);
       end
       wait_until(opened + 15000);
-      window(1'b0, 3, 1, 3, 1, 7);
-      window(1'b1, 3, 1, 7, 1, 1);
+      window(1'b0, 3, 1, 3, 1'b1, 7);
+      window(1'b1, 3, 1, 7, 1'b1, 1);
     end
     idle(DEADLINE + 200);
-    symbol_period(1, 4, 4'b0111, 1);
+    symbol_period(1, 4, 4'b0111, 1'b1);
 
     // antenna 3 late by 17,500 cycles opens lte symbol 5 again on its own
     for (int a = 0; a < 4; a++) begin
-      window(1'b1, a, 1, 10, 1, 4 - a);
+      window(1'b1, a, 1, 10, 1'b1, 4 - a);
     end
     idle(DEADLINE + 200);
     begin
       int opened;
       opened = int'(cycle) + 1;
       for (int a = 0; a < 3; a++) begin
-        window(1'b0, a, 1, 5, 1, 1 + 2 * a);
-        window(1'b1, a, 1, 11, 1, 4 - a);
+        window(1'b0, a, 1, 5, 1'b1, 1 + 2 * a);
+        window(1'b1, a, 1, 11, 1'b1, 4 - a);
       end
       wait_until(opened + 17500);
-      window(1'b0, 3, 1, 5, 1, 7);
-      window(1'b1, 3, 1, 11, 1, 1);
+      window(1'b0, 3, 1, 5, 1'b1, 7);
+      window(1'b1, 3, 1, 11, 1'b1, 1);
     end
     idle(DEADLINE + 200);
 
@@ -566,48 +567,48 @@ module rb_classifier_tb;
     begin
       int decided [2];
       decided = dut_slot_events;
-      window(1'b1, 0, 1, 14, 1, 4);
+      window(1'b1, 0, 1, 14, 1'b1, 4);
       idle(600);
       if (dut_slot_events[1] != decided[1] + 1) begin
         $display("ERROR: nr slot not decided when the next slot opened");
         errors++;
       end
       for (int a = 1; a < 4; a++) begin
-        window(1'b1, a, 1, 14, 1, 4 - a);
+        window(1'b1, a, 1, 14, 1'b1, 4 - a);
       end
       idle(DEADLINE + 200);
-      window(1'b0, 0, 1, 7, 1, 1);
+      window(1'b0, 0, 1, 7, 1'b1, 1);
       idle(600);
       if (dut_slot_events[0] != decided[0] + 1) begin
         $display("ERROR: lte slot not decided when the next slot opened");
         errors++;
       end
-      window(1'b1, 0, 1, 15, 1, 4);
+      window(1'b1, 0, 1, 15, 1'b1, 4);
       for (int a = 1; a < 4; a++) begin
-        window(1'b0, a, 1, 7, 1, 1 + 2 * a);
-        window(1'b1, a, 1, 15, 1, 4 - a);
+        window(1'b0, a, 1, 7, 1'b1, 1 + 2 * a);
+        window(1'b1, a, 1, 15, 1'b1, 4 - a);
       end
       idle(DEADLINE + 200);
     end
 
     // nr symbols closed by the next symbol's window with no gap, while lte keeps its own symbol open
-    window(1'b1, 0, 1, 16, 1, 4);
-    window(1'b1, 1, 1, 16, 1, 4);
-    window(1'b0, 0, 1, 8, 1, 3);
-    window(1'b1, 0, 1, 17, 1, 4);
-    window(1'b1, 1, 1, 17, 1, 4);
-    window(1'b0, 1, 1, 8, 1, 3);
-    window(1'b1, 0, 1, 18, 1, 4);
-    window(1'b1, 2, 1, 18, 1, 4);
+    window(1'b1, 0, 1, 16, 1'b1, 4);
+    window(1'b1, 1, 1, 16, 1'b1, 4);
+    window(1'b0, 0, 1, 8, 1'b1, 3);
+    window(1'b1, 0, 1, 17, 1'b1, 4);
+    window(1'b1, 1, 1, 17, 1'b1, 4);
+    window(1'b0, 1, 1, 8, 1'b1, 3);
+    window(1'b1, 0, 1, 18, 1'b1, 4);
+    window(1'b1, 2, 1, 18, 1'b1, 4);
     idle(DEADLINE + 200);
     // windows back to back, so sweeps and decisions share the port with the stream
     for (int k = 10; k < 14; k++) begin
       for (int a = 0; a < 4; a++) begin
-        window(1'b1, a, 1, 2 * k, 1, 4 - a);
+        window(1'b1, a, 1, 2 * k, 1'b1, 4 - a);
       end
       for (int a = 0; a < 4; a++) begin
-        window(1'b0, a, 1, k, 1, 1 + 2 * a);
-        window(1'b1, a, 1, 2 * k + 1, 1, 4 - a);
+        window(1'b0, a, 1, k, 1'b1, 1 + 2 * a);
+        window(1'b1, a, 1, 2 * k + 1, 1'b1, 4 - a);
       end
     end
     idle(DEADLINE + 200);
@@ -618,10 +619,10 @@ module rb_classifier_tb;
       nr_symbol = 0;
       for (int k = 0; k < 14; k++) begin
         idle(random_range(1, 12));
-        window(1'b0, k % 4, 2, k, 1, 3);
+        window(1'b0, k % 4, 2, k, 1'b1, 3);
         for (int w = 0; w < 5; w++) begin
           for (int a = 0; a < 4; a++) begin
-            window(1'b1, a, 2 + nr_symbol / 28, nr_symbol % 28, 1, 4 - a);
+            window(1'b1, a, 2 + nr_symbol / 28, nr_symbol % 28, 1'b1, 4 - a);
           end
           nr_symbol++;
         end
@@ -635,32 +636,32 @@ module rb_classifier_tb;
       int decided [2];
       for (int k = 0; k < 3; k++) begin
         for (int a = 0; a < 4; a++) begin
-          window(1'b0, a, 7, k, 1, 1 + 2 * a);
-          window(1'b1, a, 7, k, 1, 4 - a);
+          window(1'b0, a, 7, k, 1'b1, 1 + 2 * a);
+          window(1'b1, a, 7, k, 1'b1, 4 - a);
         end
       end
       idle(DEADLINE + 200);
       decided = dut_slot_events;
-      window(1'b0, 0, 3, 0, 1, 1);
+      window(1'b0, 0, 3, 0, 1'b1, 1);
       idle(600);
       if (dut_slot_events[0] != decided[0] + 1 || dut_slot_events[1] != decided[1]) begin
         $display("ERROR: lte slot not decided alone by a window of a lower subframe");
         errors++;
       end
-      window(1'b1, 0, 3, 0, 1, 4);
+      window(1'b1, 0, 3, 0, 1'b1, 4);
       idle(600);
       if (dut_slot_events[1] != decided[1] + 1) begin
         $display("ERROR: nr slot not decided by a window of a lower subframe");
         errors++;
       end
       for (int a = 1; a < 4; a++) begin
-        window(1'b0, a, 3, 0, 1, 1 + 2 * a);
-        window(1'b1, a, 3, 0, 1, 4 - a);
+        window(1'b0, a, 3, 0, 1'b1, 1 + 2 * a);
+        window(1'b1, a, 3, 0, 1'b1, 4 - a);
       end
       for (int k = 1; k < 7; k++) begin
         for (int a = 0; a < 4; a++) begin
-          window(1'b0, a, 3, k, 1, 1 + 2 * a);
-          window(1'b1, a, 3, k, 1, 4 - a);
+          window(1'b0, a, 3, k, 1'b1, 1 + 2 * a);
+          window(1'b1, a, 3, k, 1'b1, 4 - a);
         end
       end
       idle(DEADLINE + 200);
@@ -669,23 +670,112 @@ module rb_classifier_tb;
       // decision of that slot, made when a symbol of another slot opens
       decided = dut_slot_events;
       for (int a = 0; a < 4; a++) begin
-        window(1'b0, a, 3, 4, 1, 1 + 2 * a);
+        window(1'b0, a, 3, 4, 1'b1, 1 + 2 * a);
       end
       idle(DEADLINE + 200);
       if (dut_slot_events[0] != decided[0]) begin
         $display("ERROR: reopened lte slot decided before another slot opened");
         errors++;
       end
-      window(1'b0, 0, 3, 7, 1, 1);
+      window(1'b0, 0, 3, 7, 1'b1, 1);
       idle(600);
       if (dut_slot_events[0] != decided[0] + 1) begin
         $display("ERROR: reopened lte slot not decided when another slot opened");
         errors++;
       end
       for (int a = 1; a < 4; a++) begin
-        window(1'b0, a, 3, 7, 1, 1 + 2 * a);
+        window(1'b0, a, 3, 7, 1'b1, 1 + 2 * a);
       end
       idle(DEADLINE + 200);
+    end
+
+    // windows stop with no open symbol, so the collected slot of that technology is decided at once
+    begin
+      int decided [2];
+      for (int k = 0; k < 2; k++) begin
+        for (int a = 0; a < 4; a++) begin
+          window(1'b0, a, 4, k, 1'b1, 1 + 2 * a);
+          window(1'b1, a, 4, 2 * k, 1'b1, 4 - a);
+          window(1'b1, a, 4, 2 * k + 1, 1'b1, 4 - a);
+        end
+      end
+      idle(DEADLINE + 200);
+      expire(int'(cycle));
+      decided = dut_slot_events;
+      idle(2000);
+      if (dut_slot_events[0] != decided[0] || dut_slot_events[1] != decided[1]) begin
+        $display("ERROR: slot decided with windows_stopped at 0");
+        errors++;
+      end
+      windows_stopped <= 2'b01;
+      decide(1'b0);
+      idle(600);
+      if (dut_slot_events[0] != decided[0] + 1 || dut_slot_events[1] != decided[1]) begin
+        $display("ERROR: lte slot not decided alone when lte windows stopped");
+        errors++;
+      end
+      windows_stopped <= 2'b11;
+      decide(1'b1);
+      idle(600);
+      if (dut_slot_events[1] != decided[1] + 1 || dut_slot_events[0] != decided[0] + 1) begin
+        $display("ERROR: nr slot not decided once when nr windows stopped");
+        errors++;
+      end
+      windows_stopped <= 2'b00;
+      idle(10);
+    end
+
+    // windows stop while an lte symbol is open after one has closed in its slot: the slot is
+    // decided only after the deadline closes the open symbol
+    begin
+      int decided [2];
+      int opened;
+      for (int a = 0; a < 4; a++) begin
+        window(1'b0, a, 5, 0, 1'b1, 1 + 2 * a);
+      end
+      window(1'b0, 0, 5, 1, 1'b1, 1);
+      decided = dut_slot_events;
+      opened  = open_time[0];
+      for (int a = 1; a < 4; a++) begin
+        window(1'b0, a, 5, 1, 1'b1, 1 + 2 * a);
+      end
+      windows_stopped <= 2'b01;
+      wait_until(opened + DEADLINE - 200);
+      if (dut_slot_events[0] != decided[0]) begin
+        $display("ERROR: lte slot decided while a symbol was open");
+        errors++;
+      end
+      wait_until(opened + DEADLINE + 2000);
+      expire(int'(cycle));
+      decide(1'b0);
+      if (dut_slot_events[0] != decided[0] + 1) begin
+        $display("ERROR: lte slot not decided after its open symbol closed");
+        errors++;
+      end
+      windows_stopped <= 2'b00;
+      idle(10);
+    end
+
+    // a link loss discards the open lte symbol, and stopped windows then decide the symbols that closed
+    begin
+      int decided [2];
+      for (int a = 0; a < 4; a++) begin
+        window(1'b0, a, 6, 0, 1'b1, 1 + 2 * a);
+      end
+      for (int a = 0; a < 4; a++) begin
+        window(1'b0, a, 6, 1, 1'b1, 1 + 2 * a);
+      end
+      link_loss();
+      idle(2000);
+      decided = dut_slot_events;
+      windows_stopped <= 2'b01;
+      decide(1'b0);
+      idle(600);
+      if (dut_slot_events[0] != decided[0] + 1) begin
+        $display("ERROR: lte slot not decided when windows stopped after a link loss");
+        errors++;
+      end
+      windows_stopped <= 2'b00;
     end
 
     idle(4000);
