@@ -274,6 +274,28 @@ On the RTL with the prominence rule ``make unit`` passes all ten unit tests (131
    lte-only axc: nr tracker 0 locks (first at stream samples 0, 0 and 0) and 0 windows; lte tracker 3 locks (first at 46289, 197697 and 243785) and 85 windows
    UNIT PASS
 
+Unit tests of the link-loss discard and the stop decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four unit tests check at the ports of their units that a link loss discards every window requested before it, for any number of losses, and that a slot is decided when the windows of its technology stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit test
+     - Checks
+   * - ``ctrl_decode_tb``
+     - ``link_drop`` equals ``link_lost`` of the cycle before in every cycle and is 0 in reset, so after a loss it is 1 in the first cycle with ``timeline_valid`` at 0.
+   * - ``fft_sched_tb``
+     - A loss drops the queued and the held window and a request taken in its cycle, and the window being read is sent with ``live`` at 0 from the loss on. Runs of one to eight losses within one LTE read, with requests between them and in each ``link_drop`` cycle, send only that window, and a request in the cycle after the last loss is served. A loss in each cycle from the first read of a window to just after its first output sends that window with ``live`` at 0. ``out_tag`` is compared on every sample. ``busy`` is 1 from a taken request until its window is sent and in the cycle before every read, and 0 when the scheduler is idle.
+   * - ``fft_engine_tb``
+     - A loss clears ``live`` in every window that has entered the engine, four of them at once in one case, from the loss on, and in none that enters later. Losses fall as a window enters and in each of the four cycles before the first output of the window ahead, in its cycle and in the next.
+   * - ``rb_classifier_tb``
+     - Windows with ``live`` at 0 are not classified and a loss discards the open symbols. A slot held with no open symbol is not decided while ``windows_stopped`` of its technology is 0 and is decided within 600 cycles of its rise, for each technology alone. With a symbol open and an earlier one of its slot closed, the slot is decided only after the deadline closes the open symbol. After a loss has discarded the open symbol, the symbols that had closed are decided when windows stop. The occupancy counts of every decision are compared with the testbench's model.
+
+The check of runs of losses fails from the fourth loss on when the window being read is marked by a two-bit count of losses instead of ``link_drop``, and each other check fails when the discard, the marking or the stop decision that it covers is removed from its unit. All ten unit tests pass on this RTL.
+
 Mutants
 ~~~~~~~
 
