@@ -1,10 +1,14 @@
 import sys
+from types import SimpleNamespace
 
 import numpy as np
 
 from model.codes import GOLD_OFFSET, SYNC_WORD, crc16, crc32, crc_update, gold_sequence, twiddle_table
-from model.numerology import LTE
-from model.slice_model import OffsetFilter, Tracker, split_intervals
+from model.numerology import LTE, RB_COUNT
+from model.slice_model import (
+    DEADLINE, EVENT_RX_RESET, FFT_LATENCY, LINK_DETECT, REQUEST_DELAY, ControlModel, OffsetFilter, ResetEvent,
+    SliceModel, Tracker, Window, split_intervals,
+)
 
 CHECK_TEXT = b"123456789"
 
@@ -161,8 +165,76 @@ def check_restart_split():
     assert pieces == [(100, 450), (450, 900), (1000, 1100), (1100, 1200)], pieces
 
 
+# the cycle-level part of the model on windows and lock changes given by hand, over an idle control lane
+STREAM_PERIODS = 8000
+
+
+def simulate(windows, lock_changes, events=()):
+    ctrl = np.full(STREAM_PERIODS, SYNC_WORD, dtype=np.uint32)
+    model = SliceModel(ctrl, None, list(events))
+    model.control = ControlModel(ctrl, model.events)
+    model.control.run()
+    model.trackers = [SimpleNamespace(axc=0, tech=LTE, lock_changes=lock_changes)]
+    model.windows = windows
+    model.simulate()
+    return model
+
+
+def lte_window(model_clock, axc, symbol, period, request=None):
+    window = Window(axc, LTE, 0, symbol, period, request or model_clock.write_time(period) + REQUEST_DELAY)
+    window.energy = np.full(RB_COUNT[LTE], 1e9)
+    if symbol in (0, 4, 7, 11):
+        window.correlation = np.full(RB_COUNT[LTE], 1e9)
+    return window
+
+
+def slot_windows(clock):
+    return [lte_window(clock, 0, 7, 1000), lte_window(clock, 0, 8, 3192)]
+
+
+def check_stop_decision():
+    clock = SliceModel(np.zeros(1), None, []).clock
+
+    # the slot of symbols 7 and 8 is decided at the deadline of symbol 8, the trackers having stopped before it
+    windows = slot_windows(clock)
+    model = simulate(windows, [(0, True), (3300, False)])
+    deadline = windows[1].arrive + DEADLINE
+    found = [(time, tech, subframe, slot, counted, symbols) for time, tech, subframe, slot, counted, symbols in model.slot_log]
+    assert found == [(deadline, LTE, 0, 1, 2 * RB_COUNT[LTE], [7, 8])], found
+
+    # and at the unlock when the trackers stop after that deadline
+    unlock = (deadline + 40000) // 36
+    model = simulate(slot_windows(clock), [(0, True), (unlock, False)])
+    found = [entry[0] for entry in model.slot_log]
+    assert found == [clock.write_time(unlock)], found
+
+    # a tracker still locked, or locked until the end of the stream, keeps the slot undecided
+    for changes in ([(0, True)], [(0, True), (STREAM_PERIODS, False)]):
+        model = simulate(slot_windows(clock), changes)
+        assert not model.slot_log, model.slot_log
+
+
+def check_loss_discard():
+    clock = SliceModel(np.zeros(1), None, []).clock
+
+    # eight losses in a row with windows of four AxCs queued before the first one, one requested in the cycle
+    # of the last loss from a sample written before it, and one of a sample after the last loss
+    events = [ResetEvent(1000 + 20 * count, EVENT_RX_RESET, 14, 8) for count in range(8)]
+    first_loss = clock.period_start(1000) + 14 + LINK_DETECT
+    last_loss = clock.period_start(1140) + 14 + LINK_DETECT
+    windows = [lte_window(clock, axc, 7, 995 + axc) for axc in range(4)]
+    windows.append(lte_window(clock, 0, 8, 1138, request=last_loss))
+    windows.append(lte_window(clock, 1, 9, 1400))
+    model = simulate(windows, [(0, True)], events)
+    kept = [(window.axc, window.symbol) for window in windows if not window.dropped]
+    assert kept == [(1, 9)], kept
+    assert windows[0].start + FFT_LATENCY > first_loss, "no window was in the transform at the first loss"
+    closed = [(tech, symbol, entry["axcs"]) for _, tech, _, symbol, entry in model.symbol_log]
+    assert closed == [(LTE, 9, [1])], closed
+
+
 CHECKS = [check_crc, check_gold_by_hand, check_gold_offset, check_twiddles, check_sync_word, check_offset_filter,
-          check_tracker_metric, check_tracker_energy, check_restart_split]
+          check_tracker_metric, check_tracker_energy, check_restart_split, check_stop_decision, check_loss_discard]
 
 
 def main():

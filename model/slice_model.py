@@ -567,13 +567,14 @@ class SliceModel:
         trigger = np.nonzero(control_model.timeline_valid & control_model.delivered & (control_model.index == 2048))[0]
         for period in trigger:
             push(clock.write_time(int(period)), 7, "readout_point", int(period))
+        # the unlock at the end of the stream stands for no event, so it stops no window
         for tracker in self.trackers:
             for period, locked in tracker.lock_changes:
-                push(clock.write_time(period), 4, "lock", (tracker.axc, tracker.tech, locked))
+                push(clock.write_time(period), 4, "lock", (tracker.axc, tracker.tech, locked, period < len(self.ctrl)))
 
         self.state = {
-            "fft_queue": [], "fft_free": 0, "fft_done": -DEADLINE, "epoch": 0,
-            "open": [None, None], "pending": [None, None], "symbol_id": 0,
+            "fft_queue": [], "fft_free": 0, "fft_done": -DEADLINE, "epoch": 0, "loss": None,
+            "open": [None, None], "pending": [None, None], "symbol_id": 0, "locked": [set(), set()],
             "frame_busy": -1, "frame_number": 0, "subframes": 0, "symbols": [0] * AXC_COUNT,
             "ready": 0,
         }
@@ -597,10 +598,15 @@ class SliceModel:
                 window.arrive = window.start + FFT_LATENCY
                 push(window.arrive, 6, "arrive", window)
                 push(state["fft_free"], 5, "fft_free")
+                push(window.start + FFT_LATENCY + size, 9, "fft_out")
 
         while queue:
             time, priority, _, kind, data = heapq.heappop(queue)
             if kind == "request":
+                # a request that comes after a loss from a sample written before it is discarded too
+                if state["loss"] is not None and clock.write_time(data.period) <= state["loss"]:
+                    data.dropped = True
+                    continue
                 data.epoch = state["epoch"]
                 state["fft_queue"].append(data)
                 try_start(time)
@@ -616,8 +622,14 @@ class SliceModel:
                 current = state["open"][tech]
                 if current is not None and current["id"] == symbol_id:
                     self.close_symbol(time, tech)
+                    self.stop_decision(time, tech)
+            elif kind == "fft_out":
+                for tech in (LTE, NR):
+                    self.stop_decision(time, tech)
             elif kind in ("loss", "core_reset"):
                 state["epoch"] += 1
+                if kind == "loss":
+                    state["loss"] = time
                 for window in state["fft_queue"]:
                     window.dropped = True
                 state["fft_queue"] = []
@@ -625,12 +637,10 @@ class SliceModel:
                     if state["open"][tech] is not None:
                         self.notes.append(f"open {('LTE', 'NR')[tech]} symbol discarded at cycle {time}")
                     state["open"][tech] = None
-                    pending = state["pending"][tech]
-                    if pending is not None and not pending["decided"]:
-                        if kind == "core_reset":
-                            state["pending"][tech] = None
-                        elif self.slot_could_count(pending):
-                            self.notes.append(f"slot {pending['key']} pending across a link loss can count")
+                    if kind == "core_reset":
+                        state["pending"][tech] = None
+                    else:
+                        self.stop_decision(time, tech)
                 if kind == "core_reset":
                     release = time + data.cycles()
                     assert state["frame_busy"] < time, "core reset during a frame"
@@ -648,7 +658,13 @@ class SliceModel:
                 state["subframes"] += 1
                 self.subframe_times.append(time)
             elif kind == "lock":
-                self.lock_log.append((time,) + data)
+                axc, tech, locked, real = data
+                self.lock_log.append((time, axc, tech, locked))
+                if locked:
+                    state["locked"][tech].add(axc)
+                elif real:
+                    state["locked"][tech].discard(axc)
+                    self.stop_decision(time, tech)
             elif kind == "readout_point":
                 period = data
                 readout = int(control_model.readout_period[period])
@@ -720,10 +736,20 @@ class SliceModel:
         if symbol == slot_last_symbol(tech, slot_of(tech, symbol)):
             self.decide_slot(time, tech)
 
-    @staticmethod
-    def slot_could_count(pending):
-        return any(("reference" in entry) and (entry["reference"] | entry["reference_near"]).any()
-                   for entry in pending["symbols"].values())
+    # With no tracker of the technology locked and no window queued, read or in the transform, no window of
+    # that technology can come, so the collected slot is decided once its open symbol has closed. The sweep
+    # of that last symbol comes first in the RTL and lies within TIMING_MARGIN.
+    def windows_stopped(self, time, tech):
+        state = self.state
+        return (not state["locked"][tech] and not state["fft_queue"]
+                and time >= state["fft_free"] and time >= state["fft_done"])
+
+    def stop_decision(self, time, tech):
+        state = self.state
+        pending = state["pending"][tech]
+        if (pending is not None and not pending["decided"] and pending["symbols"] and state["open"][tech] is None
+                and self.windows_stopped(time, tech)):
+            self.decide_slot(time, tech)
 
     def decide_slot(self, time, tech):
         state = self.state
