@@ -74,6 +74,7 @@ class CaseBuilder:
         self.limit = limit
         self.phase = phase
         self.rng = np.random.default_rng(seed)
+        MISSES.clear()
         self.lane = control.ControlLane(limit)
         self.events = []
         self.segments = []
@@ -164,7 +165,6 @@ class CaseBuilder:
             self.peak = max(self.peak, int(np.abs(i_part).max()), int(np.abs(q_part).max()))
             assert self.peak <= 32767, f"{self.name}: sample clipped"
             self.data.append((i_part, q_part))
-        MISSES.clear()
         faults = [EccFault(axc, period, 2 if bin(flip).count("1") == 2 else 1)
                   for axc, period, flip, _ in self.injections]
         self.model = SliceModel(ctrl, self.data, self.events, ecc_faults=faults).run()
