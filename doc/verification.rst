@@ -62,6 +62,8 @@ Stimulus
 
 Every case draws its data once, from the seed that it names. Nothing is drawn again, retried or chosen by its outcome. The generator checks each case against its purpose and prints a ``MISS`` line for each point that the drawn data misses. The case is written as drawn and stays in.
 
+``link_losses`` places its link losses from a first run of the model, at the windows that it requests once the trackers lock. Each of its radio segments is drawn up to a fixed period after its marker, whatever period the next segment starts at, so the placement leaves the data unchanged.
+
 The model cannot time a slot decision or a transform read to the cycle, and it computes the transform in floating point. It therefore masks a counter whose increment lands within 3,000 cycles (plus a burst allowance of 2,000) of a frame's read of it, a counter whose summed energy or correlation lies within 15% of its threshold, and a status field that changes within 3,000 cycles of a frame start. A masked counter whose increment is certain to land in one of several frames is still checked through ``sums.hex``.
 
 Hooks in the SRAM models
@@ -145,6 +147,10 @@ Cases
      - 41263
      - 2.15 ms
      - AxC 1 carries LTE alone and AxC 2 NR alone, AxCs 0 and 3 carry both. The NR tracker of AxC 1 and the LTE tracker of AxC 2 never lock (their status outputs are 0 at 16 periods, 4,096 apart, and in every frame's status word) and request no window, so AxC 1 counts only LTE symbols and AxC 2 only NR symbols (14 and 28 in the frame of the whole second subframe), and the energy and correlation thresholds scale with three AxCs. The other six trackers lock, with their lock flags as in ``dss_traffic``, and every frame word by word.
+   * - ``link_losses``
+     - 1616
+     - 1.71 ms
+     - four link losses (``rx_rst_n`` for 8 ``rx_fclk`` cycles, four sample periods apart, ``status_link_up`` checked at 1 before each later one) just after an LTE symbol end, with three windows requested before the first loss, one of them being read and none at the classifier; a send command 40,000 cycles after the last loss. Then a new timeline and eight losses in the same way at an NR symbol end once the NR trackers lock again, and a second command. Word 4 of both command frames counts none of the windows requested before the losses, and their maps hold the slots collected before each burst, which are decided when the windows stop.
 
 Every case also checks the common rules of the table above. All traffic is equal-power LTE and NR, as the radio model draws it, except on the two AxCs of ``one_absent`` that carry one technology alone and in the NR samples after the stream of ``core_reset``. The seed of ``one_absent`` was drawn once at random. A case draws all its data again from its seed when its length changes, so ``offsets`` and ``open_slot`` hold new draws of their seeds since they were lengthened for the prominence rule of the prefix trackers.
 

@@ -12,12 +12,13 @@ from model.codes import SYNC_WORD, crc32, twiddle_table  # noqa: E402
 from model.numerology import (  # noqa: E402
     CYCLES_PER_SAMPLE, FFT_SIZE, LTE, MAP_GROUPS, NR, RB_COUNT, SAMPLES_PER_SLOT, SAMPLES_PER_SUBFRAME, SYMBOL_END,
     SYMBOL_START,
-    TECH_NAMES,
+    TECH_NAMES, REFERENCE_SYMBOLS, slot_of,
 )
 from model.radio import Channel, Segment, Traffic  # noqa: E402
 from model.slice_model import (  # noqa: E402
     AXC_COUNT, DEADLINE, EVENT_BOTH_RESETS, EVENT_CORE_RESET, EVENT_RX_RESET, EVENT_RX_STOP,
-    ECC_FIELDS, FFT_LATENCY, FRAME_WORDS, INCREMENT_BURST, REQUEST_DELAY, TIMING_MARGIN, WORD_CYCLES, WRITE_DELAY,
+    ECC_FIELDS, FFT_LATENCY, FRAME_WORDS, INCREMENT_BURST, LINK_DETECT, REQUEST_DELAY, TIMING_MARGIN, WORD_CYCLES,
+    WRITE_DELAY,
     EccFault, ResetEvent, SliceModel,
 )
 
@@ -65,6 +66,23 @@ def slot_decision_period(marker, delays, symbol=6):
 
 def command_period_for(start_cycle):
     return round((start_cycle - 4 - WRITE_DELAY) / CYCLES_PER_SAMPLE)
+
+
+# A segment's data depend on the subframes that it spans. This one is drawn up to a fixed period, so that
+# events placed from a model run can end it anywhere before that period without changing its data.
+class DrawnSegment:
+    def __init__(self, segment, last):
+        self.segment = segment
+        self.last = last
+        self.first = segment.first
+        self.marker = segment.marker
+
+    def subframe_number(self, index):
+        return self.segment.subframe_number(index)
+
+    def samples(self, last):
+        assert last <= self.last, f"segment drawn up to {self.last}, used up to {last}"
+        return [values[:last - self.first] for values in self.segment.samples(self.last)]
 
 
 class CaseBuilder:
@@ -121,10 +139,13 @@ class CaseBuilder:
         self.checkpoints.append((period, offset + 1, EVENT_STATUS_CHECK, value))
 
     # data lanes
-    def radio(self, first, marker, subframe, links, adjust=None, traffic=None, markers=True, marker_limit=None):
+    def radio(self, first, marker, subframe, links, adjust=None, traffic=None, markers=True, marker_limit=None,
+              draw_until=None):
         traffic = traffic or Traffic(np.random.default_rng([self.seed, len(self.segments), 7]))
         segment = Segment(first, marker, subframe, links, traffic, LTE_CELL, NR_CELL,
                           seed=[self.seed, len(self.segments)], adjust=adjust)
+        if draw_until is not None:
+            segment = DrawnSegment(segment, draw_until)
         segment.markers = markers
         segment.marker_limit = marker_limit
         self.segments.append(segment)
@@ -1078,6 +1099,157 @@ def case_ecc_inject():
     return builder
 
 
+def locked_at(model, axc, tech, period):
+    state = False
+    for change, locked in model.trackers[2 * axc + tech].lock_changes:
+        if change <= period:
+            state = locked
+    return state
+
+
+# the first period from which every tracker of the list is locked, for locks at or after a period
+def locked_from(model, trackers, after):
+    periods = []
+    for axc, tech in trackers:
+        locks = [period for period, locked in model.trackers[2 * axc + tech].lock_changes if locked and period >= after]
+        if not locks:
+            return None
+        periods.append(locks[0])
+    return max(periods)
+
+
+def all_trackers(techs=(LTE, NR)):
+    return [(axc, tech) for axc in range(AXC_COUNT) for tech in techs]
+
+
+# The windows requested at one symbol end, each AxC's within a few samples of the others', from every locked
+# tracker and from all four NR trackers, and for an LTE symbol end from an LTE tracker too. Each slot that they
+# belong to holds a closed reference symbol, so that the slot counts when it is decided. The first loss of a
+# burst falls in the period that leaves `queued` of them requested, two periods earlier.
+def burst_place(model, after, lte_end, queued=(3, 5)):
+    windows = sorted((window for window in model.windows if window.period >= after), key=lambda window: window.period)
+    groups = []
+    for window in windows:
+        if groups and window.period - groups[-1][-1].period <= 128:
+            groups[-1].append(window)
+        else:
+            groups.append([window])
+    for group in groups:
+        periods = sorted(window.period for window in group)
+        present = {(window.axc, window.tech) for window in group}
+        locked = {tracker for tracker in all_trackers() if locked_at(model, *tracker, periods[0])}
+        if not (locked | set(all_trackers((NR,)))) <= present or (lte_end and not any(tech == LTE for _, tech in present)):
+            continue
+        begin = model.clock.write_time(periods[0])
+        slots = {(window.tech, window.subframe, slot_of(window.tech, window.symbol)) for window in group}
+        closed = {(tech, subframe, slot_of(tech, symbol)) for time, tech, subframe, symbol, _ in model.symbol_log
+                  if time < begin and symbol in REFERENCE_SYMBOLS[tech]}
+        if not slots <= closed:
+            continue
+        first_loss = periods[queued[0] - 1] + 2
+        if sum(period <= first_loss - 2 for period in periods) <= queued[1]:
+            return first_loss
+    return None
+
+
+def loss_time(model, event):
+    return model.clock.period_start(event.period) + event.offset + LINK_DETECT
+
+
+# the windows requested before the first loss of a burst, and the start of the first one read
+def burst_windows(builder, first_loss):
+    model = builder.model
+    first = [event for event in builder.events if event.period == first_loss][0]
+    requested = [window for window in model.windows
+                 if first_loss - 128 < window.period and model.clock.write_time(window.period) < loss_time(model, first)]
+    starts = [window.start for window in requested if window.start is not None]
+    return requested, min(starts, default=None)
+
+
+# rx_rst_n losses of 8 rx_fclk cycles, every LOSS_SPACING periods, each with the link up again
+LOSS_SPACING = 4
+LOSS_OFFSET = 6
+LINK_UP = 1 << 14
+RELINK_GAP = 64
+COMMAND_CYCLES = 40000
+
+
+def loss_burst(builder, first, count):
+    periods = [first + LOSS_SPACING * index for index in range(count)]
+    for index, period in enumerate(periods):
+        if index > 0:
+            builder.expect_outputs(period, LINK_UP, LINK_UP, offset=LOSS_OFFSET - 3)
+        builder.reset(period, EVENT_RX_RESET, offset=LOSS_OFFSET, length=8)
+    return periods
+
+
+def command_after(builder, period, cycles):
+    return builder.command(period + round(cycles / CYCLES_PER_SAMPLE) - 3, control.COMMAND_SEND_FRAME)
+
+
+def check_burst(builder, first_loss, count, name):
+    model = builder.model
+    requested, start = burst_windows(builder, first_loss)
+    last = [event for event in builder.events if event.period == first_loss + LOSS_SPACING * (count - 1)][0]
+    intent(3 <= len(requested) <= 5, f"{builder.name}: {len(requested)} windows requested before the first loss of {name}")
+    intent(start is not None and start + FFT_LATENCY > loss_time(model, last),
+           f"{builder.name}: a window of {name} reaches the classifier before its last loss")
+    intent(all(window.dropped for window in requested), f"{builder.name}: a window requested before {name} is kept")
+
+
+def case_link_losses():
+    builder = CaseBuilder("link_losses", seed=1616, limit=WORKLOAD_LIMIT)
+    delays = (2, -1, 0, 1)
+    links = channels(builder.rng, delays)
+    period = builder.configure(CONFIG_START, standard_config(builder))
+    marker = period + 40
+    builder.radio(0, marker, 6, links, draw_until=marker + 2 * SAMPLES_PER_SUBFRAME - 128)
+
+    # four losses just after an LTE symbol end once the trackers are locked, with three to five windows
+    # queued or being read and none at the classifier
+    builder.build(marker + 2 * SAMPLES_PER_SUBFRAME - 128, final=False)
+    locked = locked_from(builder.model, all_trackers((NR,)), marker)
+    first = burst_place(builder.model, locked or marker, True)
+    placed = [first is not None]
+    first = first or marker + SAMPLES_PER_SUBFRAME
+    four = loss_burst(builder, first, 4)
+    four_command = command_after(builder, four[-1], COMMAND_CYCLES)
+
+    # eight losses at the first NR symbol end once the NR trackers lock again on a new timeline
+    second_marker = first + RELINK_GAP
+    builder.radio(first, second_marker, 2, links, draw_until=second_marker + SAMPLES_PER_SUBFRAME - 128)
+    builder.build(second_marker + SAMPLES_PER_SUBFRAME - 128, final=False)
+    relocked = locked_from(builder.model, all_trackers((NR,)), second_marker)
+    second = burst_place(builder.model, relocked or second_marker, False)
+    placed.append(second is not None)
+    second = second or second_marker + SAMPLES_PER_SUBFRAME // 2
+    eight = loss_burst(builder, second, 8)
+    last = command_after(builder, eight[-1], COMMAND_CYCLES)
+    lanes = last + 700
+
+    def check(builder):
+        model = builder.model
+        intent(placed[0], f"{builder.name}: no LTE symbol end with the trackers locked")
+        intent(placed[1], f"{builder.name}: no NR symbol end with every NR tracker locked again")
+        for axc in range(AXC_COUNT):
+            for burst in (first, second):
+                intent(locked_at(model, axc, NR, burst - 2), f"{builder.name}: axc {axc} nr not locked at the burst in period {burst}")
+        check_burst(builder, first, 4, "four losses")
+        check_burst(builder, second, 8, "eight losses")
+
+        # the slots collected before each burst are decided when the windows stop, before its command frame
+        for burst, command in ((four, four_command), (eight, last)):
+            frame = [frame for frame in model.frames if frame.start > model.clock.write_time(command - 1)][0]
+            loss = model.clock.period_start(burst[0])
+            decided = [entry for entry in model.slot_log if loss < entry[0] < frame.start]
+            intent(sum(entry[4] for entry in decided) > 100,
+                   f"{builder.name}: slot decisions after the losses at {burst[0]}: {[entry[1:5] for entry in decided]}")
+
+    builder.checks.append(check)
+    builder.build(lanes)
+    return builder
+
+
 # Stimulus of the LTE-only AxC in the unit test of the prefix tracker: LTE on about 45% of its blocks and no
 # NR, as on a carrier without NR users, from stream sample 27,000 (the unit test's first sample) for
 # 244,000 samples, with the subframe timing of the unit test's timeline. Draw 1 is the first of draws 0 to
@@ -1110,7 +1282,7 @@ def unit_lte_only():
 
 CASES = [case_workload, case_rx_reset, case_core_reset, case_both_resets, case_tables,
          case_unlocked, case_weak_interleaved, case_offsets, case_open_slot, case_ecc_inject, case_dss_traffic,
-         case_r12_collision, case_one_absent]
+         case_r12_collision, case_one_absent, case_link_losses]
 
 
 def main():
