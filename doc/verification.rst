@@ -62,7 +62,7 @@ Stimulus
 
 Every case draws its data once, from the seed that it names. Nothing is drawn again, retried or chosen by its outcome. The generator checks each case against its purpose and prints a ``MISS`` line for each point that the drawn data misses. The case is written as drawn and stays in.
 
-``link_losses`` places its link losses from a first run of the model, at the windows that it requests once the trackers lock. Each of its radio segments is drawn up to a fixed period after its marker, whatever period the next segment starts at, so the placement leaves the data unchanged.
+``link_losses`` and ``request_loss`` place their link losses from a first run of the model, at the windows that it requests once the trackers lock. Each of their radio segments is drawn up to a fixed period after its marker, whatever period the next segment starts at, so the placement leaves the data unchanged.
 
 The model cannot time a slot decision or a transform read to the cycle, and it computes the transform in floating point. It therefore masks a counter whose increment lands within 3,000 cycles (plus a burst allowance of 2,000) of a frame's read of it, a counter whose summed energy or correlation lies within 15% of its threshold, and a status field that changes within 3,000 cycles of a frame start. A masked counter whose increment is certain to land in one of several frames is still checked through ``sums.hex``.
 
@@ -151,8 +151,12 @@ Cases
      - 1616
      - 1.71 ms
      - four link losses (``rx_rst_n`` for 8 ``rx_fclk`` cycles, four sample periods apart, ``status_link_up`` checked at 1 before each later one) just after an LTE symbol end, with three windows requested before the first loss, one of them being read and none at the classifier; a send command 40,000 cycles after the last loss. Then a new timeline and eight losses in the same way at an NR symbol end once the NR trackers lock again, and a second command. Word 4 of both command frames counts none of the windows requested before the losses, and their maps hold the slots collected before each burst, which are decided when the windows stop.
+   * - ``request_loss``
+     - 1717
+     - 1.89 ms
+     - NR alone, AxC delays of 4, -20, 20 and -9 samples. Five link losses, each falling 13, 14, 15, 13 and 14 core_clk cycles into the sample period after the sample at which AxC 0's NR tracker requests a window, and each followed by a new timeline on which the NR trackers lock again. The request of that sample meets the loss at 13 or 14 cycles, depending on the phase of ``rx_fclk`` to core_clk. Word 4 of the frame after each loss counts none of the windows requested before it.
 
-Every case also checks the common rules of the table above. All traffic is equal-power LTE and NR, as the radio model draws it, except on the two AxCs of ``one_absent`` that carry one technology alone and in the NR samples after the stream of ``core_reset``. The seed of ``one_absent`` was drawn once at random. A case draws all its data again from its seed when its length changes, so ``offsets`` and ``open_slot`` hold new draws of their seeds since they were lengthened for the prominence rule of the prefix trackers.
+Every case also checks the common rules of the table above. All traffic is equal-power LTE and NR, as the radio model draws it, except on the two AxCs of ``one_absent`` that carry one technology alone, in ``request_loss``, which carries NR alone, and in the NR samples after the stream of ``core_reset``. The seed of ``one_absent`` was drawn once at random. A case draws all its data again from its seed when its length changes, so ``offsets`` and ``open_slot`` hold new draws of their seeds since they were lengthened for the prominence rule of the prefix trackers.
 
 The NR samples after the stream of ``core_reset`` have no noise, so an NR tracker can lock at the earliest point that the rule allows. Its first measurement is that of NR symbol 1, since symbol 0 has a long prefix, and the fifth, which locks, is that of symbol 5, applied 6,727 samples after the marker. The window of 7,168 samples therefore holds exactly the five measurements of symbols 1 to 5 and not a sixth, so a single lost measurement fails the check. An LTE tracker applies at most two measurements in that window (LTE symbols 1 and 2), so it cannot lock there. The marker falls one NR slot after the core reset, so the prefixes also suit a timeline that restarts at the reset, and a tracker that runs on such a timeline before the marker locks.
 

@@ -1250,6 +1250,61 @@ def case_link_losses():
     return builder
 
 
+# rx_rst_n falls this many core_clk cycles into the period after the sample at which AxC 0's NR tracker requests
+# a window, one loss for each offset, with a new timeline and the NR trackers locked again between them
+REQUEST_OFFSETS = (13, 14, 15, 13, 14)
+
+
+def nr_alone(index, allocation):
+    allocation.lte[:] = False
+
+
+def case_request_loss():
+    builder = CaseBuilder("request_loss", seed=1717, limit=int(3.2e-3 * SAMPLE_RATE))
+    delays = (4, -20, 20, -9)
+    links = channels(builder.rng, delays)
+    period = builder.configure(CONFIG_START, standard_config(builder))
+    marker = period + 40
+    first = 0
+    requests = []
+    for index, offset in enumerate(REQUEST_OFFSETS + (None,)):
+        builder.radio(first, marker, (2 + 3 * index) % 10, links, adjust=nr_alone,
+                      draw_until=marker + SAMPLES_PER_SUBFRAME - 128)
+        if offset is None:
+            break
+
+        # the first request of AxC 0's NR tracker once every NR tracker is locked
+        builder.build(marker + SAMPLES_PER_SUBFRAME - 128, final=False)
+        model = builder.model
+        locked = locked_from(model, all_trackers((NR,)), marker)
+        candidates = [window.period for window in model.windows
+                      if window.axc == 0 and window.tech == NR and locked is not None and window.period > locked]
+        request = candidates[0] if candidates else marker + SAMPLES_PER_SUBFRAME // 2
+        requests.append((request, offset, locked))
+        builder.reset(request + 1, EVENT_RX_RESET, offset=offset, length=8)
+        first = request + 1
+        marker = first + RELINK_GAP
+
+    # the last loss's windows are counted in the frame that follows the last marker
+    lanes = marker + 2048 + 700
+
+    def check(builder):
+        model = builder.model
+        for request, offset, locked in requests:
+            intent(locked is not None, f"{builder.name}: the NR trackers do not lock before period {request}")
+            intent(locked_at(model, 0, NR, request - 1), f"{builder.name}: AxC 0 NR not locked at its request in period {request}")
+            kept = [window for window in model.windows
+                    if request - 64 <= window.period <= request and not window.dropped]
+            intent(not kept, f"{builder.name}: {len(kept)} windows kept around the loss after period {request}")
+        for axc in range(AXC_COUNT):
+            intent(not model.trackers[2 * axc + LTE].requests, f"{builder.name}: axc {axc} lte requests windows on NR alone")
+        intent(len(model.frames) >= len(requests) + 1, f"{builder.name}: {len(model.frames)} frames")
+
+    builder.checks.append(check)
+    builder.build(lanes)
+    return builder
+
+
 # Stimulus of the LTE-only AxC in the unit test of the prefix tracker: LTE on about 45% of its blocks and no
 # NR, as on a carrier without NR users, from stream sample 27,000 (the unit test's first sample) for
 # 244,000 samples, with the subframe timing of the unit test's timeline. Draw 1 is the first of draws 0 to
@@ -1282,7 +1337,7 @@ def unit_lte_only():
 
 CASES = [case_workload, case_rx_reset, case_core_reset, case_both_resets, case_tables,
          case_unlocked, case_weak_interleaved, case_offsets, case_open_slot, case_ecc_inject, case_dss_traffic,
-         case_r12_collision, case_one_absent, case_link_losses]
+         case_r12_collision, case_one_absent, case_link_losses, case_request_loss]
 
 
 def main():
