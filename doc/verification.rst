@@ -155,6 +155,10 @@ Cases
      - 1717
      - 1.89 ms
      - NR alone, AxC delays of 4, -20, 20 and -9 samples. Five link losses, each falling 13, 14, 15, 13 and 14 core_clk cycles into the sample period after the sample at which AxC 0's NR tracker requests a window, and each followed by a new timeline on which the NR trackers lock again. The request of that sample meets the loss at 13 or 14 cycles, depending on the phase of ``rx_fclk`` to core_clk. Word 4 of the frame after each loss counts none of the windows requested before it.
+   * - ``stop_slot``
+     - 1818
+     - 2.00 ms
+     - CONTROL = 0x00F0 with its CRC halfword at sample 26,200 of the second subframe, when LTE symbols 7 to 10 and NR symbols 14 to 22 of slot 1 have been requested, and a send command 3 x 16,384 cycles later. Both slots are decided when the windows stop, so every symbol that word 4 counts up to the command frame has its counts in the maps of that frame or an earlier one.
 
 Every case also checks the common rules of the table above. All traffic is equal-power LTE and NR, as the radio model draws it, except on the two AxCs of ``one_absent`` that carry one technology alone, in ``request_loss``, which carries NR alone, and in the NR samples after the stream of ``core_reset``. The seed of ``one_absent`` was drawn once at random. A case draws all its data again from its seed when its length changes, so ``offsets`` and ``open_slot`` hold new draws of their seeds since they were lengthened for the prominence rule of the prefix trackers.
 

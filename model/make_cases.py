@@ -1305,6 +1305,51 @@ def case_request_loss():
     return builder
 
 
+# CONTROL is written with its CRC halfword at this sample of the second subframe, when LTE symbols 7 to 10 and
+# NR symbols 14 to 22 of slot 1 have been requested, and the send command follows three deadlines later
+STOP_SAMPLE = 26200
+STOP_WAIT = 3 * DEADLINE
+
+
+def stop_case(name, seed, delays, value):
+    builder = CaseBuilder(name, seed=seed, limit=WORKLOAD_LIMIT)
+    links = channels(builder.rng, delays)
+    period = builder.configure(CONFIG_START, standard_config(builder))
+    marker = period + 40
+    builder.radio(0, marker, 1, links)
+    stop = marker + SAMPLES_PER_SUBFRAME + STOP_SAMPLE
+    builder.write(stop - 4, control.CONTROL, value)
+    command = command_after(builder, stop, STOP_WAIT)
+    lanes = command + 700
+
+    def check(builder):
+        model = builder.model
+        for axc, tech in all_trackers():
+            intent(locked_at(model, axc, tech, stop - 1),
+                   f"{builder.name}: axc {axc} {TECH_NAMES[tech]} not locked at the stop in period {stop}")
+        frame = [frame for frame in model.frames if frame.start > model.clock.write_time(command - 1)][0]
+
+        # every symbol that word 4 counts up to the command frame is in a slot decided before that frame
+        closed = {(tech, subframe, slot_of(tech, symbol)) for time, tech, subframe, symbol, _ in model.symbol_log
+                  if time < frame.start}
+        decided = {entry[1:4] for entry in model.slot_log if entry[0] < frame.start}
+        intent(closed <= decided, f"{builder.name}: slots {sorted(closed - decided)} undecided at the command frame")
+
+        # slot 1 of each technology is decided after the stop, with counts
+        stopped = [entry for entry in model.slot_log if model.clock.write_time(stop) <= entry[0] < frame.start]
+        counts = {entry[1]: entry[4] for entry in stopped if entry[3] == 1}
+        intent(min(counts.get(LTE, 0), counts.get(NR, 0)) > 100,
+               f"{builder.name}: slot decisions after the stop: {[entry[1:5] for entry in stopped]}")
+
+    builder.checks.append(check)
+    builder.build(lanes)
+    return builder
+
+
+def case_stop_slot():
+    return stop_case("stop_slot", 1818, (-1, 2, 0, -2), control.control_value(False, 0xF))
+
+
 # Stimulus of the LTE-only AxC in the unit test of the prefix tracker: LTE on about 45% of its blocks and no
 # NR, as on a carrier without NR users, from stream sample 27,000 (the unit test's first sample) for
 # 244,000 samples, with the subframe timing of the unit test's timeline. Draw 1 is the first of draws 0 to
@@ -1337,7 +1382,7 @@ def unit_lte_only():
 
 CASES = [case_workload, case_rx_reset, case_core_reset, case_both_resets, case_tables,
          case_unlocked, case_weak_interleaved, case_offsets, case_open_slot, case_ecc_inject, case_dss_traffic,
-         case_r12_collision, case_one_absent, case_link_losses, case_request_loss]
+         case_r12_collision, case_one_absent, case_link_losses, case_request_loss, case_stop_slot]
 
 
 def main():
