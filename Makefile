@@ -6,7 +6,7 @@ BUILD    := build
 RTL      := rtl/dss_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) $(filter-out rtl/dss_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODELS   := $(sort $(wildcard tb/models/*.v))
 BENCH    := $(filter-out $(MODELS),$(sort $(wildcard tb/*.sv)))
-CASES    := workload rx_reset core_reset both_resets tables unlocked weak_interleaved offsets open_slot dss_traffic ecc_inject r12_collision one_absent link_losses request_loss stop_slot
+CASES    := workload rx_reset core_reset both_resets tables unlocked weak_interleaved offsets open_slot dss_traffic ecc_inject r12_collision one_absent link_losses request_loss stop_slot stop_enable
 SIGNOFF  := signoff/$(DESIGN).toml
 
 .PHONY: check-floorplan-final scan-check clock-report xcheck all lint unit cases bench check ci test test-function test-flow signoff signoff-function clean

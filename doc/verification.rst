@@ -159,6 +159,10 @@ Cases
      - 1818
      - 2.00 ms
      - CONTROL = 0x00F0 with its CRC halfword at sample 26,200 of the second subframe, when LTE symbols 7 to 10 and NR symbols 14 to 22 of slot 1 have been requested, and a send command 3 x 16,384 cycles later. Both slots are decided when the windows stop, so every symbol that word 4 counts up to the command frame has its counts in the maps of that frame or an earlier one.
+   * - ``stop_enable``
+     - 1919
+     - 2.00 ms
+     - as ``stop_slot``, with CONTROL = 0x0001, so that RUN stays set and every AXC_ENABLE bit is cleared
 
 Every case also checks the common rules of the table above. All traffic is equal-power LTE and NR, as the radio model draws it, except on the two AxCs of ``one_absent`` that carry one technology alone, in ``request_loss``, which carries NR alone, and in the NR samples after the stream of ``core_reset``. The seed of ``one_absent`` was drawn once at random. A case draws all its data again from its seed when its length changes, so ``offsets`` and ``open_slot`` hold new draws of their seeds since they were lengthened for the prominence rule of the prefix trackers.
 

@@ -1350,6 +1350,10 @@ def case_stop_slot():
     return stop_case("stop_slot", 1818, (-1, 2, 0, -2), control.control_value(False, 0xF))
 
 
+def case_stop_enable():
+    return stop_case("stop_enable", 1919, (1, -2, 2, 0), control.control_value(True, 0x0))
+
+
 # Stimulus of the LTE-only AxC in the unit test of the prefix tracker: LTE on about 45% of its blocks and no
 # NR, as on a carrier without NR users, from stream sample 27,000 (the unit test's first sample) for
 # 244,000 samples, with the subframe timing of the unit test's timeline. Draw 1 is the first of draws 0 to
@@ -1382,7 +1386,8 @@ def unit_lte_only():
 
 CASES = [case_workload, case_rx_reset, case_core_reset, case_both_resets, case_tables,
          case_unlocked, case_weak_interleaved, case_offsets, case_open_slot, case_ecc_inject, case_dss_traffic,
-         case_r12_collision, case_one_absent, case_link_losses, case_request_loss, case_stop_slot]
+         case_r12_collision, case_one_absent, case_link_losses, case_request_loss, case_stop_slot,
+         case_stop_enable]
 
 
 def main():
