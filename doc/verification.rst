@@ -130,7 +130,7 @@ Cases
    * - ``open_slot``
      - 1111
      - 1.60 ms
-     - slot 1 of a subframe left open when RUN falls after the trackers lock, and decided by the first LTE window after a restart at a later subframe; two frames, the first timed from the model's decision; the test-mode clock check after it
+     - slot 1 of a subframe left open when RUN falls after the trackers lock, and decided when the windows stop, before RUN is set again at a later subframe; two frames, the first timed from the model's decision, then the trackers lock again on the new timeline; the test-mode clock check after it
    * - ``dss_traffic``
      - 1414
      - 2.41 ms
@@ -401,7 +401,7 @@ Under the prominence rule more trackers lock late, or not at all within a case, 
    * - ``offsets``
      - NR of AxC 1 locks 19,895 samples after the marker, after the worst NR lock time, and the checked frame counts 31, 11, 23 and 31 symbols against 26
    * - ``open_slot``
-     - LTE of AxC 2 does not lock again after the restart within the case. The open slot is decided by the first LTE window of the other AxCs, so the purpose is met.
+     - LTE of AxC 2 does not lock again after the restart within the case. The open slot is decided when the windows stop, before the restart, so the purpose is met.
    * - ``dss_traffic``
      - NR of AxCs 0, 1 and 3 lock after 23, 23 and 19 symbols, against the worst of 18
 

@@ -802,15 +802,15 @@ def case_open_slot():
     builder.radio(second_marker, second_marker, 3, links)
     builder.write(second_marker + 1, control.CONTROL, control.control_value(True, 0xF))
 
-    # the first LTE window of subframe 3 decides that slot once the trackers lock again, and the frame
-    # reads it before that window's deadline; a second frame takes what races the first
-    # The trackers lock again only after five agreeing, prominent measurements, late in slot 0 of subframe 3,
-    # so the stream runs 2,048 samples into slot 1 to hold both frames.
+    # Symbol 12 has closed on its deadline by then, so the slot is decided as soon as the windows stop, long
+    # before analysis starts again. The first frame is placed from that decision and a second one takes what
+    # races the first. The trackers lock again only late in slot 0 of subframe 3, and the stream runs 2,048
+    # samples into slot 1, so the first LTE window of subframe 3 finds the slot decided.
     lanes = second_marker + SAMPLES_PER_SUBFRAME // 2 + 2048
     builder.build(lanes, final=False)
     decisions = [time for time, tech, subframe, slot, _, _ in builder.model.slot_log if (tech, subframe, slot) == (LTE, 2, 1)]
-    arrival = decisions[0] if decisions else lanes * CYCLES_PER_SAMPLE
-    last = builder.command(command_period_for(arrival + 1500), control.COMMAND_SEND_FRAME)
+    decision = decisions[0] if decisions else lanes * CYCLES_PER_SAMPLE
+    last = builder.command(command_period_for(decision + 1500), control.COMMAND_SEND_FRAME)
     last = builder.command(last + 700, control.COMMAND_SEND_FRAME)
     intent(last + 800 < lanes, f"{builder.name}: the frames end after the case")
 
@@ -824,8 +824,15 @@ def case_open_slot():
             for marker in (first_marker, second_marker):
                 expect_lock(builder, axc, LTE, first_locks(marker)[LTE], marker)
         intent(len(model.frames) == 2, "two frames expected")
-        decided = [entry[1:4] for entry in model.slot_log if entry[4] > 0]
-        intent((LTE, 2, 1) in decided and (NR, 2, 1) in decided, f"slot decisions with counts {decided}")
+
+        # both slots decided once, with counts, and the first frame begun before RUN is set again
+        restart = model.clock.write_time(second_marker + 1)
+        intent(model.frames[0].start < restart, f"{builder.name}: the first frame begins after RUN is set again")
+        decided = [entry[:4] for entry in model.slot_log if entry[4] > 0]
+        for tech in (LTE, NR):
+            times = [entry[0] for entry in decided if entry[1:4] == (tech, 2, 1)]
+            intent(len(times) == 1 and times[0] < restart,
+                   f"{builder.name}: {TECH_NAMES[tech]} slot 1 of subframe 2 decided with counts at cycles {times}, RUN set at {restart}")
         words = slice(MAP_GROUPS[LTE] * 7, MAP_GROUPS[LTE] * 13)
         counted = int(model.map_values[LTE][:, words].sum())
         intent(counted > 20, f"only {counted} counts of the open LTE slot")
