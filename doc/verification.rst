@@ -62,6 +62,8 @@ Stimulus
 
 Every case draws its data once, from the seed that it names. Nothing is drawn again, retried or chosen by its outcome. The generator checks each case against its purpose and prints a ``MISS`` line for each point that the drawn data misses. The case is written as drawn and stays in.
 
+``link_losses`` and ``request_loss`` place their link losses from a first run of the model, at the windows that it requests once the trackers lock. Each of their radio segments is drawn up to a fixed period after its marker, whatever period the next segment starts at, so the placement leaves the data unchanged.
+
 The model cannot time a slot decision or a transform read to the cycle, and it computes the transform in floating point. It therefore masks a counter whose increment lands within 3,000 cycles (plus a burst allowance of 2,000) of a frame's read of it, a counter whose summed energy or correlation lies within 15% of its threshold, and a status field that changes within 3,000 cycles of a frame start. A masked counter whose increment is certain to land in one of several frames is still checked through ``sums.hex``.
 
 Hooks in the SRAM models
@@ -128,7 +130,7 @@ Cases
    * - ``open_slot``
      - 1111
      - 1.60 ms
-     - slot 1 of a subframe left open when RUN falls after the trackers lock, and decided by the first LTE window after a restart at a later subframe; two frames, the first timed from the model's decision; the test-mode clock check after it
+     - slot 1 of a subframe left open when RUN falls after the trackers lock, and decided when the windows stop, before RUN is set again at a later subframe; two frames, the first timed from the model's decision, then the trackers lock again on the new timeline; the test-mode clock check after it
    * - ``dss_traffic``
      - 1414
      - 2.41 ms
@@ -145,8 +147,24 @@ Cases
      - 41263
      - 2.15 ms
      - AxC 1 carries LTE alone and AxC 2 NR alone, AxCs 0 and 3 carry both. The NR tracker of AxC 1 and the LTE tracker of AxC 2 never lock (their status outputs are 0 at 16 periods, 4,096 apart, and in every frame's status word) and request no window, so AxC 1 counts only LTE symbols and AxC 2 only NR symbols (14 and 28 in the frame of the whole second subframe), and the energy and correlation thresholds scale with three AxCs. The other six trackers lock, with their lock flags as in ``dss_traffic``, and every frame word by word.
+   * - ``link_losses``
+     - 1616
+     - 1.71 ms
+     - four link losses (``rx_rst_n`` for 8 ``rx_fclk`` cycles, four sample periods apart, ``status_link_up`` checked at 1 before each later one) just after an LTE symbol end, with three windows requested before the first loss, one of them being read and none at the classifier; a send command 40,000 cycles after the last loss. Then a new timeline and eight losses in the same way at an NR symbol end once the NR trackers lock again, and a second command. Word 4 of both command frames counts none of the windows requested before the losses, and their maps hold the slots collected before each burst, which are decided when the windows stop.
+   * - ``request_loss``
+     - 1717
+     - 1.89 ms
+     - NR alone, AxC delays of 4, -20, 20 and -9 samples. Five link losses, each falling 13, 14, 15, 13 and 14 core_clk cycles into the sample period after the sample at which AxC 0's NR tracker requests a window, and each followed by a new timeline on which the NR trackers lock again. The request of that sample meets the loss at 13 or 14 cycles, depending on the phase of ``rx_fclk`` to core_clk. Word 4 of the frame after each loss counts none of the windows requested before it.
+   * - ``stop_slot``
+     - 1818
+     - 2.00 ms
+     - CONTROL = 0x00F0 with its CRC halfword at sample 26,200 of the second subframe, when LTE symbols 7 to 10 and NR symbols 14 to 22 of slot 1 have been requested, and a send command 3 x 16,384 cycles later. Both slots are decided when the windows stop, so every symbol that word 4 counts up to the command frame has its counts in the maps of that frame or an earlier one.
+   * - ``stop_enable``
+     - 1919
+     - 2.00 ms
+     - as ``stop_slot``, with CONTROL = 0x0001, so that RUN stays set and every AXC_ENABLE bit is cleared
 
-Every case also checks the common rules of the table above. All traffic is equal-power LTE and NR, as the radio model draws it, except on the two AxCs of ``one_absent`` that carry one technology alone and in the NR samples after the stream of ``core_reset``. The seed of ``one_absent`` was drawn once at random. A case draws all its data again from its seed when its length changes, so ``offsets`` and ``open_slot`` hold new draws of their seeds since they were lengthened for the prominence rule of the prefix trackers.
+Every case also checks the common rules of the table above. All traffic is equal-power LTE and NR, as the radio model draws it, except on the two AxCs of ``one_absent`` that carry one technology alone, in ``request_loss``, which carries NR alone, and in the NR samples after the stream of ``core_reset``. The seed of ``one_absent`` was drawn once at random. A case draws all its data again from its seed when its length changes, so ``offsets`` and ``open_slot`` hold new draws of their seeds since they were lengthened for the prominence rule of the prefix trackers.
 
 The NR samples after the stream of ``core_reset`` have no noise, so an NR tracker can lock at the earliest point that the rule allows. Its first measurement is that of NR symbol 1, since symbol 0 has a long prefix, and the fifth, which locks, is that of symbol 5, applied 6,727 samples after the marker. The window of 7,168 samples therefore holds exactly the five measurements of symbols 1 to 5 and not a sixth, so a single lost measurement fails the check. An LTE tracker applies at most two measurements in that window (LTE symbols 1 and 2), so it cannot lock there. The marker falls one NR slot after the core reset, so the prefixes also suit a timeline that restarts at the reset, and a tracker that runs on such a timeline before the marker locks.
 
@@ -446,7 +464,7 @@ Under the prominence rule more trackers lock late, or not at all within a case, 
    * - ``offsets``
      - NR of AxC 1 locks 19,895 samples after the marker, after the worst NR lock time, and the checked frame counts 31, 11, 23 and 31 symbols against 26
    * - ``open_slot``
-     - LTE of AxC 2 does not lock again after the restart within the case. The open slot is decided by the first LTE window of the other AxCs, so the purpose is met.
+     - LTE of AxC 2 does not lock again after the restart within the case. The open slot is decided when the windows stop, before the restart, so the purpose is met.
    * - ``dss_traffic``
      - NR of AxCs 0, 1 and 3 lock after 23, 23 and 19 symbols, against the worst of 18
 
