@@ -39,11 +39,11 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
-# the bench's thirteenth case, past the twelve runs that the design file may hold; it does not count at a release
+# the bench's cases past the twelve runs that the design file may hold; they do not count at a release
 [[extra_bench]]
 top = "dss_slice_tb"
 files = ["tb/dss_slice_tb.sv"]
-plusargs = ["+case=one_absent"]
+plusargs = ["+case=one_absent", "+case=link_losses", "+case=request_loss", "+case=stop_slot", "+case=stop_enable"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
