@@ -39,7 +39,7 @@ First review
      - serious
      - Cross-antenna sums in arrival order mix two symbols after a link loss between two AxCs' window ends.
      - Window requests tagged with technology and symbol number from one timeline; symbols closed on a tag change or deadline with an antenna mask; a link loss drops the whole symbol for every AxC.
-     - bench ``rx_reset`` (reset between two AxCs' window ends) and ``unlocked``
+     - bench ``rx_reset`` (reset between two AxCs' window ends), ``unlocked``, ``link_losses`` (four and eight losses in a row) and ``request_loss`` (a loss in the cycle of a tracker's request); unit tests of ``fft_sched``, ``fft_engine`` and ``rb_classifier``
    * - R6
      - serious
      - Macro contents survive reset, so increments add onto stale counts and partial sums after core_rst_n.
@@ -136,8 +136,8 @@ Second reading
    * - S8
      - minor
      - The specification decides a slot when a symbol of a later slot opens. The RTL decides it when a symbol of any other slot opens, which also covers a marker that restarts at a lower subframe number.
-     - The RTL rule is kept and specified: a slot is decided when its last symbol closes or when a symbol of any other slot of that technology opens. Which slot is later cannot be told from the tag, because subframe numbers wrap from 9 to 0 and a marker can restart the timeline at any number. The Interface also gives the outcome after a link loss, for a symbol that closes twice and for a slot already decided, and the reference model follows it.
-     - bench ``open_slot`` (a later slot decides the open one); unit test of ``rb_classifier`` (a restart at a lower subframe number decides the slot of each technology at its first window, a restart at the same number after the decision starts a new one, a late window closes a symbol twice); no bench case with a restart at a lower subframe number (the bench holds its limit of twelve runs)
+     - The RTL rule is kept and specified: a slot is decided when its last symbol closes or when a symbol of any other slot of that technology opens, and also when the windows of that technology stop (Interface, "Transform and classification"). Which slot is later cannot be told from the tag, because subframe numbers wrap from 9 to 0 and a marker can restart the timeline at any number. The Interface also gives the outcome after a link loss, for a symbol that closes twice and for a slot already decided, and the reference model follows it.
+     - bench ``open_slot``, ``stop_slot`` and ``stop_enable`` (the open slot is decided when the windows stop); unit test of ``rb_classifier`` (a restart at a lower subframe number decides the slot of each technology at its first window, a restart at the same number after the decision starts a new one, a late window closes a symbol twice); no bench case with a restart at a lower subframe number (the bench holds its limit of twelve runs)
 
 Tracker review
 --------------
