@@ -9,7 +9,7 @@ BENCH    := $(filter-out $(MODELS),$(sort $(wildcard tb/*.sv)))
 CASES    := workload rx_reset core_reset both_resets tables unlocked weak_interleaved offsets open_slot dss_traffic ecc_inject r12_collision one_absent link_losses request_loss stop_slot stop_enable
 SIGNOFF  := signoff/$(DESIGN).toml
 
-.PHONY: check-floorplan-final scan-check clock-report xcheck all lint unit cases bench check ci test test-function test-flow signoff signoff-function clean
+.PHONY: check-floorplan-final scan-check sync-check clock-report xcheck all lint unit cases bench check ci test test-function test-flow signoff signoff-function clean
 
 all: lint bench
 
@@ -87,6 +87,18 @@ check-floorplan-final:
 scan-check:
 	bash scripts/scan_check.sh $(SCAN_STAGE)
 
+# no cell between the first and second stage of any synchronizer, in the synthesized and the final netlist
+SYNC_NETLISTS ?= $(BUILD)/$(DESIGN)/1_synth.v $(BUILD)/$(DESIGN)/6_final.odb
+sync-check:
+	mkdir -p $(BUILD)/reports
+	for netlist in $(SYNC_NETLISTS); do \
+	  log=$(BUILD)/reports/sync_check_$$(basename $$netlist).log; \
+	  CHECK_NETLIST=$$netlist DESIGN=$(DESIGN) openroad -no_splash -exit -threads 4 scripts/check_synchronizers.tcl \
+	    > $$log 2>&1; status=$$?; \
+	  grep -E "^(pass|FAIL|SYNCHRONIZER)|rror" $$log; \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; [ -z "$$failed" ]
+
 # the full run: every stage to GDS, then the sign-off command side by side with the views and the project's own
 # checks, whose output follows the verdict; SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_JOBS ?= 10
@@ -101,6 +113,7 @@ signoff:
 	  bash scripts/xcheck.sh $(BUILD)/$(DESIGN)/1_synth.v || own=1; \
 	  CHECK_STAGE=$(BUILD)/$(DESIGN)/6_final.odb $(MAKE) check-floorplan-final || own=1; \
 	  $(MAKE) scan-check || own=1; \
+	  $(MAKE) sync-check || own=1; \
 	  $(MAKE) clock-report || own=1; \
 	  exit $$own ) > $(BUILD)/reports/own_checks.log 2>&1; own=$$?; \
 	wait $$signoff_pid || status=1; \
