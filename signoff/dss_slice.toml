@@ -123,6 +123,12 @@ modes = ["func"]
 reason = "rx_rst_n from the PHY resets the rx_fclk domain through its synchronizer, whose later stages only stretch the release"
 
 [[crossing]]
+scheme = "other"
+from = ["u_lane_rx.aligned"]
+to = ["scan_out"]
+reason = "the rx_fclk chain ends on the lane receiver's aligned flag; scan_out carries it only while the chains shift, and in func mode nothing samples scan_out"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_lane_cdc.flush", "u_lane_cdc.wr_gray", "u_lane_rx.aligned", "u_rx_reset_sync.stage_hold_n[6]"]
 reason = "the FIFO's Gray write pointer, the flush state, the aligned flag and the rx-side reset state each enter a two-flop synchronizer"
@@ -132,10 +138,3 @@ scheme = "qualified"
 from = ["u_lane_cdc.entry_data", "u_lane_cdc.entry_ctrl"]
 to = ["u_lane_cdc.rd_data", "u_lane_cdc.rd_ctrl"]
 reason = "FIFO words are read only once the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "other"
-from = ["u_lane_rx.aligned"]
-to = ["scan_out"]
-reason = "the rx_fclk chain ends on the lane receiver's aligned flag; scan_out carries it only while the chains shift, and in func mode nothing samples scan_out"
-
