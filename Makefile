@@ -75,7 +75,7 @@ clock-report:
 	for corner in SS FF; do \
 	  STAGE=$(CLOCK_STAGE) CORNER=$$corner DESIGN=$(DESIGN) NUM_CORES=4 openroad -no_splash -exit scripts/clock_report.tcl \
 	    > $(BUILD)/reports/clock_$${corner}.log 2>&1; status=$$?; \
-	  grep -E "^FIGURE|^ +(data|lane|late|with)|^parasitics|^core_clk:|^CLOCK" $(BUILD)/reports/clock_$${corner}.log; \
+	  grep -E "^FIGURE|^ +(data|lane|late|with)|^parasitics|^core_clk:|^resolution_time|^CLOCK" $(BUILD)/reports/clock_$${corner}.log; \
 	  [ $$status -eq 0 ] || failed=1; \
 	done; [ -z "$$failed" ]
 

@@ -188,6 +188,40 @@ foreach lane [get_ports tx_data*] {
   puts [format "         lane %7.1f ps  tx_fclk %7.1f ps" $arrival $clock_arrival]
 }
 
+# synchronizer resolution time
+# the bound from a first to a second stage takes the place of the period check on that path, so the path is timed
+# against the bound and then, with the bound set aside, against its clock period; that slack is the time that a
+# metastable first stage has to resolve
+if {$corner eq "SS"} {
+  set pairs {}
+  foreach first [get_cells $synchronizer_first_stage] {
+    set output [get_pins -of_objects $first -filter "direction == output"]
+    set next {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set load [get_cells -of_objects $pin]
+      if {[get_property $pin lib_pin_name] eq "D" && ![string match *$lockup_latch [get_full_name [get_lib_cells -of_objects $load]]]} {
+        lappend next $pin
+      }
+    }
+    if {[llength $next] != 1} {
+      error "synchronizer stage [get_full_name $first] feeds [llength $next] second stages, expected 1"
+    }
+    set path [find_timing_paths -from $first -to [lindex $next 0] -path_delay max]
+    lappend pairs [list $first [lindex $next 0] [get_property $path slack]]
+  }
+  if {![info exists ::sync_first] || ![info exists ::sync_second]} {
+    error "the constraints name no synchronizer stages (sync_first, sync_second)"
+  }
+  unset_path_exceptions -setup -from $::sync_first -to $::sync_second
+  foreach pair $pairs {
+    lassign $pair first next bound_slack
+    set path [find_timing_paths -from $first -to $next -path_delay max]
+    set clock [get_property $path endpoint_clock]
+    puts [format "resolution_time %-48s %7.1f ps of the %s period %.1f ps, %.1f ps slack to the stage bound" \
+      [get_full_name $first] [get_property $path slack] [get_full_name $clock] [get_property $clock period] $bound_slack]
+  }
+}
+
 if {$failures} {
   puts "CLOCK REPORT FAIL $corner $stage: $failures figures over their limits"
   exit 1
