@@ -713,6 +713,8 @@ Every exception in the constraints is listed here with the reason it is true. Th
      - Every crossing is the FIFO's Gray pointers, the reset-done and flush flags (each through a two-flop synchronizer), or FIFO words read only after their pointer has been synchronized. The bound keeps the skew between the bits of a Gray pointer and the settling of a word below one core_clk period.
    * - ``set_max_delay`` 900 ps from ``core_rst_n`` and ``rx_rst_n``, hold removed
      - Both resets assert asynchronously and are released through their own synchronizers, so only the path to the synchronizer and the assertion path need a bound.
+   * - ``set_max_delay`` 200 ps from the first to the second stage of each synchronizer
+     - A metastable first stage resolves in what this path leaves of the clock period. The bound holds the path to clock-to-output, setup time, uncertainty, clock skew and a short wire, so that placement and repair cannot spend the resolution time of section "Synchronizer MTBF". It is tighter than the period check that it replaces.
    * - case analysis on ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` in func, on ``test_mode`` and ``scan_en`` in shift
      - The modes are defined by these pins, which are static in each mode.
 
@@ -773,24 +775,28 @@ A sample is presented within 8 cycles and written within 12, with 0.75 cycle to 
 Synchronizer MTBF
 ~~~~~~~~~~~~~~~~~
 
-The chapter "Latches, flip-flops and timing", section "Metastability and the synchroniser", gives the mean time between failures of a two-flip-flop synchronizer as MTBF = exp(t_r / τ) / (T_0 f_clk f_data), with the resolution time t_r = T_clk - t_clk-q - t_setup when no logic sits between the flip-flops. The chapter's figures are used for τ (100 ps), t_clk-q (60 ps) and t_setup (40 ps). T_0 is not given there and is assumed to be 40 ps.
+The chapter "Latches, flip-flops and timing", section "Metastability and the synchroniser", gives the mean time between failures of a two-flip-flop synchronizer as MTBF = exp(t_r / τ) / (T_0 f_clk f_data), where the resolution time t_r is what the path from the first flip-flop to the second leaves of the clock period. No cell sits between the two stages of any synchronizer, and the constraints bound that path to 200 ps. At SS the bound covers the first stage's clock-to-output into the second stage and a scan input, the second stage's setup time, the setup uncertainty and the skew between two leaves of the clock tree (181 ps together), and leaves 19 ps for the routed wire, so t_r is at least 704 ps at core_clk and 1,834 ps at rx_fclk. The run record gives the slack of each such path against its clock period at SS as the measured resolution time.
+
+The ASAP7 libraries do not state τ, so τ is an assumption. The table gives the MTBF at the chapter's τ of 100 ps and the τ that an MTBF of 1,000 years needs. T_0 is assumed to be 40 ps, since the chapter gives none.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 14 14 24
+   :widths: 30 14 14 10 16 16
 
    * - Synchronizer
      - f_clk
      - f_data
      - t_r
      - MTBF at τ = 100 ps
+     - τ for 1,000 years
    * - write pointer into core_clk
      - 1,105.92 MHz
      - 30.72 MHz
-     - 804 ps
-     - 2.3 ms
+     - 704 ps
+     - 0.84 ms
+     - 18.4 ps
 
-The reset-done flag and the flush state change only at resets, and their synchronizers add nothing significant. With the chapter's τ the write pointer synchronizer would fail every few milliseconds, and a third flip-flop would break the latency bound. An MTBF of 1,000 years needs τ of at most 21 ps at SS for the synchronizer flip-flops. The ASAP7 libraries do not state τ, and this figure rests on an assumption and is not checked by any run.
+A third flip-flop would break the latency bound, so the MTBF of the write pointer synchronizer rests on τ of the synchronizer flip-flops at SS, which no run checks. The reset-done flag, the flush state and the reset synchronizers change only at resets and add nothing significant.
 
 RX capture
 ~~~~~~~~~~
