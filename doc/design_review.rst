@@ -227,7 +227,7 @@ The tail test of the prefix trackers (Interface, "Prefix trackers") changed the 
 Mutants that no port shows
 --------------------------
 
-The mutant check of the sign-off command left one mutant for which no test at the ports can be written from the Interface and the reference model. It stays in the draw.
+The mutant check of the sign-off command left three mutants for which no test at the ports can be written from the Interface and the reference model. They stay in the draw.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +237,7 @@ The mutant check of the sign-off command left one mutant for which no test at th
      - Why no port shows it
    * - ``complex_multiplier``, bit 0 of the constant operand inverted in the sum ``first ^ second`` of ``level_six``, in the real part of the W2048 rotator (stage 9)
      - Bit 0 of the carry operand at that level is always 0, so the change adds or removes one unit of 2^-15 of a product's LSB before the rounding at bit 15. The rounded product moves by one LSB only when bits 14:0 of the sum are 0x7FFF or 0x8000, about one product in 16,000 of the LTE windows, and the following stage halves it with rounding. At the ports a count changes only when the energy of an RB, summed over the AxCs, lies within a few such LSB steps of its threshold. The reference model transforms in floating point and masks every counter within 15% of a threshold, so it cannot predict that count. A port test would need a bit-exact model of the engine and a stimulus found by search to put one RB's energy on its threshold.
+   * - ``rb_engine`` of LTE, bit 3 of ``last_slot`` held at 1
+     - ``last_slot`` only feeds the decision requested when a symbol of another slot opens. A locked tracker requests a window for every symbol, so a slot's last symbol closes and decides it before any symbol of the next slot opens, and every way of losing the windows of a slot's end (RUN or AXC_ENABLE cleared, a link loss, a timeline restart, the trackers unlocking) unlocks the trackers, so the slot is decided when the windows stop, well before a tracker can lock again. The request then finds no slot record of its number and does nothing, with or without the mutant. Before the decision when windows stop, ``open_slot`` caught it.
+   * - ``sync_2ff`` of the flush state, the second stage's complement held at 0 where it feeds the pointer clear
+     - Synthesis reads the write enable's ``!flush_rx`` straight from the second stage and keeps the inverter only for the pointer clear, which then needs six rx_fclk edges in reset and no longer the flush seen. With both clocks running, the read side is in flush within four core_clk cycles of the reset's assertion, long before the sixth rx_fclk edge, so a clear without the flush seen still reaches a read side that flushes and delivers nothing. Only a core_clk stopped through an rx reset would tell them apart, and the Interface does not allow core_clk to stop in functional mode.

@@ -79,7 +79,7 @@ Other targets: `make bench` runs every bench case on the RTL with Verilator, `ma
 
 ## Status
 
-The RTL is frozen at commit be7acbd, the last change to `rtl/`. Against the freeze of release 1.1 (028a055) it changes only the prefix trackers: while it acquires, a tracker takes a measurement only when the metric L samples after the peak is at most half the peak's metric, and it locks at the fifth agreeing measurement (doc/interface.rst "Prefix trackers", doc/tracker_lock.rst). Synthesis gives 83,814 cells against 82,742 for 028a055 (Yosys's count; 1,072 more, 16 of them flip-flops, an agreement-count bit and the tail flag in each of the eight trackers, the rest the tail compare's operand selection and the position compares). The thirteen bench cases pass on it with `make bench`; doc/verification.rst describes them. With the function groups of the sign-off command at 20a8837, coverage reached 98.6% of lines and 97.0% of branches and the mutant check caught 29 of 30 and 19 of 20 in control logic, and the one control survivor then got a better test (bench `unlocked`). A later change to the RTL needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 4d05f83, the last change to `rtl/`. Against the freeze of release 1.2 (be7acbd) it mends four faults and one timing premise. A link loss now marks every window inside the scheduler and the transform and empties the request queue, where a two-bit count of losses had let a window through after four losses, and a request presented in the cycle after the loss is dropped, since its sample was written before it. A technology's collected slot is also decided when its windows stop (RUN or every AXC_ENABLE bit cleared, or a link loss), so that its counts no longer wait for analysis to restart. The crossing keeps its write pointer in one Gray register and the rx side stays in reset for eight rx_fclk edges, so the pointer is consistent from any power-up state and cleared even when `rx_fclk` starts after the resets. The synchronizers have no reset and their second stage holds the complement, so nothing sits between the two flip-flops, and the constraints bound the path between them (doc/interface.rst, doc/specification.rst). Synthesis gives 83,420 cells against 83,814 for be7acbd (Yosys's count). The seventeen bench cases pass on it with `make bench` and every unit test with `make unit`; doc/verification.rst describes them. A later change to the RTL needs a reason from a report, a review or a failing test.
 
 The outline is fixed with the freeze. It was derived from 53% utilization of the synthesized area (11,129 um2 of cells and 34,596 um2 of macros):
 
