@@ -829,49 +829,49 @@ The constraints define no capture mode. The chains and their lengths are traced 
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 901
+     - 899
      - 5
      - 0
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 2099
+     - 2095
      - 0
      - 0
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 2099
+     - 2095
      - 0
      - 0
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 2099
+     - 2095
      - 0
      - 0
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 2099
+     - 2095
      - 0
      - 0
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 2099
+     - 2095
      - 0
      - 0
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 2099
+     - 2095
      - 0
      - 0
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 2100
+     - 2096
      - 0
      - 0
 

@@ -324,7 +324,7 @@ The check of runs of losses fails from the fourth loss on when the window being 
 Mutants
 ~~~~~~~
 
-The last mutant check of the sign-off command is that of run11 (``make signoff`` at 540470a, the run record "Sign-off of run11"). It ran on the frozen RTL with the testbench as it stood before the core reset at the end of ``core_reset`` was added.
+The last mutant check of the sign-off command is that of run15 (``make signoff`` on the RTL frozen at 4d05f83, the run record "Sign-off of run15"), with the seventeen bench cases.
 
 .. list-table::
    :header-rows: 1
@@ -336,19 +336,19 @@ The last mutant check of the sign-off command is that of run11 (``make signoff``
      - Survivors
      - Bar
    * - all modules
-     - 29 of 30 (96.7%)
-     - 1 set aside by rule and redrawn (a twiddle table's chip enable held at 1)
-     - 1
+     - 27 of 30 (90.0%)
+     - set aside by rule and redrawn where they change only a RAM's idle pins, unused reads, word order or scan mode
+     - 3
      - 85%
    * - control logic
      - 20 of 20 (100%)
-     - 1 proved equivalent
+     - none
      - 0
      - 70%
 
-The survivor is the ``complex_multiplier`` mutant in which bit 0 of the constant operand of ``first ^ second`` in ``level_six`` of the W2048 rotator is inverted. No port shows it (the document Design review, section "Mutants that no port shows").
+The survivors are the ``complex_multiplier`` mutant in which bit 0 of the constant operand of ``first ^ second`` in ``level_six`` of the W2048 rotator is inverted, bit 3 of ``last_slot`` held at 1 in the LTE ``rb_engine``, and the inverter after the flush synchronizer's second stage held at 1 where it feeds the pointer clear. No input that the Interface allows shows any of them at the ports (the document Design review, section "Mutants that no port shows"). The ``last_slot`` mutant was caught by ``open_slot`` until slots were also decided when windows stop, which leaves the request of a new slot with nothing to decide. The same three survived the function groups of the sign-off command at 451d95d.
 
-Earlier runs left the mutants below alive, and a case or the design was changed for each. In run11 each was caught by the case given.
+Earlier runs left the mutants below alive, and a case or the design was changed for each. In run11 each was caught by the case given; the ``last_slot`` mutant survives again since run15, as above.
 
 .. list-table::
    :header-rows: 1

@@ -52,3 +52,4 @@ release-1.1,be3b695,"signoff run --release -j 14 on run13's build: SIGNOFF PASS,
 flow-repeat,bbd1cef,"tree stage three times from run13's 3_place, then shift hold, global route, flavour swaps and func hold ECO twice each: every database the same in each build (4_cts differed in five builds before, in three ways, at optimize_mirroring)","104,700 (5_1_grt)","15,645 cells + 34,596 macros",-1.8 (5_1_grt),-5.4,+7.1,0,,flow_repeat.rst
 run14,a361af9,"clean checkout, make signoff SIGNOFF_ARGS=--record, 3 h 28 min: SIGNOFF FAIL on crossings alone (the crossing entry named run13's last register of the rx_fclk scan chain), 27 passed, every own check passes; core_clk skew 72.2 ps SS, 73.3 ps FF; a second clean build the same through detailed routing","105,166","15,348 cells + 34,596 macros",+3.2 (tracker adder),0,+5.8 (shift FF),0,0,signoff_run14.rst
 release-1.2,1cb0299,"signoff run --release -j 14 on run14's build: SIGNOFF PASS, 29 passed, 5 not applicable","105,166","15,348 cells + 34,596 macros",+3.2 (tracker adder),0,+5.8 (shift FF),0,0,release_1.2.rst
+run15,f1d9514,"clean checkout through make gds, then make signoff SIGNOFF_ARGS=--record at 53f522e (no layout input changed): SIGNOFF FAIL on rtl alone, which passes alone on the same build (--only rtl); own checks fail on the synchronizer structure (hold buffers at 4 of 8 first stages) and core_clk insertion 355.0 ps at SS; skew 73.1 / 73.9 ps","105,877","15,386 cells + 34,596 macros",+4.3 (FFT rotator),0,+6.0 (FF),0,0,signoff_run15.rst

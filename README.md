@@ -2,39 +2,42 @@
 
 TARWEED-DSS is one slice of a fronthaul test instrument ASIC: an LTE/NR dynamic spectrum sharing analyzer for one 4T4R radio under test. Four antenna-carrier streams of 16-bit IQ at 30.72 Msps arrive from the die-to-die PHY on a forwarded-clock DDR link. The slice tracks the LTE and NR symbol timing of each stream from its cyclic prefixes, transforms every LTE and NR symbol in one shared 2,048/1,024-point FFT, classifies every resource block of every symbol by its energy and its reference-signal correlation, and sends occupancy counts on two DDR transmit lanes. It is one flat level, `dss_slice`, in ASAP7 at 1,105.92 MHz with 19 SRAM macros, on an L-shaped outline around the PHY's notch.
 
-![routed layout](runs/images/routed_run14.png)
+![routed layout](runs/images/routed_run15.png)
 
-**Run14** implements the RTL frozen at be7acbd, whose prefix trackers no longer lock on a technology that is absent in the lock study's tuning and unseen held-out draws (doc/tracker_lock.rst). It goes from a clean checkout of a361af9 through `make signoff SIGNOFF_ARGS=--record` in 3 h 28 min, and a second clean build of that commit gives the same database at every stage through detailed routing (runs/flow_repeat.rst). Every check of the sign-off command passed except `crossings`, whose list still named run13's last register of the receive scan chain. The entry was corrected in 8b20c83 and `signoff run --only crossings` on run14's build passes (runs/signoff_run14.rst). Every one of the project's own checks passed in that run (views, four-state reset check with rx_fclk running, floorplan, scan shift, clock and per-lane skew report). The table gives each target of the specification against the figures of run14.
+**Run15** implements the RTL frozen at 4d05f83: a link loss discards every window requested before it for any number of losses, a slot is also decided when the windows of its technology stop, the crossing's write pointer is consistent from any power-up state, and the synchronizers have nothing between their stages in the RTL, with the path between them bounded in the constraints. It goes from a clean checkout of f1d9514 through `make gds` and then `make signoff SIGNOFF_ARGS=--record` at 53f522e, which changes no input of the layout (runs/signoff_run15.rst). The sign-off command passed every check except `rtl`, which passed when run alone on the same build. Two of the project's own checks fail on the final database: the flow's hold repair put a buffer between the stages of both reset synchronizers and on a branch of two other first stages, and core_clk's insertion at SS is 355.0 ps against 350 ps. Both stand in `signoff/pending`. The four-state reset check passes from every power-up order, the stopped rx_fclk included. The table gives each target of the specification against the figures of run15.
 
-**Release 1.2** (commit 24f00bc) is signed off: `signoff run signoff/dss_slice.toml --release` on run14's build, from a clone of 1cb0299 (a361af9 with the corrected crossing entry and run14's figures), ends in **SIGNOFF PASS** (29 checks passed, 5 not applicable; runs/release_1.2.rst). `signoff/pending` holds one project-own row, the lock study's remaining false lock.
+**Release 1.3**: `signoff run signoff/dss_slice.toml --release` on run15's build runs from a clone of 1fdf157, which carries run15's figures; its record is runs/release_1.3.rst. Release 1.3 is a new layout, so no ECO of release 1.2's database was made.
+
+**Release 1.2** (commit 24f00bc, runs/release_1.2.rst) was signed off on run14 with the RTL frozen at be7acbd.
 
 **Release 1.1** (commit d09b7a5, runs/release_1.1.rst) was signed off on run13 with the RTL frozen at 028a055, and **release 1.0** (commit 0206ed2, runs/release_1.0.rst) on run11.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, TT and FF, 5% OCV, 30 ps uncertainty | slack >= 0 at 904.2 ps | met in func: +3.2 ps at SS (a tracker's adder), +12.7 ps at TT, +14.2 ps at FF; shift met by more than 1.2 ns | run14 |
-| hold at SS, TT and FF | slack >= 0 | met: func +8.1 / +20.1 / +7.4 ps, shift +26.6 / +15.6 / +5.8 ps at SS / TT / FF | run14 |
-| TX lanes against tx_fclk at the pins | within 50 ps | tx_fclk 11.8 ps after both lanes at SS, 3.6 and 3.7 ps at FF | run14 (runs/lane_skew.rst) |
-| RX lanes, data delay to capture minus capture clock | within 50 ps | 12.9 ps at SS and 11.2 ps at FF, worst lane | run14 (runs/lane_skew.rst) |
-| core_clk insertion and skew, SRAM clock pins included | 350 ps, 80 ps | 337.9 ps and 72.2 ps at SS; 250.4 ps and 73.3 ps at FF | run14 |
-| rx_fclk insertion and skew, whole domain | 350 ps, 80 ps | 264.1 ps and 58.6 ps at SS; 185.3 ps and 43.5 ps at FF | run14 |
-| rx_fclk at the capture flip-flops | 350 ps, 80 ps | 61.8 ps and 1.1 ps at SS; 36.0 ps and 1.2 ps at FF | run14 |
-| tx_fclk insertion | 420 ps | 262.9 ps at SS, 147.5 ps at FF | run14 |
-| clock-pin slew at TT (sign-off) | 60 ps | 49.3 ps (clocks passes) | run14 |
-| slew at every pin (sign-off) | 320 ps | no pin over in either mode at any corner (electrical passes) | run14 |
-| routing | no overflow, no violation | global route overflow 0; detailed route 0 violations, and 0 after the ECO's incremental routing | run14 |
-| DRC and LVS | no marker beyond a stock block's; every pin on its net | DRC and LVS pass (no device extraction in the kit) | run14 |
-| equivalence, structure, crossings, size | pass | pass; crossings passes with the corrected entry (8b20c83) | run14 |
-| static IR drop per rail, 3 mW a macro | 3% | 2.38% on VDD, 2.61% on VSS (estimate, since the SRAM power is Liberty's only) | run14 |
+| setup at SS, TT and FF, 5% OCV, 30 ps uncertainty | slack >= 0 at 904.2 ps | met in func: +4.3 ps at SS (an FFT rotator's multiplier), +12.4 ps at TT, +14.0 ps at FF; shift met by more than 1.2 ns | run15 |
+| hold at SS, TT and FF | slack >= 0 | met: func +7.6 / +16.0 / +6.0 ps, shift +27.9 / +16.0 / +6.0 ps at SS / TT / FF | run15 |
+| TX lanes against tx_fclk at the pins | within 50 ps | tx_fclk 12.4 ps after the later lane at SS, 3.9 ps at FF | run15 (clock report) |
+| RX lanes, data delay to capture minus capture clock | within 50 ps | 14.1 ps at SS and 11.8 ps at FF, worst lane | run15 (clock report) |
+| core_clk insertion and skew, SRAM clock pins included | 350 ps, 80 ps | 355.0 ps (miss, in `signoff/pending`) and 73.1 ps at SS; 261.5 ps and 73.9 ps at FF | run15 |
+| rx_fclk insertion and skew, whole domain | 350 ps, 80 ps | 262.7 ps and 52.2 ps at SS; 194.6 ps and 44.0 ps at FF | run15 |
+| rx_fclk at the capture flip-flops | 350 ps, 80 ps | 62.4 ps and 1.0 ps at SS; 36.1 ps and 1.0 ps at FF | run15 |
+| tx_fclk insertion | 420 ps | 262.7 ps at SS, 147.3 ps at FF | run15 |
+| clock-pin slew at TT (sign-off) | 60 ps | 40.1 ps (clocks passes) | run15 |
+| slew at every pin (sign-off) | 320 ps | no pin over in either mode at any corner (electrical passes) | run15 |
+| routing | no overflow, no violation | global route overflow 0; detailed route 0 violations, and 0 after the ECO's incremental routing | run15 |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | DRC and LVS pass (no device extraction in the kit) | run15 |
+| equivalence, structure, crossings, size | pass | pass; `rtl` failed in the whole run and passed alone on the same build | run15 |
+| static IR drop per rail, 3 mW a macro | 3% | 2.38% on VDD, 2.61% on VSS (estimate, since the SRAM power is Liberty's only) | run15 |
 | latency from a sample's last lane bit to its buffer write | 12 core_clk cycles | presented within 8 cycles on every subframe marker (bench timestamp check), written within 4 more (RTL assertion) | bench, all runs |
 | tracker of an absent technology never locks (lock study) | 0 draws | 0 of 120 on the tuning and second held-out sets at 55.6 and 9.6 dB; 1 of 120 NR on LTE-only in the first held-out set at 9.6 dB (miss, in `signoff/pending`) | `python3 -m model.lock_study` at eb6aa51 |
-| throughput, symbols classified a millisecond, lowest AxC | at least 42 | 42 | run14 (bench `workload`) |
-| SLVT share | at most 25% of cells | 3.4% | run14 (scripts/check_floorplan.tcl) |
-| utilization | 53% at the start | 58.3% over the L final (fill left out) | run14 |
-| cells | about 50,000 (limit 100,000) | 83,795 synthesized by the sign-off command's count (83,814 by Yosys's; miss against the plan), 105,166 final | run14 |
-| bench, gate-level simulation, coverage (sign-off) | every run passes; 90% of lines and branches | pass, pass on both netlists, 98.57% of lines and 97.01% of branches | run14 |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor in the FFT rotator's constant) | run14 |
-| power on the workload | (reported) | 158.0 mW (estimate) | run14 |
+| throughput, symbols classified a millisecond, lowest AxC | at least 42 | 42 | run15 (bench `workload`) |
+| SLVT share | at most 25% of cells | 4.6% | run15 (scripts/check_floorplan.tcl) |
+| utilization | 53% at the start | 58.4% over the L final (fill left out) | run15 |
+| cells | about 50,000 (limit 100,000) | 83,401 synthesized by the sign-off command's count (83,420 by Yosys's; miss against the plan), 105,877 final | run15 |
+| bench, gate-level simulation, coverage (sign-off) | every run passes; 90% of lines and branches | pass (17 runs), pass on both netlists, 98.2% of lines and 96.7% of branches | run15 |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 (survivors that no allowed input shows: the FFT rotator's constant, the LTE engine's `last_slot` bit 3, the flush synchronizer's inverter to the pointer clear) | run15 |
+| power on the workload | (reported) | 158.3 mW (estimate) | run15 |
+| synchronizer resolution time at SS, no cell between stages | (specification: bound 200 ps, 704 ps guaranteed) | 723.0 ps least at core_clk (state bit 0), 734.4 ps on the write pointer; hold buffers between the stages of both reset synchronizers (miss, in `signoff/pending`) | run15 |
 
 ## Documents
 
@@ -75,11 +78,11 @@ make test
 
 runs the lint, the reference model's self-test, the sign-off command's function checks (`lock`, `design`, `bench`, `coverage`, `mutants`) and, beside them, the flow from synthesis through placement with the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed database. CI runs `bash .ci/run`, which calls `make test`.
 
-Other targets: `make bench` runs every bench case on the RTL with Verilator, `make unit` the unit testbenches, `make cases` regenerates the test cases, `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco` (flavour swaps, core_clk skew swaps on the clock tree, delay cells ahead of the remaining hold endpoints with only their nets routed again, and swaps once more) and `gds` run the flow stages into `build/dss_slice/`, `make views` writes the hand-off views (LEF, Liberty at SS and FF, SDC by mode, netlist, SPEF, GDS) into `build/dss_slice/views/` and `make views-check` runs their three checks, and `make signoff` runs every stage, the sign-off command and the project's own checks: the four-state reset check (`scripts/xcheck.sh`), the scan shift through every chain (`scripts/scan_check.sh`), the clock and per-lane skew report at SS and FF (`scripts/clock_report.tcl`), and the floorplan, flavour-share and utilization check on the final database (`scripts/check_floorplan.tcl`). `make routed-image` draws the routing layers of the final GDS.
+Other targets: `make bench` runs every bench case on the RTL with Verilator, `make unit` the unit testbenches, `make cases` regenerates the test cases, `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco` (flavour swaps, core_clk skew swaps on the clock tree, delay cells ahead of the remaining hold endpoints with only their nets routed again, and swaps once more) and `gds` run the flow stages into `build/dss_slice/`, `make views` writes the hand-off views (LEF, Liberty at SS and FF, SDC by mode, netlist, SPEF, GDS) into `build/dss_slice/views/` and `make views-check` runs their three checks, and `make signoff` runs every stage, the sign-off command and the project's own checks: the four-state reset check (`scripts/xcheck.sh`), the scan shift through every chain (`scripts/scan_check.sh`), the synchronizer check on the synthesized and final netlists (`make sync-check`, `scripts/check_synchronizers.tcl`), the clock and per-lane skew report at SS and FF (`scripts/clock_report.tcl`), and the floorplan, flavour-share and utilization check on the final database (`scripts/check_floorplan.tcl`). `make routed-image` draws the routing layers of the final GDS.
 
 ## Status
 
-The RTL is frozen at commit 4d05f83, the last change to `rtl/`. Against the freeze of release 1.2 (be7acbd) it mends four faults and one timing premise. A link loss now marks every window inside the scheduler and the transform and empties the request queue, where a two-bit count of losses had let a window through after four losses, and a request presented in the cycle after the loss is dropped, since its sample was written before it. A technology's collected slot is also decided when its windows stop (RUN or every AXC_ENABLE bit cleared, or a link loss), so that its counts no longer wait for analysis to restart. The crossing keeps its write pointer in one Gray register and the rx side stays in reset for eight rx_fclk edges, so the pointer is consistent from any power-up state and cleared even when `rx_fclk` starts after the resets. The synchronizers have no reset and their second stage holds the complement, so nothing sits between the two flip-flops, and the constraints bound the path between them (doc/interface.rst, doc/specification.rst). Synthesis gives 83,420 cells against 83,814 for be7acbd (Yosys's count). The seventeen bench cases pass on it with `make bench` and every unit test with `make unit`; doc/verification.rst describes them. A later change to the RTL needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 4d05f83, the last change to `rtl/`. Against the freeze of release 1.2 (be7acbd) it mends four faults and one timing premise. A link loss now marks every window inside the scheduler and the transform and empties the request queue, where a two-bit count of losses had let a window through after four losses, and a request presented in the cycle after the loss is dropped, since its sample was written before it. A technology's collected slot is also decided when its windows stop (RUN or every AXC_ENABLE bit cleared, or a link loss), so that its counts no longer wait for analysis to restart. The crossing keeps its write pointer in one Gray register and the rx side stays in reset for eight rx_fclk edges, so the pointer is consistent from any power-up state and cleared even when `rx_fclk` starts after the resets. The synchronizers have no reset and their second stage holds the complement, so nothing sits between the two flip-flops, and the constraints bound the path between them (doc/interface.rst, doc/specification.rst). Synthesis gives 83,420 cells against 83,814 for be7acbd (Yosys's count). The seventeen bench cases pass on it in the sign-off command's bench check and every unit test with `make unit`; doc/verification.rst describes them. A later change to the RTL needs a reason from a report, a review or a failing test.
 
 The outline is fixed with the freeze. It was derived from 53% utilization of the synthesized area (11,129 um2 of cells and 34,596 um2 of macros):
 
@@ -98,10 +101,17 @@ Open, outside the sign-off command and the project's own checks:
 
 - The NR tracker locks on LTE-only traffic in 1 of 120 draws of the first held-out set at 9.6 dB, and `python3 -m model.lock_study` fails on it (0 of 120 on the tuning and second held-out sets at both SNRs; `signoff/pending` lists it). The tail test lengthens the worst lock time on equal-power traffic (70 NR symbols against 18 on the second held-out set) and a technology 3 dB below the other no longer locks in every draw (doc/tracker_lock.rst).
 - A timing step of about 25 to 30 samples can leave a locked tracker following the step for many measurements, with up to 14 windows outside their symbol, as the Interface now states. The rule of the locked tracker is unchanged.
-- The slice is 83,814 cells after synthesis against the plan's 50,000, mostly in the FFT multipliers and the trackers.
-- The bench runs take about 400 s together with `make bench`, above the 40 s that the sign-off command recommends. No case was shortened, since each is a stream from the reference model whose frames are all checked word by word (doc/verification.rst).
-- The synchronizer MTBF rests on an assumed resolution time constant, since the kit gives none (doc/specification.rst).
+- The slice is 83,420 cells after synthesis against the plan's 50,000, mostly in the FFT multipliers and the trackers.
+- The seventeen bench runs take about 265 s together in the sign-off command and about 9 minutes one after another with `make bench`, above the 40 s that the sign-off command recommends. No case was shortened, since each is a stream from the reference model whose frames are all checked word by word (doc/verification.rst).
+- The synchronizer MTBF is not shown to reach 1,000 years. The constraints give the write pointer synchronizer a resolution time of at least 704 ps, and run15 measured 734.4 ps, which at the cited chapter's τ of 100 ps gives an MTBF of 0.84 ms (1.1 ms at the measured time). 1,000 years needs τ of at most 18.4 ps at SS (19.2 ps at the measured time), which the kit does not state (doc/specification.rst).
+- run15's final netlist fails the project's synchronizer check: the hold repair of the tree and global-route stages put a BUFx2 between the two stages of both reset synchronizers and on a second branch of the flush and write-pointer bit 2 first stages. The flow does not hold these nets from repair. Holding them (`dont_touch` after the chains are stitched, with the hold ECO leaving their endpoints) was prepared but changes placement and was not laid out, so it is not in the tree. The SS clock report stops at that buffer, and its resolution times come from a separate session (runs/signoff_run15.rst).
+- core_clk's insertion at SS is 355.0 ps in run15 against 350 ps (skew 73.1 ps against 80). The tree stage left the latest register there, and the skew ECO does not move late sinks earlier.
+- In run15's whole sign-off run the `rtl` check failed with 2,212 registers unmatched and 201 differing, and alone on the same build it passed. The cause is not known.
+- Three mutants survive that no input allowed by the Interface shows (doc/design_review.rst, "Mutants that no port shows"): the FFT rotator's constant, bit 3 of the LTE engine's `last_slot`, which the decision when windows stop made redundant, and the flush synchronizer's inverter where synthesis kept it only for the pointer clear.
+- `request_loss` aims at the tracker's request cycle for the clock phases that were swept when it was made, not for every phase, and checks word 4 only. `stop_enable` has no window queued when the enables fall. The `windows_stopped` logic of `dss_slice` has no unit test, and the unit check of a request in the `link_drop` cycle passes even without the scheduler's `~link_drop` term, since the queue clear of the same cycle drops it too.
 - The placement stage also runs `optimize_mirroring` after its repair in one session; two clean builds gave the same placed database, but it was not moved to a session of its own.
+
+Closed since release 1.2: windows let through after four link losses in a row and by a loss in the cycle of a tracker's request (bench `link_losses` and `request_loss`, which fail on be7acbd); a slot left undecided when analysis stops (`stop_slot`, `stop_enable` and the regenerated `open_slot`); stale FIFO words when rx_fclk starts after the resets (the unit test `dss_slice_power_up_tb`, which fails 15 of 32 start states on be7acbd, and the four-state reset check's order `stopped`, which failed on be7acbd); a gate between the stages of every synchronizer in the synthesized netlist (the synchronizer check, which fails on be7acbd's netlist); the four-state check now judges every status output from each power-up order; and the rx_fclk scan chain now ends on a named register, so the crossing list no longer follows placement.
 
 Closed since release 1.1: the NR tracker's false locks on LTE-only traffic, 19 and 15 of 120 draws of the two held-out sets at 55.6 dB before the tail test and none after (one draw of the seen set at 9.6 dB remains, above); builds that did not repeat after the clock tree (runs/flow_repeat.rst); the bench's core-reset tail, which a constant stream no longer served; and a surviving mutant of the LTE engine's slot sweep, which the bench case `unlocked` catches again.
 
