@@ -6,7 +6,7 @@ TARWEED-DSS is one slice of a fronthaul test instrument ASIC: an LTE/NR dynamic 
 
 **Run15** implements the RTL frozen at 4d05f83: a link loss discards every window requested before it for any number of losses, a slot is also decided when the windows of its technology stop, the crossing's write pointer is consistent from any power-up state, and the synchronizers have nothing between their stages in the RTL, with the path between them bounded in the constraints. It goes from a clean checkout of f1d9514 through `make gds` and then `make signoff SIGNOFF_ARGS=--record` at 53f522e, which changes no input of the layout (runs/signoff_run15.rst). The sign-off command passed every check except `rtl`, which passed when run alone on the same build. Two of the project's own checks fail on the final database: the flow's hold repair put a buffer between the stages of both reset synchronizers and on a branch of two other first stages, and core_clk's insertion at SS is 355.0 ps against 350 ps. Both stand in `signoff/pending`. The four-state reset check passes from every power-up order, the stopped rx_fclk included. The table gives each target of the specification against the figures of run15.
 
-**Release 1.3** (the commit that added runs/release_1.3.rst): `signoff run signoff/dss_slice.toml --release` on run15's build, from a clone of 1fdf157 (run15's layout commit f1d9514 with tests, documents, the sign-off configuration and run15's figures), ends in **SIGNOFF PASS** (29 checks passed, 5 not applicable, record 17 of 17). `signoff/pending` holds three project-own rows: the lock study's remaining false lock and the two own-check misses above, so not every target that the project's own checks measure is met. Release 1.3 is a new layout, so no ECO of release 1.2's database was made.
+**Release 1.3** (commit c3256e1): `signoff run signoff/dss_slice.toml --release` on run15's build, from a clone of 1fdf157 (run15's layout commit f1d9514 with tests, documents, the sign-off configuration and run15's figures), ends in **SIGNOFF PASS** (29 checks passed, 5 not applicable, record 17 of 17). `signoff/pending` holds three project-own rows: the lock study's remaining false lock and the two own-check misses above, so not every target that the project's own checks measure is met. Release 1.3 is a new layout, so no ECO of release 1.2's database was made.
 
 **Release 1.2** (commit 24f00bc, runs/release_1.2.rst) was signed off on run14 with the RTL frozen at be7acbd.
 
