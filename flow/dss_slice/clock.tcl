@@ -453,6 +453,51 @@ clock_tree_synthesis -clk_nets [lmap net $::clock_root_nets {$net getName}] -buf
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
   -repair_clock_nets -apply_ndr none {*}$clock_tree_options
 
+# back-to-back buffers in the core_clk trees
+# the tree builder puts its root buffer beside the first buffer of its tree, and the wire repair puts a buffer
+# beside the one that it splits; each such pair is one stage too many on every path below it (run15: the latest
+# register at 355 ps at SS, 5 ps over the insertion limit, passed two such pairs). A buffer whose input net is
+# driven by a tree buffer within the distance below and loads nothing else is removed, and its loads move to
+# that driver; on run15's tree this took the latest register's estimate from 400 to 379 ps
+set collapse {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+  if {![string match *core_clk_* [$input getName]]} continue
+  set loads [lmap term [$input getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set term
+  }]
+  if {[llength $loads] != 1 || [llength [$input getBTerms]]} continue
+  set driver [$input getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver [$driver getInst]
+  if {![string match BUF* [[$driver getMaster] getName]] || [string match core_clk_* [$driver getName]]} continue
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  if {$distance <= $clock_pair_distance} {
+    lappend collapse $inst $distance
+  }
+}
+foreach {inst distance} $collapse {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set driver [[$input getFirstOutput] getInst]
+  foreach term [$output getITerms] {
+    if {[$term getInst] ne $inst} {
+      $term disconnect
+      $term connect $input
+    }
+  }
+  puts [format "clock buffer %s removed, %.1f um from its driver %s" [$inst getName] $distance [$driver getName]]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "back-to-back clock buffers removed: [expr {[llength $collapse] / 2}]"
+
 # sram clock pins onto the nearest leaf of their own branch
 # each pin gets a buffer of its own, because the sram clock pins load a leaf far more than its flops
 proc branch_leaves {net} {

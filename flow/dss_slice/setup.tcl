@@ -131,6 +131,8 @@ set clock_slew_split_ps 58
 set clock_cluster_size 30
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
+# back-to-back tree buffers closer than this lose the second one (flow/dss_slice/clock.tcl)
+set clock_pair_distance 15
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set tx_launch_pattern {u_tx_framer.launch_*}
 set rx_capture_pattern {u_lane_rx.u_capture.*_bit*}

@@ -117,6 +117,12 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   set added 0
   dict for {name pins} [hold_endpoints $eco_hold_margin_ps] {
     lassign $pins pin load_pin
+    # a delay cell ahead of a synchronizer stage would spend its resolution time, and its net is held
+    if {![$load_pin is_top_level_port] && [[[sta::sta_to_db_pin $load_pin] getNet] isDoNotTouch]} {
+      puts [format "eco hold %s round %d: %s left, its net joins synchronizer stages" $mode $round $name]
+      incr skipped
+      continue
+    }
     set setup_slack [get_property $pin slack_max]
     if {$setup_slack eq "" || $setup_slack < $eco_hold_setup_reserve_ps + $eco_hold_cell_delay_ps} {
       puts [format "eco hold %s round %d: %s left, setup slack %s ps" $mode $round $name $setup_slack]
@@ -145,7 +151,7 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     [worst max] [worst min]]
   if {!$added} break
 }
-puts "eco hold $mode: $inserted delay cells, $skipped endpoint rounds left for want of setup slack"
+puts "eco hold $mode: $inserted delay cells, $skipped endpoint rounds left for want of setup slack or on held nets"
 
 # only new and resized cells move into legal sites, and their nets are routed again in the next stage
 set changed [open $build_dir/${target_stage}_changed.txt w]

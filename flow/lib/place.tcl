@@ -11,6 +11,19 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 puts "global placement: [expr {[clock seconds] - $started}] s"
 
 stitch_scan_chains
+
+# synchronizer stages
+# a buffer or delay cell between the first and second stage would spend the time that a metastable first stage
+# has to resolve, so no repair may touch the net that joins them; the chains are stitched first, since a held net
+# takes no new pin
+set first_stages [get_cells $synchronizer_first_stage]
+if {![llength $first_stages]} {
+  error "no synchronizer stage matches $synchronizer_first_stage"
+}
+foreach stage $first_stages {
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $stage -filter "direction == output"]]
+}
+puts "synchronizer stages: [llength $first_stages] nets from a first to a second stage held"
 save_stage 3_1_global_place
 estimate_parasitics -placement
 
