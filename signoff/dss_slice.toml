@@ -1,6 +1,9 @@
 include = "signoff/dss_slice.limits.toml"
 design = "design.json"
-patience = 4
+# every tool's time-out, times this: in run15's whole run, with the other checks and the project's own beside it,
+# the rtl check took 6,736 s, matched 2,212 fewer registers and gave its proof a conflict limit of 100 instead
+# of 3,000, and failed; alone on the same build it passed in 521 s, and in the release run in 4,300 s
+patience = 8
 
 [files]
 synth = "build/dss_slice/1_synth.v"
