@@ -775,7 +775,7 @@ A sample is presented within 8 cycles and written within 12, with 0.75 cycle to 
 Synchronizer MTBF
 ~~~~~~~~~~~~~~~~~
 
-The chapter "Latches, flip-flops and timing", section "Metastability and the synchroniser", gives the mean time between failures of a two-flip-flop synchronizer as MTBF = exp(t_r / τ) / (T_0 f_clk f_data), where the resolution time t_r is what the path from the first flip-flop to the second leaves of the clock period. No cell sits between the two stages of any synchronizer, and the constraints bound that path to 200 ps. At SS the bound covers the first stage's clock-to-output into the second stage and a scan input, the second stage's setup time, the setup uncertainty and the skew between two leaves of the clock tree (181 ps together), and leaves 19 ps for the routed wire, so t_r is at least 704 ps at core_clk and 1,834 ps at rx_fclk. The run record gives the slack of each such path against its clock period at SS as the measured resolution time.
+The chapter "Latches, flip-flops and timing", section "Metastability and the synchroniser", gives the mean time between failures of a two-flip-flop synchronizer as MTBF = exp(t_r / τ) / (T_0 f_clk f_data), where the resolution time t_r is what the path from the first flip-flop to the second leaves of the clock period. No cell sits between the two stages of any synchronizer: the RTL has none, and the flow holds the net from each first stage from every repair once the scan chains are stitched. The constraints bound that path to 200 ps. At SS the bound covers the first stage's clock-to-output into the second stage and a scan input, the second stage's setup time, the setup uncertainty and the skew between two leaves of the clock tree (181 ps together), and leaves 19 ps for the routed wire, so t_r is at least 704 ps at core_clk and 1,834 ps at rx_fclk. The run record gives the slack of each such path against its clock period at SS as the measured resolution time.
 
 The ASAP7 libraries do not state τ, so τ is an assumption. The table gives the MTBF at the chapter's τ of 100 ps and the τ that an MTBF of 1,000 years needs. T_0 is assumed to be 40 ps, since the chapter gives none.
 
