@@ -302,7 +302,7 @@ A run fails when any of the three sticky flags, ``status_running`` or a lock fla
 Unit tests of the link-loss discard and the stop decision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four unit tests check at the ports of their units that a link loss discards every window requested before it, for any number of losses, and that a slot is decided when the windows of its technology stop.
+Five unit tests check that a link loss discards every window requested before it, for any number of losses, and that a slot is decided when the windows of its technology stop. The first four drive their units at the ports, and ``dss_slice_stop_tb`` forces the inputs of the slice's stop register.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +318,8 @@ Four unit tests check at the ports of their units that a link loss discards ever
      - A loss clears ``live`` in every window that has entered the engine, four of them at once in one case, from the loss on, and in none that enters later. Losses fall as a window enters and in each of the four cycles before the first output of the window ahead, in its cycle and in the next.
    * - ``rb_classifier_tb``
      - Windows with ``live`` at 0 are not classified and a loss discards the open symbols. A slot held with no open symbol is not decided while ``windows_stopped`` of its technology is 0 and is decided within 600 cycles of its rise, for each technology alone. With a symbol open and an earlier one of its slot closed, the slot is decided only after the deadline closes the open symbol. After a loss has discarded the open symbol, the symbols that had closed are decided when windows stop. The occupancy counts of every decision are compared with the testbench's model.
+   * - ``dss_slice_stop_tb``
+     - ``windows_stopped`` of a technology is 1 after a core_clk edge exactly when, before that edge, none of its four trackers was locked or requesting a window and neither ``sched_busy`` nor ``fft_busy`` was 1, and it keeps its value until the edge. ``tracker_locked``, ``win_req``, ``sched_busy`` and ``fft_busy`` are forced inside the slice after a core reset, one vector a cycle: each input alone, every combination of one technology's flags and both busy flags with the other technology's flags at random, every combination of the other technology's flags with its own inputs at 0, and 20,000 random vectors. Both bits are compared with a model in every cycle, and both are 1 in the idle slice after the reset, before anything is forced. The test fails on edited copies of ``dss_slice`` without ``!fft_busy``, without ``!sched_busy``, with the locked flags of the other technology, with the request flags of the other technology, and with the register made a continuous assignment.
 
 The check of runs of losses fails from the fourth loss on when the window being read is marked by a two-bit count of losses instead of ``link_drop``, and each other check fails when the discard, the marking or the stop decision that it covers is removed from its unit.
 
