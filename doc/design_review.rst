@@ -137,7 +137,7 @@ Second reading
      - minor
      - The specification decides a slot when a symbol of a later slot opens. The RTL decides it when a symbol of any other slot opens, which also covers a marker that restarts at a lower subframe number.
      - The RTL rule is kept and specified: a slot is decided when its last symbol closes or when a symbol of any other slot of that technology opens, and also when the windows of that technology stop (Interface, "Transform and classification"). Which slot is later cannot be told from the tag, because subframe numbers wrap from 9 to 0 and a marker can restart the timeline at any number. The Interface also gives the outcome after a link loss, for a symbol that closes twice and for a slot already decided, and the reference model follows it.
-     - bench ``open_slot``, ``stop_slot`` and ``stop_enable`` (the open slot is decided when the windows stop); unit test of ``rb_classifier`` (a restart at a lower subframe number decides the slot of each technology at its first window, a restart at the same number after the decision starts a new one, a late window closes a symbol twice); no bench case with a restart at a lower subframe number (the bench holds its limit of twelve runs)
+     - bench ``open_slot``, ``stop_slot`` and ``stop_enable`` (the open slot is decided when the windows stop); unit test of ``dss_slice`` (the stop register follows the trackers and both FFT busy flags of its own technology alone) and of ``rb_classifier`` (a restart at a lower subframe number decides the slot of each technology at its first window, a restart at the same number after the decision starts a new one, a late window closes a symbol twice); no bench case with a restart at a lower subframe number (the bench holds its limit of twelve runs)
 
 Tracker review
 --------------
