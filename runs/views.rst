@@ -444,3 +444,25 @@ Views of run14
 (the tx arc lines at SS; the lane lines at SS, then at FF; flat, model, difference in ps)
 
 The model's transmit window lies within 1.17 ps of the flat netlist's at SS and 0.28 ps at FF. The largest other difference is the late clock-to-output delay of ``status_packet_error``, 539.53 ps flat and 537.61 ps in the model at SS (1.92 ps), and 1.63 ps at FF.
+
+Views of run16
+--------------
+
+``make signoff`` of run16 (a clean checkout of commit ba57c3e, runs/signoff_run16.rst) built the views of its final database and ran their checks, 4 threads, beside the sign-off command.
+
+.. code-block:: text
+
+   views: build/dss_slice/views/dss_slice.lef, 83 pins, obstructions on M1 M2 M3 M4 M5 M6 M7 M8 M9
+   views: tx arcs from tx_launch_clock at tx_clock_leaf_tap/Y, 108.80 ps late
+   views: tx arcs from tx_launch_clock at tx_clock_leaf_tap/Y, 101.99 ps early
+   tx_data[0]                 lane_minus_clock tx_fclk  max      -1.91     -3.35   -1.44  pass
+   tx_data[1]                 lane_minus_clock tx_fclk  max      -1.21     -2.65   -1.44  pass
+   tx_data[0]                 lane_minus_clock tx_fclk  max      -0.36     -0.63   -0.27  pass
+   tx_data[1]                 lane_minus_clock tx_fclk  max      -0.05     -0.32   -0.27  pass
+   LEF CHECK PASS
+   LIBERTY CHECK PASS: every figure within 2.0 ps or 2.0%
+   SDC CHECK PASS: PASS func, PASS shift
+
+(the tx arc lines at SS; the lane lines at SS, then at FF; flat, model, difference in ps)
+
+The model's transmit window lies within 1.44 ps of the flat netlist's at SS and 0.28 ps at FF. The largest other difference is the late clock-to-output delay of ``status_link_up``, 554.63 ps flat and 552.33 ps in the model at SS (2.30 ps, within the check's 2.0% of the delay) and 1.68 ps at FF. The largest early one is 1.59 ps (``scan_out[0]`` from rx_fclk, SS).
