@@ -2,11 +2,13 @@
 
 TARWEED-DSS is one slice of a fronthaul test instrument ASIC: an LTE/NR dynamic spectrum sharing analyzer for one 4T4R radio under test. Four antenna-carrier streams of 16-bit IQ at 30.72 Msps arrive from the die-to-die PHY on a forwarded-clock DDR link. The slice tracks the LTE and NR symbol timing of each stream from its cyclic prefixes, transforms every LTE and NR symbol in one shared 2,048/1,024-point FFT, classifies every resource block of every symbol by its energy and its reference-signal correlation, and sends occupancy counts on two DDR transmit lanes. It is one flat level, `dss_slice`, in ASAP7 at 1,105.92 MHz with 19 SRAM macros, on an L-shaped outline around the PHY's notch.
 
-![routed layout](runs/images/routed_run15.png)
+![routed layout](runs/images/routed_run16.png)
 
-**Run15** implements the RTL frozen at 4d05f83: a link loss discards every window requested before it for any number of losses, a slot is also decided when the windows of its technology stop, the crossing's write pointer is consistent from any power-up state, and the synchronizers have nothing between their stages in the RTL, with the path between them bounded in the constraints. It goes from a clean checkout of f1d9514 through `make gds` and then `make signoff SIGNOFF_ARGS=--record` at 53f522e, which changes no input of the layout (runs/signoff_run15.rst). The sign-off command passed every check except `rtl`, which passed when run alone on the same build. Two of the project's own checks fail on the final database: the flow's hold repair put a buffer between the stages of both reset synchronizers and on a branch of two other first stages, and core_clk's insertion at SS is 355.0 ps against 350 ps. Both stand in `signoff/pending`. The four-state reset check passes from every power-up order, the stopped rx_fclk included. The table gives each target of the specification against the figures of run15.
+**Run16** lays out the RTL frozen at 4d05f83 (a link loss discards every window requested before it for any number of losses, a slot is also decided when the windows of its technology stop, the crossing's write pointer is consistent from any power-up state, and the synchronizers have nothing between their stages, with the path between them bounded in the constraints). The flow now holds the net from each synchronizer's first stage from every repair, and the tree stage removes back-to-back core_clk tree buffers. It goes from a clean checkout of ba57c3e through `make gds` and then `make signoff SIGNOFF_ARGS=--record` at 1bb86a7, which changes no input of the layout (runs/signoff_run16.rst). The sign-off command's verdict is **SIGNOFF PASS** (28 checks passed). The project's synchronizer check passes on the synthesized and the final netlist, and the four-state reset check from every power-up order. The clock report fails by small margins: core_clk's insertion at SS is 350.5 ps against 350 ps, and its skew at FF 81.8 ps against 80 ps; both stand in `signoff/pending`. The table gives each target of the specification against the figures of run16.
 
-**Release 1.3** (commit c3256e1): `signoff run signoff/dss_slice.toml --release` on run15's build, from a clone of 1fdf157 (run15's layout commit f1d9514 with tests, documents, the sign-off configuration and run15's figures), ends in **SIGNOFF PASS** (29 checks passed, 5 not applicable, record 17 of 17). `signoff/pending` holds three project-own rows: the lock study's remaining false lock and the two own-check misses above, so not every target that the project's own checks measure is met. Release 1.3 is a new layout, so no ECO of release 1.2's database was made.
+No release has been made from run16 at this commit: the release run on its build follows the record above.
+
+**Release 1.3** (commit c3256e1, runs/release_1.3.rst) was signed off on run15 with the same RTL freeze; run15's layout has hold buffers between the stages of both reset synchronizers and 355.0 ps of core_clk insertion at SS. Release 1.3 is a new layout, so no ECO of release 1.2's database was made.
 
 **Release 1.2** (commit 24f00bc, runs/release_1.2.rst) was signed off on run14 with the RTL frozen at be7acbd.
 
@@ -14,30 +16,30 @@ TARWEED-DSS is one slice of a fronthaul test instrument ASIC: an LTE/NR dynamic 
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, TT and FF, 5% OCV, 30 ps uncertainty | slack >= 0 at 904.2 ps | met in func: +4.3 ps at SS (an FFT rotator's multiplier), +12.4 ps at TT, +14.0 ps at FF; shift met by more than 1.2 ns | run15 |
-| hold at SS, TT and FF | slack >= 0 | met: func +7.6 / +16.0 / +6.0 ps, shift +27.9 / +16.0 / +6.0 ps at SS / TT / FF | run15 |
-| TX lanes against tx_fclk at the pins | within 50 ps | tx_fclk 12.4 ps after the later lane at SS, 3.9 ps at FF | run15 (clock report) |
-| RX lanes, data delay to capture minus capture clock | within 50 ps | 14.1 ps at SS and 11.8 ps at FF, worst lane | run15 (clock report) |
-| core_clk insertion and skew, SRAM clock pins included | 350 ps, 80 ps | 355.0 ps (miss, in `signoff/pending`) and 73.1 ps at SS; 261.5 ps and 73.9 ps at FF | run15 |
-| rx_fclk insertion and skew, whole domain | 350 ps, 80 ps | 262.7 ps and 52.2 ps at SS; 194.6 ps and 44.0 ps at FF | run15 |
-| rx_fclk at the capture flip-flops | 350 ps, 80 ps | 62.4 ps and 1.0 ps at SS; 36.1 ps and 1.0 ps at FF | run15 |
-| tx_fclk insertion | 420 ps | 262.7 ps at SS, 147.3 ps at FF | run15 |
-| clock-pin slew at TT (sign-off) | 60 ps | 40.1 ps (clocks passes) | run15 |
-| slew at every pin (sign-off) | 320 ps | no pin over in either mode at any corner (electrical passes) | run15 |
-| routing | no overflow, no violation | global route overflow 0; detailed route 0 violations, and 0 after the ECO's incremental routing | run15 |
-| DRC and LVS | no marker beyond a stock block's; every pin on its net | DRC and LVS pass (no device extraction in the kit) | run15 |
-| equivalence, structure, crossings, size | pass | pass; `rtl` failed in the whole run and passed alone on the same build | run15 |
-| static IR drop per rail, 3 mW a macro | 3% | 2.38% on VDD, 2.61% on VSS (estimate, since the SRAM power is Liberty's only) | run15 |
+| setup at SS, TT and FF, 5% OCV, 30 ps uncertainty | slack >= 0 at 904.2 ps | met in func: +6.8 ps at SS (the transmit framer's time strobe), +12.4 ps at TT, +14.0 ps at FF; shift met by more than 1.2 ns | run16 |
+| hold at SS, TT and FF | slack >= 0 | met: func and shift +7.6 / +9.7 / +6.1 ps at SS / TT / FF | run16 |
+| TX lanes against tx_fclk at the pins | within 50 ps | tx_fclk 11.3 ps after the later lane at SS, 3.4 ps at FF | run16 (clock report) |
+| RX lanes, data delay to capture minus capture clock | within 50 ps | 14.7 ps at SS and 12.2 ps at FF, worst lane | run16 (clock report) |
+| core_clk insertion and skew, SRAM clock pins included | 350 ps, 80 ps | 350.5 ps (miss by 0.5 ps, in `signoff/pending`) and 78.6 ps at SS; 268.8 ps and 81.8 ps (miss by 1.8 ps, in `signoff/pending`) at FF | run16 |
+| rx_fclk insertion and skew, whole domain | 350 ps, 80 ps | 262.0 ps and 55.4 ps at SS; 187.4 ps and 41.9 ps at FF | run16 |
+| rx_fclk at the capture flip-flops | 350 ps, 80 ps | 63.0 ps and 1.1 ps at SS; 36.5 ps and 1.1 ps at FF | run16 |
+| tx_fclk insertion | 420 ps | 262.5 ps at SS, 147.2 ps at FF | run16 |
+| clock-pin slew at TT (sign-off) | 60 ps | 38.0 ps (clocks passes) | run16 |
+| slew at every pin (sign-off) | 320 ps | no pin over in either mode at any corner (electrical passes; worst 316.4 ps at a capture flip-flop's scan input at SS) | run16 |
+| routing | no overflow, no violation | global route overflow 0; detailed route 0 violations, and 0 after the ECO's incremental routing | run16 |
+| DRC and LVS | no marker beyond a stock block's; every pin on its net | DRC and LVS pass (no device extraction in the kit) | run16 |
+| equivalence, structure, crossings, size | pass | pass, `rtl` included | run16 |
+| static IR drop per rail, 3 mW a macro | 3% | 2.38% on VDD, 2.61% on VSS (estimate, since the SRAM power is Liberty's only) | run16 |
 | latency from a sample's last lane bit to its buffer write | 12 core_clk cycles | presented within 8 cycles on every subframe marker (bench timestamp check), written within 4 more (RTL assertion) | bench, all runs |
 | tracker of an absent technology never locks (lock study) | 0 draws | 0 of 120 on the tuning and second held-out sets at 55.6 and 9.6 dB; 1 of 120 NR on LTE-only in the first held-out set at 9.6 dB (miss, in `signoff/pending`) | `python3 -m model.lock_study` at eb6aa51 |
-| throughput, symbols classified a millisecond, lowest AxC | at least 42 | 42 | run15 (bench `workload`) |
-| SLVT share | at most 25% of cells | 4.6% | run15 (scripts/check_floorplan.tcl) |
-| utilization | 53% at the start | 58.4% over the L final (fill left out) | run15 |
-| cells | about 50,000 (limit 100,000) | 83,401 synthesized by the sign-off command's count (83,420 by Yosys's; miss against the plan), 105,877 final | run15 |
-| bench, gate-level simulation, coverage (sign-off) | every run passes; 90% of lines and branches | pass (17 runs), pass on both netlists, 98.2% of lines and 96.7% of branches | run15 |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 (survivors that no allowed input shows: the FFT rotator's constant, the LTE engine's `last_slot` bit 3, the flush synchronizer's inverter to the pointer clear) | run15 |
-| power on the workload | (reported) | 158.3 mW (estimate) | run15 |
-| synchronizer resolution time at SS, no cell between stages | (specification: bound 200 ps, 704 ps guaranteed) | 723.0 ps least at core_clk (state bit 0), 734.4 ps on the write pointer; hold buffers between the stages of both reset synchronizers (miss, in `signoff/pending`) | run15 |
+| throughput, symbols classified a millisecond, lowest AxC | at least 42 | 42 | run16 (bench `workload`) |
+| SLVT share | at most 25% of cells | 4.4% | run16 (scripts/check_floorplan.tcl) |
+| utilization | 53% at the start | 58.3% over the L final (fill left out) | run16 |
+| cells | about 50,000 (limit 100,000) | 83,401 synthesized by the sign-off command's count (83,420 by Yosys's; miss against the plan), 104,750 final | run16 |
+| bench, gate-level simulation, coverage (sign-off) | every run passes; 90% of lines and branches | pass (17 runs), pass on both netlists, 98.2% of lines and 96.7% of branches | run16 |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 (survivors that no allowed input shows: the FFT rotator's constant, the LTE engine's `last_slot` bit 3, the flush synchronizer's inverter to the pointer clear) | run16 |
+| power on the workload | (reported) | 158.1 mW (estimate) | run16 |
+| synchronizer resolution time at SS, no cell between stages | (specification: bound 200 ps, 704 ps guaranteed) | 729.8 ps least at core_clk (state bit 0), 740.1 ps on the write pointer; no cell between the stages of any synchronizer (synchronizer check) | run16 (clock report) |
 
 ## Documents
 
@@ -103,13 +105,15 @@ Open, outside the sign-off command and the project's own checks:
 - A timing step of about 25 to 30 samples can leave a locked tracker following the step for many measurements, with up to 14 windows outside their symbol, as the Interface now states. The rule of the locked tracker is unchanged.
 - The slice is 83,420 cells after synthesis against the plan's 50,000, mostly in the FFT multipliers and the trackers.
 - The seventeen bench runs take about 265 s together in the sign-off command and about 9 minutes one after another with `make bench`, above the 40 s that the sign-off command recommends. No case was shortened, since each is a stream from the reference model whose frames are all checked word by word (doc/verification.rst).
-- The synchronizer MTBF is not shown to reach 1,000 years. The constraints give the write pointer synchronizer a resolution time of at least 704 ps, and run15 measured 734.4 ps, which at the cited chapter's τ of 100 ps gives an MTBF of 0.84 ms (1.1 ms at the measured time). 1,000 years needs τ of at most 18.4 ps at SS (19.2 ps at the measured time), which the kit does not state (doc/specification.rst).
-- run15's final netlist fails the project's synchronizer check: the hold repair of the tree and global-route stages put a BUFx2 between the two stages of both reset synchronizers and on a second branch of the flush and write-pointer bit 2 first stages. The flow does not hold these nets from repair. Holding them (`dont_touch` after the chains are stitched, with the hold ECO leaving their endpoints) was prepared but changes placement and was not laid out, so it is not in the tree. The SS clock report stops at that buffer, and its resolution times come from a separate session (runs/signoff_run15.rst).
-- core_clk's insertion at SS is 355.0 ps in run15 against 350 ps (skew 73.1 ps against 80). The tree stage left the latest register there, and the skew ECO does not move late sinks earlier.
-- In run15's whole sign-off run the `rtl` check failed with 2,212 registers unmatched and 201 differing, and alone on the same build it passed. The cause is not known.
+- The synchronizer MTBF is not shown to reach 1,000 years. The constraints give the write pointer synchronizer a resolution time of at least 704 ps, and run16 measured 740.1 ps, which at the cited chapter's τ of 100 ps gives an MTBF of 0.84 ms (1.2 ms at the measured time). 1,000 years needs τ of at most 18.4 ps at SS (19.3 ps at the measured time), which the kit does not state (doc/specification.rst).
+- core_clk's insertion at SS is 350.5 ps in run16 against 350 ps: 13 transmit-framer registers on one leaf of the lower leg are clocked up to 0.5 ps late. The skew ECO, timing the parasitics extracted before the hold ECO's routing, had left them at 348.8 ps, and nothing in the flow measures the insertion after the final extraction.
+- core_clk's skew at FF is 81.8 ps in run16 against 80 ps (78.6 ps at SS). The skew ECO's last verify pass times SS only and refused 14 of the fast pass's swaps, and the FF spread was not measured again after it.
+- In run15's whole sign-off run the `rtl` check failed with 2,212 registers unmatched and passed alone on the same build. In run16's whole run, at the command's patience of 8 instead of 4, it passed; what made the difference was not tested.
 - Three mutants survive that no input allowed by the Interface shows (doc/design_review.rst, "Mutants that no port shows"): the FFT rotator's constant, bit 3 of the LTE engine's `last_slot`, which the decision when windows stop made redundant, and the flush synchronizer's inverter where synthesis kept it only for the pointer clear.
-- `request_loss` aims at the tracker's request cycle for the clock phases that were swept when it was made, not for every phase, and checks word 4 only. `stop_enable` has no window queued when the enables fall. The `windows_stopped` logic of `dss_slice` has no unit test, and the unit check of a request in the `link_drop` cycle passes even without the scheduler's `~link_drop` term, since the queue clear of the same cycle drops it too.
+- `request_loss` aims at the tracker's request cycle for the clock phases that were swept when it was made, not for every phase, and checks word 4 only. `stop_enable` has no window queued when the enables fall. The unit check of a request in the `link_drop` cycle passes even without the scheduler's `~link_drop` term, since the queue clear of the same cycle drops it too.
 - The placement stage also runs `optimize_mirroring` after its repair in one session; two clean builds gave the same placed database, but it was not moved to a session of its own.
+
+Closed since release 1.3: the cells that the flow's hold repair had put between the stages of both reset synchronizers and on two other first-stage nets (the flow now holds those nets from repair, and the synchronizer check passes on run16's final netlist), and the `windows_stopped` register of `dss_slice` without a unit test (`dss_slice_stop_tb`, which fails on five edited copies of the register).
 
 Closed since release 1.2: windows let through after four link losses in a row and by a loss in the cycle of a tracker's request (bench `link_losses` and `request_loss`, which fail on be7acbd); a slot left undecided when analysis stops (`stop_slot`, `stop_enable` and the regenerated `open_slot`); stale FIFO words when rx_fclk starts after the resets (the unit test `dss_slice_power_up_tb`, which fails 15 of 32 start states on be7acbd, and the four-state reset check's order `stopped`, which failed on be7acbd); a gate between the stages of every synchronizer in the synthesized netlist (the synchronizer check, which fails on be7acbd's netlist); the four-state check now judges every status output from each power-up order; and the rx_fclk scan chain now ends on a named register, so the crossing list no longer follows placement.
 
