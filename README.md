@@ -6,7 +6,7 @@ TARWEED-DSS is one slice of a fronthaul test instrument ASIC: an LTE/NR dynamic 
 
 **Run16** lays out the RTL frozen at 4d05f83 (a link loss discards every window requested before it for any number of losses, a slot is also decided when the windows of its technology stop, the crossing's write pointer is consistent from any power-up state, and the synchronizers have nothing between their stages, with the path between them bounded in the constraints). The flow now holds the net from each synchronizer's first stage from every repair, and the tree stage removes back-to-back core_clk tree buffers. It goes from a clean checkout of ba57c3e through `make gds` and then `make signoff SIGNOFF_ARGS=--record` at 1bb86a7, which changes no input of the layout (runs/signoff_run16.rst). The sign-off command's verdict is **SIGNOFF PASS** (28 checks passed). The project's synchronizer check passes on the synthesized and the final netlist, and the four-state reset check from every power-up order. The clock report fails by small margins: core_clk's insertion at SS is 350.5 ps against 350 ps, and its skew at FF 81.8 ps against 80 ps; both stand in `signoff/pending`. The table gives each target of the specification against the figures of run16.
 
-No release has been made from run16 at this commit: the release run on its build follows the record above.
+No release has been made from run16 yet; release 1.3 below is the latest.
 
 **Release 1.3** (commit c3256e1, runs/release_1.3.rst) was signed off on run15 with the same RTL freeze; run15's layout has hold buffers between the stages of both reset synchronizers and 355.0 ps of core_clk insertion at SS. Release 1.3 is a new layout, so no ECO of release 1.2's database was made.
 
@@ -106,7 +106,7 @@ Open, outside the sign-off command and the project's own checks:
 - The slice is 83,420 cells after synthesis against the plan's 50,000, mostly in the FFT multipliers and the trackers.
 - The seventeen bench runs take about 265 s together in the sign-off command and about 9 minutes one after another with `make bench`, above the 40 s that the sign-off command recommends. No case was shortened, since each is a stream from the reference model whose frames are all checked word by word (doc/verification.rst).
 - The synchronizer MTBF is not shown to reach 1,000 years. The constraints give the write pointer synchronizer a resolution time of at least 704 ps, and run16 measured 740.1 ps, which at the cited chapter's τ of 100 ps gives an MTBF of 0.84 ms (1.2 ms at the measured time). 1,000 years needs τ of at most 18.4 ps at SS (19.3 ps at the measured time), which the kit does not state (doc/specification.rst).
-- core_clk's insertion at SS is 350.5 ps in run16 against 350 ps: 13 transmit-framer registers on one leaf of the lower leg are clocked up to 0.5 ps late. The skew ECO, timing the parasitics extracted before the hold ECO's routing, had left them at 348.8 ps, and nothing in the flow measures the insertion after the final extraction.
+- core_clk's insertion at SS is 350.5 ps in run16 against 350 ps: 13 transmit-framer registers on one leaf of the lower leg are clocked up to 0.5 ps late. The skew ECO, timing the parasitics extracted before the hold ECO's routing, had left them at 348.8 ps, and nothing in the flow measures the insertion after the final extraction. Timed on run16's final parasitics with the cells swapped in place (no new routing), upsizing the lower leg's late buffers made the latest register later (354.6 ps with its root buffer at BUFx24), and downsizing the leaf and the root buffer to BUFx12f gave 348.6 ps at SS and 79.1 ps of skew at FF; no such ECO was made.
 - core_clk's skew at FF is 81.8 ps in run16 against 80 ps (78.6 ps at SS). The skew ECO's last verify pass times SS only and refused 14 of the fast pass's swaps, and the FF spread was not measured again after it.
 - In run15's whole sign-off run the `rtl` check failed with 2,212 registers unmatched and passed alone on the same build. In run16's whole run, at the command's patience of 8 instead of 4, it passed; what made the difference was not tested.
 - Three mutants survive that no input allowed by the Interface shows (doc/design_review.rst, "Mutants that no port shows"): the FFT rotator's constant, bit 3 of the LTE engine's `last_slot`, which the decision when windows stop made redundant, and the flush synchronizer's inverter where synthesis kept it only for the pointer clear.
