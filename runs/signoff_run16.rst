@@ -136,6 +136,41 @@ The project's own checks, from build/reports/own_checks.log of the same run:
 
 Every first stage of the eight synchronizers now drives its second stage's D pin with nothing else on the net but a scan input. The clock report fails at both corners. At SS, 13 registers of the transmit framer, all on one leaf of the lower leg (``clkbuf_leaf_41_core_clk_lower_leg_clk_regs``), are clocked at 350.0 to 350.5 ps against the 350 ps limit. The skew ECO, timing the parasitics extracted before the hold ECO and its routing, had put the latest register at 348.8 ps; the final extraction adds up to 1.7 ps. Their clock path passes the lower leg's driver (42.1 ps), the tree's root buffer, which after the removal of the buffer 11.8 um beside it drives 8 loads (56.2 ps), and a buffer with 18 loads (58.9 ps). At FF, core_clk's skew is 81.8 ps against 80 ps: the skew ECO's last verify pass, which times SS only, refused 14 of the 92 swaps of the fast pass, and the FF spread was not measured again after it (73.8 and 78.1 ps at the ends of its two fast passes). Both stand in ``signoff/pending``. The back-to-back buffers removed in the tree stage took the latest register's estimate at the tree stage from 399.6 ps (run15) to 383.1 ps, and the routed latest register from 355.0 to 350.5 ps.
 
+Sizing trials on the final database
+-----------------------------------
+
+In separate sessions, one corner each, the final database was read with its SPEF and tree buffers were given another size in place, with no new routing, so the pins' parasitics are those of the old cell. The figures are the clock report's (latest register at SS, spread at FF, the early tap left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells resized
+     - latest at SS
+     - skew at FF
+   * - none (run16)
+     - 350.5 ps
+     - 81.8 ps
+   * - root buffer of the lower leg (``clkbuf_regs_0_``) to BUFx24
+     - 354.6 ps
+     - 85.7 ps
+   * - that and the level below it to BUFx24
+     - 357.6 ps
+     -
+   * - leaf 41 to BUFx24
+     - 356.2 ps
+     -
+   * - root buffer to BUFx12f
+     - 349.9 ps
+     -
+   * - leaf 41 to BUFx12f
+     - 349.2 ps
+     - 80.9 ps
+   * - root buffer and leaf 41 to BUFx12f
+     - 348.6 ps
+     - 79.1 ps
+
+A larger buffer slows the stage above it more than it speeds its own, since the wires of these stages dominate. No ECO was made from these trials.
+
 Resolution time
 ---------------
 
