@@ -158,7 +158,7 @@ locked      valid and far                        E = E + step with g = 4, M = M 
 locked      invalid                              M = M + 1
 =========== ==================================== ================================================================
 
-A locked tracker unlocks when M reaches 6, and A is then 0. ``status_lte_locked`` and ``status_nr_locked`` follow a lock or an unlock within 27 core_clk cycles of the last lane bit of the sample at ``e + 64 + L`` that applies the deciding measurement. When the enable falls, the tracker unlocks and E, A, M, S and P are cleared. A marker that restarts the timeline while the tracker is enabled has the same effect, because E refers to the old timeline, and the tracker then starts again from the marker's sample as after an enable. A request made before the restart stays queued. E stays within -4,096 to 4,096.
+A locked tracker unlocks when M reaches 6, and A is then 0. ``status_lte_locked`` and ``status_nr_locked`` follow a lock or an unlock within 27 core_clk cycles of the last lane bit of the sample that follows the one at ``e + 64 + L``, since the tracker applies the deciding measurement in the processing slot of that next sample. When the enable falls, the tracker unlocks and E, A, M, S and P are cleared. A marker that restarts the timeline while the tracker is enabled has the same effect, because E refers to the old timeline, and the tracker then starts again from the marker's sample as after an enable. A request made before the restart stays queued. E stays within -4,096 to 4,096.
 
 For example, prominent offsets 10, 30, 31, 29, 30 and 30 after the enable give E = 640, 1,920 (not agreeing, so a new start), 1,952, 1,928, 1,927 and 1,926, and the tracker locks on the sixth. Six consecutive measurements that are each invalid or far then unlock it.
 
