@@ -14,7 +14,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
-eco: $(FLOW_DIR)/5_5_eco.odb
+eco: $(FLOW_DIR)/5_6_clock.odb
 final gds: $(FLOW_DIR)/6_final.gds
 
 $(FLOW_DIR)/1_synth.v: $(RTL) flow/lib/synth.tcl flow/$(DESIGN)/setup.tcl
@@ -86,7 +86,38 @@ $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_4_eco_route.odb flow/lib/eco.tcl flow/lib
 	ECO_SOURCE=5_4_eco_route ECO_TARGET=5_5_eco $(FLOW_ENV) $(OPENROAD) flow/lib/eco_apply.tcl >> $(FLOW_LOGS)/5_5_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_5_eco.log; exit 1)
 	grep "^eco" $(FLOW_LOGS)/5_5_eco.log
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_5_eco.odb flow/lib/final.tcl flow/lib/lane_slack.tcl
+# core_clk clock ECO on the parasitics after the hold ECO's routing: the insertion search at SS
+# (flow/lib/eco_clock.tcl), the skew ECO's passes from its resizes (flow/lib/eco_skew.tcl), checks at FF in func
+# mode and in shift mode at both corners, a report at both corners, the changes, and the routing of the
+# resized cells' nets
+CLOCK_ECO_CHECKS := fast:func fast:shift slow:shift
+CLOCK_ECO_ENV := ECO_SOURCE=5_5_eco ECO_SIZES=$(FLOW_DIR)/5_6_clock_sizes.txt $(FLOW_ENV)
+$(FLOW_DIR)/5_6_clock.odb: $(FLOW_DIR)/5_5_eco.odb flow/lib/eco_clock.tcl flow/lib/eco_skew.tcl flow/$(DESIGN)/skew.tcl \
+  flow/lib/eco_route.tcl flow/lib/eco_route.sh
+	rm -f $(FLOW_DIR)/5_6_clock_sizes.txt $(FLOW_DIR)/5_6_clock_sizes.txt.slow $(FLOW_DIR)/5_6_clock_sizes.txt.refused
+	ECO_PASS=slow $(CLOCK_ECO_ENV) $(OPENROAD) flow/lib/eco_clock.tcl > $(FLOW_LOGS)/5_6_clock.log 2>&1 || \
+	  (tail -20 $(FLOW_LOGS)/5_6_clock.log; exit 1)
+	for pass in $(SKEW_PASSES); do \
+	  ECO_PASS=$$pass ECO_SOURCE=5_5_eco ECO_SWAPS=$(FLOW_DIR)/5_6_clock_sizes.txt $(FLOW_ENV) $(OPENROAD) \
+	    flow/lib/eco_skew.tcl >> $(FLOW_LOGS)/5_6_clock.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_6_clock.log; exit 1; }; \
+	done
+	for check in $(CLOCK_ECO_CHECKS); do \
+	  ECO_PASS=check ECO_CORNER=$${check%:*} ECO_MODE=$${check#*:} $(CLOCK_ECO_ENV) $(OPENROAD) flow/lib/eco_clock.tcl \
+	    >> $(FLOW_LOGS)/5_6_clock.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_6_clock.log; exit 1; }; \
+	done
+	for corner in slow fast; do \
+	  ECO_PASS=report ECO_CORNER=$$corner $(CLOCK_ECO_ENV) $(OPENROAD) flow/lib/eco_clock.tcl >> $(FLOW_LOGS)/5_6_clock.log 2>&1 || \
+	    { tail -20 $(FLOW_LOGS)/5_6_clock.log; exit 1; }; \
+	done
+	ECO_PASS=apply ECO_TARGET=5_6_clock_placed $(CLOCK_ECO_ENV) $(OPENROAD) flow/lib/eco_clock.tcl >> $(FLOW_LOGS)/5_6_clock.log 2>&1 || \
+	  (tail -20 $(FLOW_LOGS)/5_6_clock.log; exit 1)
+	ECO_SOURCE=5_6_clock_placed ECO_TARGET=5_6_clock ECO_CHANGED=$(FLOW_DIR)/5_6_clock_placed_changed.txt $(FLOW_ENV) \
+	  BUILD_DIR=$(FLOW_DIR) OPENROAD="$(OPENROAD)" bash flow/lib/eco_route.sh $(FLOW_LOGS)/5_6_clock_route.log \
+	  || (tail -20 $(FLOW_LOGS)/5_6_clock_route.log; exit 1)
+	grep -E "^eco (clock|skew) .*(start|end|report|apply)" $(FLOW_LOGS)/5_6_clock.log
+	grep -E "^eco|violations =" $(FLOW_LOGS)/5_6_clock_route.log | tail -5
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_6_clock.odb flow/lib/final.tcl flow/lib/lane_slack.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/lib/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_final.log; exit 1)
 	cat $(FLOW_DIR)/6_final.rpt
 

@@ -12,3 +12,15 @@ set eco_skew_step_ps 1.0
 # in the fast pass, a swap's change at FF times this stands for its change at SS (SS delays of the tree run
 # about 1.35 times those at FF on this block)
 set eco_skew_fast_to_slow 1.6
+
+# core_clk insertion ECO (flow/lib/eco_clock.tcl) on the parasitics after the hold ECO's routing
+# insertion limit of core_clk at SS, as scripts/clock_report.tcl measures it (late arrival, 5% OCV)
+set clock_insertion_limit_ps 350
+# the ECO aims this far inside the limit, for the change that routing the resized cells' nets brings
+set eco_clock_margin_ps 1.5
+# setup and hold slack that no change may take the block under (or under its slack before the ECO, if lower)
+set eco_clock_setup_floor_ps 6
+set eco_clock_hold_floor_ps 5
+set eco_clock_rounds 4
+# a change is tried only if it lowers the latest arrival by more than this
+set eco_clock_step_ps 0.2

@@ -48,10 +48,11 @@ proc swap {name master} {
   $inst setDoNotTouch $held
 }
 
-# the swaps of earlier passes, in their order, with each cell's master before them
+# the swaps of earlier passes, in their order, with each cell's master before them; a slow pass starts from
+# the list too where one exists (the insertion ECO's resizes, flow/lib/eco_clock.tcl)
 set swaps {}
 set original [dict create]
-if {$pass ne "slow"} {
+if {$pass ne "slow" || [file exists $swap_path]} {
   set file [open $swap_path]
   while {[gets $file line] >= 0} {
     lassign $line name master by

@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-open_stage 5_5_eco {slow fast}
+open_stage 5_6_clock {slow fast}
 set ::clock_tree_built 1
 read_constraints func
 hold_back_forwarded_lanes
