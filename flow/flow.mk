@@ -87,10 +87,10 @@ $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_4_eco_route.odb flow/lib/eco.tcl flow/lib
 	grep "^eco" $(FLOW_LOGS)/5_5_eco.log
 
 # core_clk clock ECO on the parasitics after the hold ECO's routing: the insertion search at SS
-# (flow/lib/eco_clock.tcl), the skew ECO's passes from its resizes (flow/lib/eco_skew.tcl), checks at FF in func
-# mode and in shift mode at both corners, a report at both corners, the changes, and the routing of the
+# (flow/lib/eco_clock.tcl), the skew ECO's passes from its resizes (flow/lib/eco_skew.tcl), checks in func and
+# shift mode at both corners, a report at both corners, the changes, and the routing of the
 # resized cells' nets
-CLOCK_ECO_CHECKS := fast:func fast:shift slow:shift
+CLOCK_ECO_CHECKS := slow:func fast:func fast:shift slow:shift
 CLOCK_ECO_ENV := ECO_SOURCE=5_5_eco ECO_SIZES=$(FLOW_DIR)/5_6_clock_sizes.txt $(FLOW_ENV)
 $(FLOW_DIR)/5_6_clock.odb: $(FLOW_DIR)/5_5_eco.odb flow/lib/eco_clock.tcl flow/lib/eco_skew.tcl flow/$(DESIGN)/skew.tcl \
   flow/lib/eco_route.tcl flow/lib/eco_route.sh
@@ -98,7 +98,7 @@ $(FLOW_DIR)/5_6_clock.odb: $(FLOW_DIR)/5_5_eco.odb flow/lib/eco_clock.tcl flow/l
 	ECO_PASS=slow $(CLOCK_ECO_ENV) $(OPENROAD) flow/lib/eco_clock.tcl > $(FLOW_LOGS)/5_6_clock.log 2>&1 || \
 	  (tail -20 $(FLOW_LOGS)/5_6_clock.log; exit 1)
 	for pass in $(SKEW_PASSES); do \
-	  ECO_PASS=$$pass ECO_SOURCE=5_5_eco ECO_SWAPS=$(FLOW_DIR)/5_6_clock_sizes.txt $(FLOW_ENV) $(OPENROAD) \
+	  ECO_PASS=$$pass ECO_AFTER_HOLD=1 ECO_SOURCE=5_5_eco ECO_SWAPS=$(FLOW_DIR)/5_6_clock_sizes.txt $(FLOW_ENV) $(OPENROAD) \
 	    flow/lib/eco_skew.tcl >> $(FLOW_LOGS)/5_6_clock.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_6_clock.log; exit 1; }; \
 	done
 	for check in $(CLOCK_ECO_CHECKS); do \

@@ -18,8 +18,11 @@ set eco_skew_fast_to_slow 1.6
 set clock_insertion_limit_ps 350
 # the ECO aims this far inside the limit, for the change that routing the resized cells' nets brings
 set eco_clock_margin_ps 1.5
-# setup and hold slack that no change may take the block under (or under its slack before the ECO, if lower)
-set eco_clock_setup_floor_ps 6
+# setup and hold slack that no change may take the block under (or under its slack before the ECO, if lower);
+# the setup floor serves the skew ECO's passes in this stage too. The skew ECO before the hold ECO keeps
+# 6 ps of setup for the hold ECO's cells and routing; here only the resized cells' nets are routed again,
+# and the other changes are flavour swaps that keep every wire
+set eco_clock_setup_floor_ps 3
 set eco_clock_hold_floor_ps 5
 set eco_clock_rounds 4
 # a change is tried only if it lowers the latest arrival by more than this

@@ -217,7 +217,11 @@ if {$pass eq "verify"} {
 set skew_target_ps [expr {$clock_skew_limit_ps - $eco_skew_margin_ps}]
 set floor_ps [expr {$latest - $skew_target_ps}]
 set slew_limit_ps $clock_slew_split_ps
-set setup_floor [expr {min([worst_setup], $eco_skew_setup_floor_ps)}]
+# after the hold ECO's routing (the clock ECO stage, ECO_AFTER_HOLD=1) only the resized cells' nets are routed
+# again and flavour swaps keep every wire, so setup is timed on the final wires and the floor is lower
+set floor_setting [expr {[info exists ::env(ECO_AFTER_HOLD)] && $::env(ECO_AFTER_HOLD) ?
+  $eco_clock_setup_floor_ps : $eco_skew_setup_floor_ps}]
+set setup_floor [expr {min([worst_setup], $floor_setting)}]
 if {$pass eq "fast"} {
   set file [open $slow_path]
   set slow [read $file]
