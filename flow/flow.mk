@@ -86,8 +86,8 @@ $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_4_eco_route.odb flow/lib/eco.tcl flow/lib
 	ECO_SOURCE=5_4_eco_route ECO_TARGET=5_5_eco $(FLOW_ENV) $(OPENROAD) flow/lib/eco_apply.tcl >> $(FLOW_LOGS)/5_5_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_5_eco.log; exit 1)
 	grep "^eco" $(FLOW_LOGS)/5_5_eco.log
 
-# core_clk clock ECO on the parasitics after the hold ECO's routing: the insertion search at SS
-# (flow/lib/eco_clock.tcl), the skew ECO's passes from its resizes (flow/lib/eco_skew.tcl), checks in func and
+# core_clk clock ECO on the parasitics after the hold ECO's routing: the insertion search at SS and the search on
+# the latest path at FF (flow/lib/eco_clock.tcl), the skew ECO's passes from its resizes (flow/lib/eco_skew.tcl), checks in func and
 # shift mode at both corners, a report at both corners, the changes, and the routing of the
 # resized cells' nets
 CLOCK_ECO_CHECKS := slow:func fast:func fast:shift slow:shift
@@ -96,6 +96,8 @@ $(FLOW_DIR)/5_6_clock.odb: $(FLOW_DIR)/5_5_eco.odb flow/lib/eco_clock.tcl flow/l
   flow/lib/eco_route.tcl flow/lib/eco_route.sh
 	rm -f $(FLOW_DIR)/5_6_clock_sizes.txt $(FLOW_DIR)/5_6_clock_sizes.txt.slow $(FLOW_DIR)/5_6_clock_sizes.txt.refused
 	ECO_PASS=slow $(CLOCK_ECO_ENV) $(OPENROAD) flow/lib/eco_clock.tcl > $(FLOW_LOGS)/5_6_clock.log 2>&1 || \
+	  (tail -20 $(FLOW_LOGS)/5_6_clock.log; exit 1)
+	ECO_PASS=fast $(CLOCK_ECO_ENV) $(OPENROAD) flow/lib/eco_clock.tcl >> $(FLOW_LOGS)/5_6_clock.log 2>&1 || \
 	  (tail -20 $(FLOW_LOGS)/5_6_clock.log; exit 1)
 	for pass in $(SKEW_PASSES); do \
 	  ECO_PASS=$$pass ECO_AFTER_HOLD=1 ECO_SOURCE=5_5_eco ECO_SWAPS=$(FLOW_DIR)/5_6_clock_sizes.txt $(FLOW_ENV) $(OPENROAD) \

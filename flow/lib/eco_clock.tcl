@@ -8,9 +8,14 @@ source flow/$::env(DESIGN)/skew.tcl
 # loaded a pin's arrival is the later of both:
 #   ECO_PASS=slow   SS, func: greedy, one change a round, the one that lowers the SS latest arrival most,
 #                   with the sinks' clock slew under its limit and setup and hold over their floors
+#   ECO_PASS=fast   FF, func, from the slow pass's changes: while the spread of the arrivals is over the skew
+#                   target, the change on the latest register's clock path (another size, or the faster
+#                   flavour of the same size) that narrows the spread most, with the slew and hold as above;
+#                   the skew ECO's passes, which slow the early branches, follow
 #   ECO_PASS=check  ECO_CORNER and ECO_MODE: applies the changes one at a time, in their order, and refuses one
-#                   that takes setup or hold under its floor there, or (at FF in func mode) widens the spread
-#                   of the arrivals beyond both its value before the change and the skew target
+#                   that takes setup or hold under its floor there or, in func mode, widens the spread of the
+#                   arrivals beyond both its value before the change and the skew target, or (at SS) takes the
+#                   latest arrival beyond both its value before the change and the insertion target
 #   ECO_PASS=report SS and FF in turn, func: the sinks' arrivals with the changes that remain
 #   ECO_PASS=apply  resizes the cells on the routed database inside an incremental global-routing window, so
 #                   that their nets lose their wires and get new route guides for flow/lib/eco_route.tcl
@@ -122,7 +127,10 @@ if {$pass eq "apply"} {
   exit
 }
 
-set corner [expr {$pass eq "slow" ? "slow" : $::env(ECO_CORNER)}]
+set corner [dict get {slow slow fast fast check {} report {}} $pass]
+if {$corner eq ""} {
+  set corner $::env(ECO_CORNER)
+}
 set mode [expr {$pass eq "check" ? $::env(ECO_MODE) : "func"}]
 if {$corner ni {slow fast} || $mode ni {func shift}} {
   error "eco clock: corner $corner, mode $mode"
@@ -220,6 +228,15 @@ proc sizes_for {name} {
   return $result
 }
 
+# the faster flavour of the same size
+proc faster_twin {name} {
+  set master [[[find_inst $name] getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour]} {
+    return {}
+  }
+  return [list $base[dict get {R L L SL} $flavour]]
+}
+
 set insertion_target [expr {$clock_insertion_limit_ps - $eco_clock_margin_ps}]
 set skew_target [expr {$clock_skew_limit_ps - $eco_skew_margin_ps}]
 
@@ -273,6 +290,55 @@ if {$pass eq "slow"} {
 }
 
 set changes [read_sizes]
+if {$pass eq "fast"} {
+  foreach change $changes {
+    resize {*}[lrange $change 0 1]
+  }
+  set late [arrivals]
+  set current [spread $late]
+  set hold_floor [expr {min([worst min], $eco_clock_hold_floor_ps)}]
+  puts [format "eco clock fast start: %d changes applied, spread %.1f ps against the target %.1f ps, latest %.1f ps, hold %.1f ps" \
+    [llength $changes] $current $skew_target [tcl::mathfunc::max {*}$late] [worst min]]
+  set made 0
+  for {set round 1} {$round <= $eco_clock_rounds && $current > $skew_target} {incr round} {
+    set sink [lindex $sinks [lsearch -exact -real $late [tcl::mathfunc::max {*}$late]]]
+    set trials {}
+    foreach name [chain_of $sink] {
+      set before [[[find_inst $name] getMaster] getName]
+      foreach candidate [concat [sizes_for $name] [faster_twin $name]] {
+        resize $name $candidate
+        set trial_spread [spread [arrivals]]
+        if {$trial_spread < $current - $eco_clock_step_ps && [tcl::mathfunc::max {*}[slews]] <= $clock_slew_split_ps} {
+          lappend trials [list $name $candidate $trial_spread $before]
+        }
+        resize $name $before
+      }
+    }
+    set taken 0
+    foreach trial [lsort -real -increasing -index 2 $trials] {
+      lassign $trial name candidate trial_spread before
+      resize $name $candidate
+      set hold [worst min]
+      if {$hold >= $hold_floor} {
+        lappend changes [list $name $candidate fast_latest]
+        set late [arrivals]
+        set current [spread $late]
+        incr made
+        puts [format "eco clock fast round %d: %s %s -> %s, spread %.1f ps, latest %.1f ps, hold %.1f ps" \
+          $round $name $before $candidate $current [tcl::mathfunc::max {*}$late] $hold]
+        set taken 1
+        break
+      }
+      resize $name $before
+      puts [format "eco clock fast round %d: %s %s refused, hold %.1f ps" $round $name $candidate $hold]
+    }
+    if {!$taken} break
+  }
+  puts [format "eco clock fast end: %d changes, spread %.1f ps, latest %.1f ps, hold %.1f ps" $made $current \
+    [tcl::mathfunc::max {*}$late] [worst min]]
+  write_sizes $changes
+  exit
+}
 if {$pass eq "report"} {
   foreach change $changes {
     resize {*}[lrange $change 0 1]
@@ -286,11 +352,14 @@ if {$pass eq "report"} {
 # check pass
 set setup_floor [expr {min([worst max], $eco_clock_setup_floor_ps)}]
 set hold_floor [expr {min([worst min], $eco_clock_hold_floor_ps)}]
-set watch_spread [expr {$corner eq "fast" && $mode eq "func"}]
+set watch_spread [expr {$mode eq "func"}]
+set watch_latest [expr {$corner eq "slow" && $mode eq "func"}]
 if {$mode eq "func"} {
   set current [spread [arrivals]]
+  set current_latest [tcl::mathfunc::max {*}[arrivals]]
 } else {
   set current 0.0
+  set current_latest 0.0
 }
 puts [format "eco clock check %s %s start: %d changes, setup %.1f ps, hold %.1f ps, spread %.1f ps" $corner $mode \
   [llength $changes] [worst max] [worst min] $current]
@@ -301,14 +370,25 @@ foreach change $changes {
   resize $name $master
   set setup [worst max]
   set hold [worst min]
-  set trial_spread [expr {$mode eq "func" ? [spread [arrivals]] : 0.0}]
+  if {$mode eq "func"} {
+    set trial [arrivals]
+    set trial_spread [spread $trial]
+    set trial_latest [tcl::mathfunc::max {*}$trial]
+  } else {
+    set trial_spread 0.0
+    set trial_latest 0.0
+  }
   set keep [expr {$setup >= $setup_floor && $hold >= $hold_floor}]
-  if {$watch_spread && $trial_spread > max($current, $skew_target)} {
+  if {$watch_spread && $trial_spread > max($current, $skew_target) + 0.05} {
+    set keep 0
+  }
+  if {$watch_latest && $trial_latest > max($current_latest, $insertion_target) + 0.05} {
     set keep 0
   }
   if {$keep} {
     lappend kept $change
     set current $trial_spread
+    set current_latest $trial_latest
     puts [format "eco clock check %s %s: %s %s kept, setup %.1f ps, hold %.1f ps, spread %.1f ps" $corner $mode \
       $name $master $setup $hold $trial_spread]
   } else {
