@@ -55,3 +55,4 @@ release-1.2,1cb0299,"signoff run --release -j 14 on run14's build: SIGNOFF PASS,
 run15,f1d9514,"clean checkout through make gds, then make signoff SIGNOFF_ARGS=--record at 53f522e (no layout input changed): SIGNOFF FAIL on rtl alone, which passes alone on the same build (--only rtl); own checks fail on the synchronizer structure (hold buffers at 4 of 8 first stages) and core_clk insertion 355.0 ps at SS; skew 73.1 / 73.9 ps","105,877","15,386 cells + 34,596 macros",+4.3 (FFT rotator),0,+6.0 (FF),0,0,signoff_run15.rst
 release-1.3,1fdf157,"signoff run --release -j 14 on run15's build: SIGNOFF PASS, 29 passed, 5 not applicable, record 17 of 17; own checks still fail on the synchronizer structure and core_clk insertion (signoff/pending)","105,877","15,386 cells + 34,596 macros",+4.3 (FFT rotator),0,+6.0 (FF),0,0,release_1.3.rst
 run16,ba57c3e,"clean checkout through make gds, then make signoff SIGNOFF_ARGS=--record at 1bb86a7 (no layout input changed): SIGNOFF PASS, 28 passed; synchronizer check passes (no cell between stages); own clock report fails: core_clk insertion 350.5 ps at SS, skew 81.8 ps at FF","104,750","15,303 cells + 34,596 macros",+6.8 (transmit framer),0,+6.1 (FF),0,0,signoff_run16.rst
+release-1.4,1293a16,"signoff run --release -j 14 on run16's build: SIGNOFF PASS, 29 passed, 5 not applicable, record 17 of 17; own clock report still fails on core_clk insertion at SS and skew at FF (signoff/pending)","104,750","15,303 cells + 34,596 macros",+6.8 (transmit framer),0,+6.1 (FF),0,0,release_1.4.rst

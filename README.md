@@ -6,7 +6,7 @@ TARWEED-DSS is one slice of a fronthaul test instrument ASIC: an LTE/NR dynamic 
 
 **Run16** lays out the RTL frozen at 4d05f83 (a link loss discards every window requested before it for any number of losses, a slot is also decided when the windows of its technology stop, the crossing's write pointer is consistent from any power-up state, and the synchronizers have nothing between their stages, with the path between them bounded in the constraints). The flow now holds the net from each synchronizer's first stage from every repair, and the tree stage removes back-to-back core_clk tree buffers. It goes from a clean checkout of ba57c3e through `make gds` and then `make signoff SIGNOFF_ARGS=--record` at 1bb86a7, which changes no input of the layout (runs/signoff_run16.rst). The sign-off command's verdict is **SIGNOFF PASS** (28 checks passed). The project's synchronizer check passes on the synthesized and the final netlist, and the four-state reset check from every power-up order. The clock report fails by small margins: core_clk's insertion at SS is 350.5 ps against 350 ps, and its skew at FF 81.8 ps against 80 ps; both stand in `signoff/pending`. The table gives each target of the specification against the figures of run16.
 
-No release has been made from run16 yet; release 1.3 below is the latest.
+**Release 1.4** (runs/release_1.4.rst) was signed off on run16: `signoff run --release` on run16's build, from a clone of 1293a16, ends in **SIGNOFF PASS** (29 passed, record 17 of 17). The clock report's two misses above stand in `signoff/pending`. Commits after 1293a16 add a clock ECO stage to the flow (`5_6_clock`, flow/lib/eco_clock.tcl, after the hold ECO's routing); run16 and release 1.4 were made without it.
 
 **Release 1.3** (commit c3256e1, runs/release_1.3.rst) was signed off on run15 with the same RTL freeze; run15's layout has hold buffers between the stages of both reset synchronizers and 355.0 ps of core_clk insertion at SS. Release 1.3 is a new layout, so no ECO of release 1.2's database was made.
 
@@ -80,7 +80,7 @@ make test
 
 runs the lint, the reference model's self-test, the sign-off command's function checks (`lock`, `design`, `bench`, `coverage`, `mutants`) and, beside them, the flow from synthesis through placement with the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the placed database. CI runs `bash .ci/run`, which calls `make test`.
 
-Other targets: `make bench` runs every bench case on the RTL with Verilator, `make unit` the unit testbenches, `make cases` regenerates the test cases, `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco` (flavour swaps, core_clk skew swaps on the clock tree, delay cells ahead of the remaining hold endpoints with only their nets routed again, and swaps once more) and `gds` run the flow stages into `build/dss_slice/`, `make views` writes the hand-off views (LEF, Liberty at SS and FF, SDC by mode, netlist, SPEF, GDS) into `build/dss_slice/views/` and `make views-check` runs their three checks, and `make signoff` runs every stage, the sign-off command and the project's own checks: the four-state reset check (`scripts/xcheck.sh`), the scan shift through every chain (`scripts/scan_check.sh`), the synchronizer check on the synthesized and final netlists (`make sync-check`, `scripts/check_synchronizers.tcl`), the clock and per-lane skew report at SS and FF (`scripts/clock_report.tcl`), and the floorplan, flavour-share and utilization check on the final database (`scripts/check_floorplan.tcl`). `make routed-image` draws the routing layers of the final GDS.
+Other targets: `make bench` runs every bench case on the RTL with Verilator, `make unit` the unit testbenches, `make cases` regenerates the test cases, `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco` (flavour swaps, core_clk skew swaps on the clock tree, delay cells ahead of the remaining hold endpoints with only their nets routed again, swaps once more, and the clock ECO on the parasitics of that routing: tree buffers resized on the latest register's clock path at SS and at FF, the skew swaps again, checks in both modes at both corners, and only the resized cells' nets routed again) and `gds` run the flow stages into `build/dss_slice/`, `make views` writes the hand-off views (LEF, Liberty at SS and FF, SDC by mode, netlist, SPEF, GDS) into `build/dss_slice/views/` and `make views-check` runs their three checks, and `make signoff` runs every stage, the sign-off command and the project's own checks: the four-state reset check (`scripts/xcheck.sh`), the scan shift through every chain (`scripts/scan_check.sh`), the synchronizer check on the synthesized and final netlists (`make sync-check`, `scripts/check_synchronizers.tcl`), the clock and per-lane skew report at SS and FF (`scripts/clock_report.tcl`), and the floorplan, flavour-share and utilization check on the final database (`scripts/check_floorplan.tcl`). `make routed-image` draws the routing layers of the final GDS.
 
 ## Status
 
@@ -113,7 +113,7 @@ Open, outside the sign-off command and the project's own checks:
 - `request_loss` aims at the tracker's request cycle for the clock phases that were swept when it was made, not for every phase, and checks word 4 only. `stop_enable` has no window queued when the enables fall. The unit check of a request in the `link_drop` cycle passes even without the scheduler's `~link_drop` term, since the queue clear of the same cycle drops it too.
 - The placement stage also runs `optimize_mirroring` after its repair in one session; two clean builds gave the same placed database, but it was not moved to a session of its own.
 
-Closed since release 1.3: the cells that the flow's hold repair had put between the stages of both reset synchronizers and on two other first-stage nets (the flow now holds those nets from repair, and the synchronizer check passes on run16's final netlist), and the `windows_stopped` register of `dss_slice` without a unit test (`dss_slice_stop_tb`, which fails on five edited copies of the register).
+Closed in release 1.4, since release 1.3: the cells that the flow's hold repair had put between the stages of both reset synchronizers and on two other first-stage nets (the flow now holds those nets from repair, and the synchronizer check passes on run16's final netlist), and the `windows_stopped` register of `dss_slice` without a unit test (`dss_slice_stop_tb`, which fails on five edited copies of the register).
 
 Closed since release 1.2: windows let through after four link losses in a row and by a loss in the cycle of a tracker's request (bench `link_losses` and `request_loss`, which fail on be7acbd); a slot left undecided when analysis stops (`stop_slot`, `stop_enable` and the regenerated `open_slot`); stale FIFO words when rx_fclk starts after the resets (the unit test `dss_slice_power_up_tb`, which fails 15 of 32 start states on be7acbd, and the four-state reset check's order `stopped`, which failed on be7acbd); a gate between the stages of every synchronizer in the synthesized netlist (the synchronizer check, which fails on be7acbd's netlist); the four-state check now judges every status output from each power-up order; and the rx_fclk scan chain now ends on a named register, so the crossing list no longer follows placement.
 
