@@ -326,7 +326,7 @@ The check of runs of losses fails from the fourth loss on when the window being 
 Mutants
 ~~~~~~~
 
-The last mutant check of the sign-off command is that of run16 (``make signoff`` on the RTL frozen at 4d05f83, the run record "Sign-off of run16"), with the seventeen bench cases; it caught the same mutants as run15.
+The last mutant check of the sign-off command is that of run17 (``make signoff`` on the RTL frozen at 4d05f83, the run record "Sign-off of run17"), with the seventeen bench cases; it caught the same mutants as run15 and run16.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Per-lane skew report
 
 .. written by scripts/lane_skew_report.py from build/reports/clock_SS.log and clock_FF.log; do not edit
 
-The figures come from ``make clock-report`` (scripts/clock_report.tcl) on the final database of run16 (commit ba57c3e), with the parasitics extracted from its layout, one corner a session. For each receive lane the data delay is taken from the pin to the capture flip-flop's D input, and the capture clock's insertion from the rx_fclk pin to its clock pin. For each transmit lane the clock-to-pin delay of the lane is compared with that of tx_fclk at its pin. The limit on every lane is 50 ps.
+The figures come from ``make clock-report`` (scripts/clock_report.tcl) on the final database of run17 (commit 975ad7a), with the parasitics extracted from its layout, one corner a session. For each receive lane the data delay is taken from the pin to the capture flip-flop's D input, and the capture clock's insertion from the rx_fclk pin to its clock pin. For each transmit lane the clock-to-pin delay of the lane is compared with that of tx_fclk at its pin. The limit on every lane is 50 ps.
 
 Receive lanes
 -------------
@@ -114,19 +114,19 @@ Transmit lanes
      - tx_fclk at pin, FF
      - tx_fclk - lane, FF
    * - ``tx_data[0]``
-     - 250.5 ps
-     - 262.5 ps
+     - 250.4 ps
+     - 262.4 ps
      - 12.0 ps
-     - 143.5 ps
-     - 147.2 ps
+     - 143.4 ps
+     - 147.1 ps
      - 3.7 ps
    * - ``tx_data[1]``
      - 251.2 ps
-     - 262.5 ps
-     - 11.3 ps
+     - 262.4 ps
+     - 11.2 ps
      - 143.8 ps
-     - 147.2 ps
-     - 3.4 ps
+     - 147.1 ps
+     - 3.3 ps
 
 Clock insertion
 ---------------
@@ -156,15 +156,15 @@ Clock insertion
      - 41.9 ps
    * - tx_fclk_insertion
      - 420 ps
-     - 262.5 ps
-     - 147.2 ps
+     - 262.4 ps
+     - 147.1 ps
    * - core_clk_insertion
      - 350 ps
-     - 350.5 ps
-     - 268.8 ps
+     - 340.6 ps
+     - 260.2 ps
    * - core_clk_skew
      - 80 ps
-     - 78.6 ps
-     - 81.8 ps
+     - 76.3 ps
+     - 78.4 ps
 
-Every lane is within its limit at both corners. Over their limits: core_clk_insertion (350.5 ps at SS, 268.8 ps at FF, limit 350 ps); core_clk_skew (78.6 ps at SS, 81.8 ps at FF, limit 80 ps), so the report ends in CLOCK REPORT FAIL at SS and FAIL at FF.
+Every lane is within its limit at both corners. The report ends in CLOCK REPORT PASS at SS and PASS at FF.

@@ -466,3 +466,24 @@ Views of run16
 (the tx arc lines at SS; the lane lines at SS, then at FF; flat, model, difference in ps)
 
 The model's transmit window lies within 1.44 ps of the flat netlist's at SS and 0.28 ps at FF. The largest other difference is the late clock-to-output delay of ``status_link_up``, 554.63 ps flat and 552.33 ps in the model at SS (2.30 ps, within the check's 2.0% of the delay) and 1.68 ps at FF. The largest early one is 1.59 ps (``scan_out[0]`` from rx_fclk, SS).
+
+Views of run17
+--------------
+
+``make signoff`` of run17 (run16's build with the clock ECO stage, commit 975ad7a, runs/signoff_run17.rst) built the views of its final database and ran their checks, 4 threads, beside the sign-off command.
+
+.. code-block:: text
+
+   views: tx arcs from tx_launch_clock at tx_clock_leaf_tap/Y, 108.76 ps late
+   views: tx arcs from tx_launch_clock at tx_clock_leaf_tap/Y, 102.12 ps early
+   tx_data[0]                 lane_minus_clock tx_fclk  max      -1.91     -3.34   -1.43  pass
+   tx_data[1]                 lane_minus_clock tx_fclk  max      -1.21     -2.64   -1.43  pass
+   tx_data[0]                 lane_minus_clock tx_fclk  max      -0.36     -0.63   -0.27  pass
+   tx_data[1]                 lane_minus_clock tx_fclk  max      -0.05     -0.32   -0.27  pass
+   LEF CHECK PASS
+   LIBERTY CHECK PASS: every figure within 2.0 ps or 2.0%
+   SDC CHECK PASS: PASS func, PASS shift
+
+(the tx arc lines at SS; the lane lines at SS, then at FF; flat, model, difference in ps)
+
+The model's transmit window lies within 1.43 ps of the flat netlist's at SS and 0.27 ps at FF. The largest other difference is again the late clock-to-output delay of ``status_link_up``, 547.33 ps flat and 545.03 ps in the model at SS (2.30 ps, within the check's 2.0% of the delay) and 1.68 ps at FF; the clock-to-output delays are about 7 ps shorter than run16's, since the clock ECO moved the tree earlier.
