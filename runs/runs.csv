@@ -57,3 +57,4 @@ release-1.3,1fdf157,"signoff run --release -j 14 on run15's build: SIGNOFF PASS,
 run16,ba57c3e,"clean checkout through make gds, then make signoff SIGNOFF_ARGS=--record at 1bb86a7 (no layout input changed): SIGNOFF PASS, 28 passed; synchronizer check passes (no cell between stages); own clock report fails: core_clk insertion 350.5 ps at SS, skew 81.8 ps at FF","104,750","15,303 cells + 34,596 macros",+6.8 (transmit framer),0,+6.1 (FF),0,0,signoff_run16.rst
 release-1.4,1293a16,"signoff run --release -j 14 on run16's build: SIGNOFF PASS, 29 passed, 5 not applicable, record 17 of 17; own clock report still fails on core_clk insertion at SS and skew at FF (signoff/pending)","104,750","15,303 cells + 34,596 macros",+6.8 (transmit framer),0,+6.1 (FF),0,0,release_1.4.rst
 run17,975ad7a,"run16's build through 5_5_eco, then make gds -o 5_5_eco.odb (clock ECO stage: trunk buffer and lower leg root buffer at BUFx12f, 4 nets routed again, 0 violations), then make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 28 passed; every own check passes: core_clk insertion 340.6 ps at SS, skew 76.3 / 78.4 ps at SS / FF","104,750","15,303 cells + 34,596 macros",+4.9 (transmit framer),0,+6.1 (FF),0,0,signoff_run17.rst
+release-1.5,f05a7c0,"signoff run --release -j 14 on run17's build: SIGNOFF PASS, 29 passed, 5 not applicable, record 17 of 17; every own check of the design and layout passes (signoff/pending: lock study only)","104,750","15,303 cells + 34,596 macros",+4.9 (transmit framer),0,+6.1 (FF),0,0,release_1.5.rst

@@ -6,7 +6,9 @@ TARWEED-DSS is one slice of a fronthaul test instrument ASIC: an LTE/NR dynamic 
 
 **Run17** is the latest layout: run16's, with the flow's new clock ECO stage after the hold ECO's routing (`5_6_clock`). Run16 lays out the RTL frozen at 4d05f83 (a link loss discards every window requested before it for any number of losses, a slot is also decided when the windows of its technology stop, the crossing's write pointer is consistent from any power-up state, and the synchronizers have nothing between their stages, with the path between them bounded in the constraints); its flow holds the net from each synchronizer's first stage from every repair, and its tree stage removes back-to-back core_clk tree buffers. Run16 went from a clean checkout of ba57c3e through `make gds` (runs/signoff_run16.rst). Run17 took run16's build through `5_5_eco` and ran the clock ECO stage, the final stage and the GDS at 975ad7a, then `make signoff SIGNOFF_ARGS=--record` (runs/signoff_run17.rst). The stage resized two core_clk tree buffers, the trunk's and the lower leg's root buffer, to BUFx12f, and routed only their four nets again. The sign-off command's verdict on run17 is **SIGNOFF PASS** (28 checks passed), and the project's own checks of the design and the layout pass: the synchronizer check on the synthesized and the final netlist, the four-state reset check from every power-up order, the scan shift, the view checks, and the clock report (core_clk insertion 340.6 ps at SS, skew 76.3 ps at SS and 78.4 ps at FF). The lock study's one false lock remains in `signoff/pending`. The table gives each target of the specification against the figures of run17.
 
-**Release 1.4** (runs/release_1.4.rst) was signed off on run16: `signoff run --release` on run16's build, from a clone of 1293a16, ends in **SIGNOFF PASS** (29 passed, record 17 of 17). At that release the project's clock report failed on run16 by small margins (core_clk insertion 350.5 ps at SS against 350 ps, skew 81.8 ps at FF against 80 ps), which `signoff/pending` listed; run16 and release 1.4 were made without the clock ECO stage. Run17 mends both and has not been released.
+**Release 1.5** (runs/release_1.5.rst) is signed off on run17: `signoff run --release` on run17's build, from a clone of f05a7c0, ends in **SIGNOFF PASS** (29 passed, record 17 of 17), and every project check of the design and the layout passes on it; `signoff/pending` lists only the lock study.
+
+**Release 1.4** (runs/release_1.4.rst) was signed off on run16: `signoff run --release` on run16's build, from a clone of 1293a16, ends in **SIGNOFF PASS** (29 passed, record 17 of 17). At that release the project's clock report failed on run16 by small margins (core_clk insertion 350.5 ps at SS against 350 ps, skew 81.8 ps at FF against 80 ps), which `signoff/pending` listed; run16 and release 1.4 were made without the clock ECO stage. Run17, released as 1.5, mends both.
 
 **Release 1.3** (commit c3256e1, runs/release_1.3.rst) was signed off on run15 with the same RTL freeze; run15's layout has hold buffers between the stages of both reset synchronizers and 355.0 ps of core_clk insertion at SS. Release 1.3 is a new layout, so no ECO of release 1.2's database was made.
 
@@ -113,7 +115,7 @@ Open, outside the sign-off command and the project's own checks:
 - `request_loss` aims at the tracker's request cycle for the clock phases that were swept when it was made, not for every phase, and checks word 4 only. `stop_enable` has no window queued when the enables fall. The unit check of a request in the `link_drop` cycle passes even without the scheduler's `~link_drop` term, since the queue clear of the same cycle drops it too.
 - The placement stage also runs `optimize_mirroring` after its repair in one session; two clean builds gave the same placed database, but it was not moved to a session of its own.
 
-Closed since release 1.4, in run17 (not released): core_clk's insertion at SS (350.5 ps in run16) and skew at FF (81.8 ps), by the clock ECO stage after the hold ECO's routing, and the Interface's delay of the lock flags, which now counts from the sample after the one at e + 64 + L (checked against the RTL, which is unchanged).
+Closed in release 1.5, since release 1.4: core_clk's insertion at SS (350.5 ps in run16) and skew at FF (81.8 ps), by the clock ECO stage after the hold ECO's routing, and the Interface's delay of the lock flags, which now counts from the sample after the one at e + 64 + L (checked against the RTL, which is unchanged).
 
 Closed in release 1.4, since release 1.3: the cells that the flow's hold repair had put between the stages of both reset synchronizers and on two other first-stage nets (the flow now holds those nets from repair, and the synchronizer check passes on run16's final netlist), and the `windows_stopped` register of `dss_slice` without a unit test (`dss_slice_stop_tb`, which fails on five edited copies of the register).
 
